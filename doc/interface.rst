@@ -1,0 +1,632 @@
+=====================================
+dpc_lane interface
+=====================================
+
+This document gives what is seen at the ports and registers of one lane
+(``dpc_lane``). The data path and its arithmetic are given in the dpc_lane
+specification. Bits are numbered from 0 at the least significant end, and a
+number written 0x... is hexadecimal.
+
+1 Ports
+=======
+
+Every port is a scalar or a packed vector. On each 8-wide bus, lane (sample)
+k of a cycle is slice ``bus[W*k +: W]``, and k = 0 is earliest in time. The
+ports are listed below, with the external delays of the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 14 18 32
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge of the block
+     - Budget and use
+   * - ``clk_dsp``
+     - 1
+     - in
+     - 941 ps
+     - north, next to the keep-out
+     - data path clock
+   * - ``clk_ring``
+     - 1
+     - in
+     - 8 ns
+     - north
+     - ring clock, asynchronous to ``clk_dsp``
+   * - ``rst_dsp_n``
+     - 1
+     - in
+     - none
+     - north
+     - asynchronous, active low, synchronized in ``clk_dsp``
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - none
+     - north
+     - asynchronous, active low, synchronized in ``clk_ring``
+   * - ``frm_data``
+     - 16
+     - in
+     - ``clk_dsp``
+     - west
+     - input delay 375 ps, eight PAM4 symbols
+   * - ``frm_valid``
+     - 1
+     - in
+     - ``clk_dsp``
+     - west
+     - input delay 375 ps, low enters eight zero symbols
+   * - ``dac_amp``
+     - 64
+     - out
+     - ``clk_dsp``
+     - east, below the keep-out
+     - output delay 470 ps, eight 8-bit amplitude codes
+   * - ``dac_phase``
+     - 64
+     - out
+     - ``clk_dsp``
+     - east, below the keep-out
+     - output delay 470 ps, eight 8-bit phase codes
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ``clk_ring``
+     - north
+     - input delay 4 ns
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ``clk_ring``
+     - north
+     - input delay 4 ns
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ``clk_ring``
+     - north
+     - output delay 4 ns, registered
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ``clk_ring``
+     - north
+     - output delay 4 ns, registered
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - north
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - 8
+     - in
+     - shift
+     - north
+     - chain inputs, chain i on bit i
+   * - ``scan_out``
+     - 8
+     - out
+     - shift
+     - north
+     - chain outputs, tied 0 in the RTL and stitched by the flow
+
+The parameter ``TAPS`` (15 to 31, default 23) sets the FIR tap count. The
+DAC buses carry a code in every cycle and have no valid signal.
+
+2 Framer input
+==============
+
+Symbol k of a cycle is ``frm_data[2k+1:2k]``, Gray coded. Inside the lane
+each symbol is carried as three bits (zero, sign, mag3), with zero = 1 for a
+cycle in which ``frm_valid`` was low. The coding is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15
+
+   * - ``frm_data[2k+1:2k]``
+     - Symbol value
+     - zero
+     - sign
+     - mag3
+   * - 00
+     - -3
+     - 0
+     - 1
+     - 1
+   * - 01
+     - -1
+     - 0
+     - 1
+     - 0
+   * - 11
+     - +1
+     - 0
+     - 0
+     - 0
+   * - 10
+     - +3
+     - 0
+     - 0
+     - 1
+   * - any, ``frm_valid`` low
+     - 0
+     - 1
+     - 0
+     - 0
+
+The sign is the inverse of the high bit and mag3 the inverse of the low bit.
+The input is sampled in every cycle, and the data path uses it only while
+the run bit is 1 (dpc_lane specification, section 7).
+
+3 DAC outputs
+=============
+
+Byte k of ``dac_amp`` is the unsigned amplitude code of sample k, and byte k
+of ``dac_phase`` its phase code in units of 2^-7 turn (two turns full scale).
+Both buses carry code 0 in every byte while the run bit is 0, while BIST is
+busy, while the ``clk_dsp`` domain is in reset, and for the fill cycles after
+a start. The values and the fill are given in the dpc_lane specification,
+sections 3 and 7.
+
+4 Control ring
+==============
+
+4.1 Words and frames
+--------------------
+
+The ring carries 16-bit words with a valid bit on ``clk_ring``. A frame is
+exactly three consecutive valid words: header, address and data. Valid must
+be low for at least one cycle between frames. Each lane forwards every word
+with a latency of exactly one ``clk_ring`` cycle, because ``ring_out_data``
+and ``ring_out_valid`` are registers loaded from ``ring_in_data`` and
+``ring_in_valid`` through the lane's node logic.
+
+4.2 Header word
+---------------
+
+The header bits are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 15
+     - write
+     - 1 for a write, 0 for a read
+   * - 14
+     - broadcast
+     - 1 addresses every lane (writes only)
+   * - 13
+     - done
+     - set by the lane that acted on the frame
+   * - 12:4
+     - reserved
+     - sent as zero and forwarded as received
+   * - 3:0
+     - hop
+     - number of lanes still to pass before the addressed lane
+
+The lane that receives the frame first from the ring master is reached with
+hop = 0, the next with hop = 1, and so on.
+
+4.3 Node action
+---------------
+
+A lane acts on a frame when done = 0 and either broadcast = 1 or hop = 0.
+The header that it forwards is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Header received
+     - Lane action
+     - Header forwarded
+   * - done = 1
+     - none
+     - unchanged
+   * - done = 0, broadcast = 1, write = 1
+     - acts
+     - unchanged
+   * - done = 0, broadcast = 1, write = 0
+     - none (reads are never broadcast)
+     - unchanged
+   * - done = 0, broadcast = 0, hop = 0
+     - acts
+     - done set, hop stays 0
+   * - done = 0, broadcast = 0, hop > 0
+     - none
+     - hop decreased by one
+
+When a lane acts on a read, it replaces the data word with the read result.
+Every other address and data word is forwarded as received.
+
+5 Registers
+===========
+
+5.1 clk_dsp registers
+---------------------
+
+The registers at addresses 0x0000 to 0x00FF are held in the ``clk_dsp``
+domain and are reached through the transfer of section 6. Their map is given
+below. Unused bits read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 48
+
+   * - Address
+     - Name
+     - Bits
+     - Function
+   * - 0x0000
+     - CONTROL
+     - [0] run, [1] bist_start
+     - run starts and stops the data path. bist_start = 1 starts BIST and
+       reads back 0.
+   * - 0x0001
+     - FIR_SHIFT
+     - [2:0]
+     - FIR output shift S
+   * - 0x0002
+     - SLOPE_LIMIT
+     - [8:0]
+     - slope limit L, a write above 256 is rejected
+   * - 0x0003
+     - DELAY_CYCLES
+     - [6:0]
+     - Dc, whole cycles of delay
+   * - 0x0004
+     - DELAY_SAMPLES
+     - [2:0]
+     - Ds, whole samples of delay
+   * - 0x0005
+     - DELAY_FRACTION
+     - [7:0]
+     - mu, fraction of a sample in units of 1/256
+   * - 0x0008
+     - TABLE_ADDR
+     - [7:0]
+     - next table entry to write
+   * - 0x0009
+     - TABLE_DATA_LO
+     - [15:0]
+     - low half of the entry, held until the high half is written
+   * - 0x000A
+     - TABLE_DATA_HI
+     - [15:0]
+     - writes {HI, LO} to all eight table SRAMs at TABLE_ADDR, then
+       TABLE_ADDR increments (255 wraps to 0)
+   * - 0x0040 + 2j
+     - TAP_I[j]
+     - [11:0]
+     - in-phase tap j, j = 0 to TAPS-1
+   * - 0x0041 + 2j
+     - TAP_Q[j]
+     - [11:0]
+     - quadrature tap j
+
+Every register resets to 0. The stored triple of a tap is computed when the
+tap is written. A write to an unlisted address in this range is accepted and
+has no effect, and a fetch from it returns 0. Taps beyond TAPS-1 are
+unmapped. The table SRAMs can be written but not read over the ring, and
+their contents are kept through a reset and destroyed by BIST.
+
+5.2 clk_ring registers
+----------------------
+
+The registers at addresses 0x0100 to 0x01FF are held in the ``clk_ring``
+domain and are read or written in the frame itself. Their map is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0100
+     - STATUS
+     - read
+     - status bits, table below
+   * - 0x0101
+     - BIST_DONE
+     - read
+     - [9:0] done per macro
+   * - 0x0102
+     - BIST_PASS
+     - read
+     - [9:0] pass per macro
+   * - 0x0103
+     - FETCH_DATA
+     - read
+     - [15:0] value of the last completed fetch, held until the next fetch
+       completes
+   * - 0x0104
+     - STATUS_CLEAR
+     - write
+     - a 1 in bit 0, 1 or 2 clears that sticky STATUS bit
+
+Bit m of BIST_DONE and BIST_PASS belongs to macro m: bits 0 to 7 are the
+table SRAMs of lanes 0 to 7 and bits 8 and 9 the delay SRAMs 0 and 1. A
+write to a read-only register has no effect, and a read of an unlisted
+address in this range returns 0. The STATUS bits are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 15 55
+
+   * - Bit
+     - Name
+     - Kind
+     - Meaning
+   * - 0
+     - overrun
+     - sticky
+     - a frame that needed a transfer arrived while one was in flight
+   * - 1
+     - rejected
+     - sticky
+     - a write was rejected by the ``clk_dsp`` half
+   * - 2
+     - lost
+     - sticky
+     - a transfer was dropped because the ``clk_dsp`` domain was in reset
+   * - 3
+     - fetch_valid
+     - level
+     - FETCH_DATA holds the value of the last fetch started
+   * - 4
+     - dsp_reset
+     - synchronized
+     - the ``clk_dsp`` domain is in reset
+   * - 5
+     - bist_busy
+     - synchronized
+     - BIST is running
+   * - 6
+     - bist_done
+     - synchronized
+     - BIST has ended and its results are held
+   * - 7
+     - bist_pass
+     - qualified
+     - all ten macros passed
+   * - 8
+     - run
+     - synchronized
+     - the run bit of the ``clk_dsp`` domain
+   * - 9
+     - transfer_busy
+     - level
+     - a transfer is in flight
+   * - 15:10
+     - reserved
+     - none
+     - read 0
+
+6 Transfers to clk_dsp
+======================
+
+6.1 Write and fetch
+-------------------
+
+A frame that a lane acts on with an address in 0x0000 to 0x00FF starts a
+transfer, which crosses to ``clk_dsp`` by a four-phase handshake. The ring
+half loads the address, the data and the kind (write or fetch) into held
+registers and raises req. The ``clk_dsp`` half synchronizes req, performs
+the transfer, and raises ack with a held accepted or rejected flag. For a
+write it accepts or rejects the write and applies it. For a fetch it captures
+the addressed register into a held register. The ring half synchronizes ack,
+drops req, sets rejected for a rejected write, and for a fetch loads
+FETCH_DATA from the held value and sets fetch_valid. The ``clk_dsp`` half
+drops ack when it sees req low. The transfer is in flight from the raising of
+req until the synchronized ack is low again.
+
+A read frame to a ``clk_dsp`` address returns 0x0000 in its data word and
+clears fetch_valid when its fetch starts. The value is read later from
+FETCH_DATA (section 9.5).
+
+A frame that the lane acts on with an address in 0x0100 to 0x01FF never
+starts a transfer. A read returns the addressed register in the data word of
+the same frame, and a write acts at once.
+
+6.2 Rejected writes
+-------------------
+
+The ``clk_dsp`` half rejects the writes listed below, and a rejected write
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Write
+     - Rejected when
+   * - FIR_SHIFT, SLOPE_LIMIT, DELAY_CYCLES, DELAY_SAMPLES,
+       DELAY_FRACTION, TABLE_ADDR, TABLE_DATA_LO, TABLE_DATA_HI, TAP_I,
+       TAP_Q
+     - run = 1 or BIST busy
+   * - SLOPE_LIMIT
+     - value above 256
+   * - CONTROL with bist_start = 1
+     - run = 1 or BIST busy
+   * - CONTROL with run = 1
+     - BIST busy
+   * - CONTROL with run = 1 and bist_start = 1
+     - always
+
+A fetch is never rejected.
+
+6.3 Frame spacing
+-----------------
+
+Frames that start transfers to one lane must be at least 12 ``clk_ring``
+cycles apart, counted from one header to the next. A closer frame is dropped
+with overrun. Frames to ``clk_ring`` registers and frames addressed to other
+lanes have only the one idle cycle of section 4.1 between them.
+
+7 Status synchronization
+========================
+
+The ``clk_dsp`` signals dsp_reset, run, bist_busy and bist_done pass
+``dpc_sync`` into ``clk_ring`` continuously and appear in STATUS two to
+three ``clk_ring`` cycles after they change. The per-macro done and pass
+bits are held stable in ``clk_dsp`` from the end of BIST and are sampled
+into the BIST_DONE and BIST_PASS registers only while the synchronized
+bist_done is high.
+
+8 Resets
+========
+
+The two resets are asynchronous inputs, each synchronized in its own domain
+by two flops. Their minimum lengths are given in the dpc_lane specification,
+section 5. A reset clears every register of its own domain, and no port
+accepts a transfer while the logic behind it is in reset. The outcome of each
+reset alone and of both together is given in section 9.
+
+9 Outcomes where requests meet
+==============================
+
+9.1 Memories
+------------
+
+The outcomes at the SRAMs are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - table write against a functional table read
+     - Table writes are rejected while run = 1, so the two never meet in a
+       running lane. While stopped the write takes the port, and the buses
+       carry code 0.
+   * - BIST against run
+     - A BIST start while run = 1, run = 1 while BIST is busy, and both in
+       one write are rejected. BIST therefore never meets a functional
+       access.
+   * - BIST start while BIST is busy
+     - rejected
+   * - delay SRAM read and write of one address at one edge
+     - the read returns the old word
+   * - table contents after BIST
+     - destroyed, and they must be loaded again before a run
+
+9.2 Writes while running or during BIST
+---------------------------------------
+
+Writes that arrive while run = 1 or BIST is busy are rejected as listed in
+section 6.2. The writes that are accepted in these states are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write
+     - Outcome
+   * - CONTROL = 0 while running
+     - accepted, the lane stops and both buses carry code 0
+   * - CONTROL with run = 1 while running
+     - accepted, no start pulse, the data path runs on
+   * - CONTROL = 0 while BIST is busy
+     - accepted, no effect, BIST runs on
+   * - unlisted ``clk_dsp`` address
+     - accepted, no effect
+   * - ``clk_ring`` register
+     - acts at once in every state
+
+9.3 Frames during a transfer
+----------------------------
+
+A frame that needs a transfer while one is in flight in the same lane
+(overrun) is dropped and sets overrun. The lane still acts on the header, so
+the frame is forwarded with done set, and a dropped read returns 0x0000 and
+leaves fetch_valid and FETCH_DATA as they were. A frame to a ``clk_ring``
+register is served in the same frame while a transfer is in flight.
+
+9.4 Broadcast
+-------------
+
+A broadcast write acts in every lane and leaves the ring with its header
+unchanged. To a ``clk_dsp`` address it starts one transfer in each lane, and
+each lane sets its own overrun, lost or rejected bit. A broadcast write to
+STATUS_CLEAR clears the bits in every lane. A broadcast read is acted on by
+no lane, and its data word leaves the ring as it was sent.
+
+9.5 Split reads
+---------------
+
+A ``clk_dsp`` register is read in two frames. The first reads the register's
+address, which starts a fetch and returns 0x0000. A later frame reads
+FETCH_DATA (0x0103), which returns the value of the last completed fetch. A
+read of STATUS shows fetch_valid = 1 once that fetch has completed, at the
+latest 12 ``clk_ring`` cycles after the first header. The data word of any
+read returns the register that the read addresses. A read of another
+``clk_dsp`` address starts a new fetch (or is dropped with overrun), and a
+read of FETCH_DATA before the fetch completes returns the previous value with
+fetch_valid = 0. A fetch lost to a ``clk_dsp`` reset leaves fetch_valid at 0
+and sets lost.
+
+9.6 Partial frames and spacing
+------------------------------
+
+A valid low after one or two words discards the partial frame. The lane acts
+on nothing of it, starts no transfer and changes no register, and forwards
+the words in the same way as those of a full frame. A frame that starts a
+transfer less than 12 cycles after the previous one to the same lane is
+dropped with overrun (section 6.3).
+
+9.7 Resets
+----------
+
+The outcome of each reset is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Outcome
+   * - ``rst_dsp_n`` alone
+     - Every ``clk_dsp`` register is cleared (run 0, taps 0, TABLE_ADDR 0,
+       Dc, Ds and mu 0, FIR_SHIFT 0, SLOPE_LIMIT 0, BIST idle and its results
+       cleared) and ack drops. The data path is cleared, frm_* are ignored,
+       and both buses carry code 0. On the synchronized dsp_reset the ring
+       half drops req and sets lost if a transfer was in flight. Frames that
+       need a transfer are dropped with lost until dsp_reset reads 0 again.
+       The ``clk_dsp`` half leaves reset waiting for req low, so a request
+       served before the reset is never served again. A write is applied
+       once or not at all, never twice or in part. Table SRAM contents are
+       kept.
+   * - ``rst_ring_n`` alone
+     - The sticky bits, fetch_valid, FETCH_DATA, BIST_DONE, BIST_PASS, req
+       and the forwarding registers are cleared, and ``ring_out_valid`` and
+       ``ring_out_data`` are 0 during the reset. The ``clk_dsp`` half sees
+       req low and drops ack as usual. A write whose req was seen before the
+       reset is applied once, and its outcome is not reported. The data path
+       runs on.
+   * - both together
+     - Both domains are cleared as above. The ``clk_dsp`` half finds req low
+       and serves nothing from before the reset.
+   * - ring reset in mid-frame
+     - The frame is not acted on. After its reset ends the lane forwards
+       every word unchanged and acts on none until it has sampled valid low
+       once, so the rest of the frame passes as a partial frame and the next
+       frame that it acts on starts after an idle cycle.
+   * - first access after a reset
+     - After ``rst_ring_n`` the first frame after valid low is served. After
+       ``rst_dsp_n`` a frame that needs a transfer is served once the
+       synchronized dsp_reset reads 0, and ``frm_data`` is used from the
+       first cycle after a start (dpc_lane specification, section 7).
