@@ -1,0 +1,683 @@
+=====================================
+dpc_lane specification
+=====================================
+
+1 Function
+==========
+
+The lane precompensates chromatic dispersion for one transmitter of an
+eight-lane direct-detection optical DSP. It takes eight PAM4 symbols a cycle
+from the framer, forms eight complex field samples with a FIR filter,
+converts each sample to polar form, unwraps the phase and drives two DACs:
+one for the intensity modulator (amplitude) and one for the phase modulator
+(phase). A programmable delay on the amplitude path matches the optical
+delay between the two modulators.
+
+The block ``dpc_lane`` is hardened once in ASAP7 and placed eight times in
+the chip top without change. It is one level, and its only macros are ten
+SRAMs. The main figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - ``clk_dsp``
+     - 1.0625 GHz (941 ps)
+   * - throughput
+     - 8 samples a cycle (8.5 GS/s), no stalls
+   * - latency, input register to DAC registers
+     - 17 cycles (limit 25), programmed delay excluded
+   * - FIR taps (``TAPS``)
+     - 15 to 31, planned 23
+   * - alignment delay
+     - 0 to 1023 + 255/256 samples (just under 128 cycles), in steps of
+       1/256 sample
+   * - control
+     - 16-bit register ring on ``clk_ring`` (125 MHz, asynchronous)
+
+The ports, the ring and the registers are given in the dpc_lane interface.
+
+2 Number formats
+================
+
+The formats of the data path are given below. Angles and phases are in units
+of 2^-11 turn unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Format
+   * - tap h (I and Q)
+     - 12-bit two's complement, weight 2^-11
+   * - stored triple 3h
+     - 14-bit two's complement
+   * - FIR sum before the shift
+     - 19-bit two's complement, units of 2^-11
+   * - FIR shift S
+     - 3 bits, 0 to 7
+   * - FIR output I, Q
+     - 16-bit two's complement, saturated to -32768 to 32767
+   * - amplitude drive code
+     - 16-bit unsigned in the table and the delay line, 8-bit on ``dac_amp``
+   * - angle
+     - 11-bit unsigned, 0 to 2047
+   * - slope limit L
+     - 9 bits, 0 to 256
+   * - phase accumulator A
+     - 12-bit state (0 to 4095), 14-bit loop sum (-2048 to 6143)
+   * - phase code
+     - 8 bits, top 8 bits of the 12-bit sample phase (2^-7 turn, two turns
+       full scale)
+   * - Dc, Ds, mu
+     - 7 bits (cycles), 3 bits (samples), 8 bits (mu/256 sample)
+
+3 Data path
+===========
+
+3.1 Pipeline
+------------
+
+The pipeline runs in every cycle with no stall. Edges are counted from the
+edge that loads the input register (edge 0), and both paths reach the DAC
+registers at edge 17. A register of a unit loads at exactly the edge given
+below, and a unit may add internal registers only within its own edge range.
+The phase path and the amplitude path split after edge 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Unit
+     - Register contents
+   * - 0
+     - ``dpc_input``
+     - ``frm_data`` and ``frm_valid`` at the west pins, decoded after the
+       register
+   * - 1, 2
+     - ``dpc_fir``
+     - product select and carry-save levels
+   * - 3
+     - ``dpc_fir``
+     - carry-propagate add, shift, round and saturate to fir_i, fir_q
+   * - 4
+     - ``dpc_polar_lane``
+     - octant fold, table address at the SRAM pins
+   * - 5
+     - table SRAM
+     - samples the address
+   * - 6
+     - ``dpc_polar_lane``
+     - table entry (32 bits), amplitude code entry[31:16] to the delay line
+   * - 7, 8, 9
+     - ``dpc_polar_lane``
+     - three CORDIC stages
+   * - 10
+     - ``dpc_polar_lane``
+     - angle assembly, eight 11-bit angles
+   * - 11
+     - ``dpc_unwrap``
+     - difference, wrap to half a turn, clamp to the slope limit
+   * - 12
+     - ``dpc_unwrap``
+     - prefix sums, their minimum and maximum, fold thresholds
+   * - 13
+     - ``dpc_unwrap``
+     - accumulator loop and sample phases
+   * - 14 to 16
+     - ``dpc_unwrap``
+     - phase code and balance registers, phase_code at edge 16
+   * - 7
+     - ``dpc_delay_line``
+     - amplitude write register at the delay SRAM pins
+   * - 8 to 10
+     - ``dpc_delay_line``
+     - SRAM write and read, read register
+   * - 11
+     - ``dpc_delay_line``
+     - sample-offset window select (0 to 7 samples)
+   * - 12 to 16
+     - ``dpc_farrow``
+     - coefficients, Horner steps with mu, round and saturate, amp_code at
+       edge 16
+   * - 17
+     - ``dpc_output``
+     - ``dac_amp`` and ``dac_phase``, code 0 forcing
+
+3.2 Input
+---------
+
+The input register holds the raw ``frm_data`` and ``frm_valid``. Each symbol
+is decoded to its triple (zero, sign, mag3) after the register, as given in
+the dpc_lane interface, section 2. The symbol value s is 0 when zero is set,
+and otherwise plus or minus 1 or 3.
+
+3.3 FIR
+-------
+
+Sample k of cycle t is output n = 8t + k of
+
+  y[n] = sum over j = 0 to TAPS-1 of h[j] * s[n-j],
+
+computed once with the in-phase taps and once with the quadrature taps. Tap 0
+multiplies the newest symbol. The eight outputs share the taps, and the
+symbol history holds the previous TAPS-1 symbols and resets to zero. The
+product of tap j and a symbol is selected as 0 when zero is set, else 3h when
+mag3 is set and h otherwise, and it is negated when sign is set. The 19-bit
+sum cannot overflow, because 31 taps of magnitude 2048 times 3 reach only
+190,464. The output is
+
+  fir = sat16((sum * 2^S + 1) >>> 1),
+
+an arithmetic shift that rounds half up, saturated to 16 bits.
+
+3.4 Polar conversion
+--------------------
+
+Each of the eight samples has its own ``dpc_polar_lane`` and table SRAM. The
+pair (fir_i, fir_q) is folded into the first octant by its signs and by a
+swap so that 0 <= Q <= I, and the top bits of the folded pair form the
+8-bit table address. Each 32-bit entry holds the amplitude drive code in
+bits 31:16 and the angle field in bits 15:0. The angle field carries the
+coarse angle and the micro-rotation directions that reach it. The CORDIC
+applies those directions, repeats the last table-decided iteration so that
+the ranges of neighbouring cells overlap, and decides the remaining
+iterations in three stages. The angle is assembled from the coarse angle,
+the fine angle and the octant.
+
+The angle error against atan2 must be at most 2 units for every sample whose
+magnitude is above 1/8 of full scale. The eight tables hold identical
+contents.
+
+3.5 Phase unwrap
+----------------
+
+The unwrap works on the eight angles a[0] to a[7] of a cycle, with a[-1]
+the last angle of the previous cycle. For each sample it forms the
+difference d[k] = a[k] - a[k-1], wrapped into -1024 to 1023, and clamps it to
+-L to +L. The prefix sums are p[k] = d[0] + ... + d[k]. One offset F is
+chosen per cycle from the accumulator A:
+
+* F = -2048 when A + max(p) > 4095,
+* F = +2048 when A + min(p) < 0,
+* F = 0 otherwise.
+
+The sample phases are phase[k] = A + p[k] + F, all in 0 to 4095, and A takes
+phase[7]. The phase code of sample k is phase[k] >> 4. The prefix sums of a
+cycle span at most 7L = 1792 units, less than one turn, so one offset always
+brings all eight phases into range. A and the previous angle reset and clear
+to zero, and the previous angle is the unclamped angle a[7].
+
+3.6 Alignment delay and Farrow
+------------------------------
+
+The amplitude code of each sample is delayed by 8 Dc + Ds + mu/256 samples
+relative to its phase code. Dc is set by the distance of the write and read
+addresses of the two delay SRAMs, which hold lanes 0 to 3 and 4 to 7
+(16 bits each, lane k at bits 16k+15:16k of its SRAM). Ds selects a window of
+eight samples offset by 0 to 7 samples, and a second-order (three-point)
+Farrow filter interpolates by mu. Its result is rounded and saturated to the
+8-bit amplitude code.
+
+3.7 Output
+----------
+
+``dpc_output`` loads ``dac_amp`` and ``dac_phase`` at edge 17 from amp_code
+and phase_code, or loads code 0 on both buses when forced (section 7). Its
+registers are never gated.
+
+4 Memories
+==========
+
+The ten macros are the platform's, each behind a wrapper that holds the
+functional, load and BIST multiplexers. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 25 35
+
+   * - Count
+     - Macro
+     - Size
+     - Use
+   * - 8
+     - ``fakeram7_256x32``, 1RW
+     - 8.36 x 42.0 um
+     - polar table, one per sample position, wrapper ``dpc_table_ram``
+   * - 2
+     - ``fakeregfile_128x64``, 1R1W
+     - 8.36 x 33.6 um
+     - alignment delay, wrapper ``dpc_delay_ram``, write mask tied on
+
+A table read is valid after the edge that sampled the address and holds while
+the macro is not enabled. A table write returns the old word, and a load
+write takes the port ahead of a functional read. A read and a write of one
+delay SRAM address at one edge return the old word. The chip enables are held
+off while ``scan_en`` is 1. The table is loaded by a broadcast write to all
+eight SRAMs and is not cleared by reset.
+
+BIST runs March C- on all ten macros in parallel with solid backgrounds of 0
+and 1: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It is
+started by CONTROL.bist_start while the lane is stopped and is busy until
+the last macro ends. The done and pass bits of each macro are held until the
+next BIST start or a ``clk_dsp`` reset. BIST destroys the table contents.
+
+The macro Liberty views are typical only, so the table read is taken as its
+clock-to-output of 218 ps derated by 10%, 240 ps. Every figure that rests on
+these views is an estimate.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Serves
+   * - ``clk_dsp``
+     - 941 ps
+     - 10 ns
+     - data path, configuration, BIST, SRAMs, DAC registers
+   * - ``clk_ring``
+     - 8 ns
+     - 10 ns
+     - ring node, ring half of the crossing, status
+
+5.2 Resets
+----------
+
+Every flop has a synchronous reset or clear, because no ASAP7 scan flop has
+an asynchronous one. Each reset input passes ``dpc_reset_sync`` (two flops)
+in its own domain, and the synchronized reset is ORed into the enable of
+every clock gate of that domain, so it reaches every register.
+
+The minimum lengths are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``rst_dsp_n``
+     - 4 ``clk_ring`` cycles (32 ns)
+     - the synchronizer (2 ``clk_dsp`` cycles), the gate latency
+       (1 cycle), one reset cycle of every ``clk_dsp`` register, and the
+       ring half seeing dsp_reset (up to 3 ``clk_ring`` cycles), together
+       27.8 ns
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles (32 ns)
+     - the synchronizer (2 cycles), the gate latency (1 cycle) and one
+       reset cycle of every ``clk_ring`` register
+
+A ``clk_dsp`` reset alone clears every ``clk_dsp`` register, the data path and
+BIST, leaves the tables as they are, and ends the crossing's ``clk_dsp`` half
+so that no request is served twice. A ``clk_ring`` reset alone clears the ring
+node, the status registers and the ring half of the crossing, and the data
+path runs on. The outcome at the ports is given in the dpc_lane interface,
+section 9.7.
+
+5.3 Crossings
+-------------
+
+Signals cross between the domains only through ``dpc_sync`` (two flops) and
+the four-phase handshake of the dpc_lane interface, section 6, whose address
+and data are held stable while the request is high.
+
+6 Control
+=========
+
+``dpc_config`` holds the ``clk_dsp`` registers of the interface and
+delivers them to the data path: run, fir_shift, slope_limit, delay_cycles
+(Dc), delay_samples (Ds) and delay_fraction (mu), the tap writes (tap_write,
+tap_index, tap_is_q, tap_data) and the table loads (table_write, table_addr,
+table_data). Everything but run is static while the lane runs, because a
+write to it is rejected while run is 1 or BIST is busy.
+
+While run is 0, while BIST is busy and during a ``clk_dsp`` reset both DAC
+buses carry code 0.
+
+7 Start and fill
+================
+
+The data path (``dpc_input``, ``dpc_fir``, the pipeline registers of
+``dpc_polar_lane``, ``dpc_unwrap``, ``dpc_delay_line`` and ``dpc_farrow``)
+runs on one gated clock, clk_path, with the enable run OR clear. The start
+pulse is the cycle in which run goes from 0 to 1, and clear is the
+``clk_dsp`` reset OR the start pulse. Clear returns every register of these
+units to its reset value, so after a start the lane behaves exactly as after
+a reset (history, pipeline, previous angle and accumulator at zero).
+
+The first symbols enter the input register at the first edge after run is 1.
+That input cycle is c = 0. The outputs of input cycle c reach the DAC
+registers at edge c + 17, counted from the edge 0 of that cycle. The outputs
+of cycles c < Dc + 2 are forced to code 0 on both buses (the fill), so that
+no stale delay-line word reaches a DAC.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze so that
+utilization is 54%. Utilization is the area of the standard cells (taps
+included, fill and decap excluded) and the macros, over the core area less
+the 30 x 30 um keep-out. The first estimate is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - standard cells
+     - 6,600 um2
+   * - table SRAMs, 8 x 8.36 x 42.0 um
+     - 2,809 um2
+   * - delay SRAMs, 2 x 8.36 x 33.6 um
+     - 562 um2
+   * - cells and macros
+     - 9,971 um2
+   * - core less keep-out at 54%
+     - 18,464 um2
+   * - core, keep-out added
+     - 19,364 um2
+   * - core at 3:2
+     - 170.4 x 113.6 um
+
+Sign-off's own ``utilisation_pct`` counts the keep-out as core and reads
+51.5% on this estimate, 2.5 points lower, so the project's floorplan check
+gives the figure that is judged. The keep-out has placement and routing
+blockages on M1 to M9, and the grid is cut around it.
+
+8.2 Regions
+-----------
+
+The data flows west to east, and the regions follow it. Their widths add up
+to 167 um of the 170.4 um estimate. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Place
+     - Contents
+   * - FIR
+     - west, 75 um, full height
+     - input registers at the west pins, symbol history, tap bank and adder
+       trees
+   * - polar
+     - centre, 55 um
+     - the eight table SRAMs in four back-to-back pairs (R0 and MY, pins
+       facing a shared channel), two pairs flush with the south edge and two
+       with the north edge, the polar logic in the channels and the band
+       between the rows
+   * - delay and Farrow
+     - south-east, 27 um
+     - the delay SRAM pair flush with the south edge, pins facing a shared
+       channel, Farrow above it
+   * - unwrap and outputs
+     - east strip, 10 um, below the keep-out
+     - unwrap, balance registers and the 128 DAC registers at the east pins,
+       ``dac_amp`` on the lower half and ``dac_phase`` on the upper
+   * - control
+     - north, between the FIR and the keep-out
+     - ring node, crossing, registers and BIST, under the ring pins
+
+The FIR width is set from its own area. The FIR and tap bank need 3,340 to
+4,300 um2 of cells, which at the core's 54% needs 70 um at full height. At
+75 um the region is at 39 to 50%, which leaves the vertical tracks for the
+tap broadcast (23 complex taps of 12 and 14 bits, 1,196 wires). The polar
+width holds four macro columns (33.4 um) and two pair channels. The table
+rows take 84 um of the 113.6 um height and leave a 29.6 um band between them.
+The delay width holds two macro columns (16.7 um) and their channel. The
+east strip takes the 128 DAC pins over the 83.6 um below the keep-out, at a
+pitch of 0.65 um.
+
+The table address and read registers are placed in the pair channels within
+a few microns of the macro pins, because each of the eight reads must reach
+its register in one cycle with its wire. Macros, pins and regions are placed
+by script with objects found by query, and the macro halos and channel widths
+are set from the pin density of each macro edge.
+
+9 Clock distribution
+====================
+
+The ``clk_dsp`` tree is rooted at its pin on the north edge next to the
+keep-out. Its farthest sink is the south-west corner of the FIR, up to
+255 um away (Manhattan). The SRAM clock pins hang on the register tree, not
+on a separate macro tree, so that the table read and its register see the
+same insertion delay. The ``clk_ring`` tree serves only the control strip.
+Neither the DAC registers nor the SRAM clocks are gated.
+
+10 Power grid
+=============
+
+10.1 Bumps and feed points
+--------------------------
+
+VDD and VSS bumps lie on a 50 um grid aligned to the die's south-west
+corner, with centres at (25 + 50i, 25 + 50j) um and VDD where i + j is even.
+On the first outline the die holds the bumps listed below, and none lies in
+the keep-out. A bump inside the keep-out would belong to the PLL and is never
+a feed point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Bump centres (um)
+     - Count
+   * - VDD
+     - (25, 25), (125, 25), (75, 75)
+     - 3
+   * - VSS
+     - (75, 25), (25, 75), (125, 75)
+     - 3
+
+Sign-off is given each bump as a feed point on the M9 straps under a 16 um
+square at its centre, and never all the block's straps.
+
+10.2 Layers
+-----------
+
+The grid has M1 and M2 rails on every row, M5, M6 and M7 straps, and an M8
+and M9 mesh that carries power only and is fed at the bumps. M8 and M9 each
+give at least 30% of the layer to each rail. The M5 to M7 strap pitch over
+the FIR is set from the power map, as switched capacitance per unit area from
+the workload's activity, and those straps are kept as sparse as the drop
+allows so that the adder trees can still route. Signal routing uses M1 to
+M7 only.
+
+10.3 IR limit
+-------------
+
+The requirement is a static drop of at most 3% per rail at 1.25 times the
+peak-workload power. Static drop is linear in current, so the limit at the
+measured workload power is 3% / 1.25 = 2.4%, which is the sign-off limit.
+The lane is one level, so the whole limit belongs to its grid. The power is
+taken over the sustained part of the workload only, from the time that the
+testbench prints as ``FIGURE sustained_start_ns``.
+
+The first estimate is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Estimate
+   * - logic, peak workload, typical corner
+     - 30 mW
+   * - SRAMs (8 x 3 mW, 2 x 4 mW)
+     - 32 mW
+   * - total, average density
+     - 62 mW, 3.2 W/mm2
+   * - rail current at 1.25 times peak, 0.7 V
+     - 111 mA
+   * - current on each VDD bump (resistive sheet)
+     - 26 to 43 mA
+
+The critical point is the north-west corner, under the FIR and the control
+strip, 84 and 92 um from the two nearest VDD bumps. The east strip is closer
+to a bump and carries less current.
+
+11 Timing
+=========
+
+11.1 Corners and margins
+------------------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV on
+cells and nets, 28 ps of setup and 8 ps of hold uncertainty. Of the 941 ps
+period about 850 ps remain for clock-to-output, logic, wire and setup.
+
+11.2 Port windows
+-----------------
+
+The windows at the ``clk_dsp`` ports follow from the period, the setup
+uncertainty and the external budgets, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Window
+     - Derivation
+   * - ``frm_*`` pin to input register
+     - 538 ps
+     - 941 - 375 - 28
+   * - DAC register to ``dac_*`` pin
+     - 443 ps
+     - 941 - 470 - 28
+   * - ``ring_*`` pins
+     - 3,972 ps
+     - 8,000 - 4,000 - 28
+
+11.3 Internal budgets
+---------------------
+
+The table read takes 240 ps (derated) of the cycle, which leaves under
+600 ps for the address register, the wire and the setup of the read
+register. The read and address registers are therefore placed at the macro
+pins. The accumulator loop computes A + p[7] with each of the three offsets in
+parallel and selects one by two 12-bit compares of A against the thresholds
+registered at edge 12, about 400 ps at SS. The crossings between ``clk_dsp``
+and ``clk_ring`` are bounded by ``set_max_delay`` with
+``set_false_path -hold``, and each exception carries its reason.
+
+12 Test
+=======
+
+Every flop is a scan flop. There are eight chains, listed below, so no chain
+mixes clocks and no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``clk_dsp``
+     - every ``clk_dsp`` flop, balanced in length
+   * - 7
+     - ``clk_ring``
+     - every ``clk_ring`` flop
+
+No chain ends on the first stage of a synchronizer. Scan shift runs at
+100 MHz with ``scan_en`` at 1, and ``scan_out`` is tied 0 in the RTL until
+the flow stitches the chains.
+
+Clock gates are ICG cells behind ``dpc_clock_gate``, with the test enable on
+``scan_en``. The gates enable the static registers (taps, configuration) on
+their writes, the data path on run OR clear, and BIST on its start and busy
+state, and the domain's synchronized reset is ORed into every enable. The
+DAC registers and the SRAM clocks are not gated, and the SRAM chip enables
+are held off while ``scan_en`` is 1.
+
+13 Verification plan
+====================
+
+13.1 Testbench
+--------------
+
+The self-checking testbench drives the ports and checks both DAC buses bit
+for bit against the reference model (``model/lane.py``). Its runs are
+selected by ``+test=`` and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - random PAM4 through the longest-reach tap set with the tables loaded,
+       the sustained run, printing ``FIGURE sustained_start_ns`` and
+       ``FIGURE samples_per_cycle``
+   * - ``latency``
+     - latency from the input register to the DAC registers with Dc, Ds
+       and mu at zero, printing ``FIGURE latency_cycles``
+   * - ``ring``
+     - frames through the ring, hop count and done bit, broadcast, status
+       reads, split reads through FETCH_DATA, overrun and spacing
+   * - ``bist``
+     - BIST on a stopped lane, done and pass per macro, the rejection of a
+       BIST start while running and of run while BIST is busy
+   * - ``stop_start``
+     - stop in mid-traffic with code 0 on both buses, restart with a
+       cleared data path and the fill
+   * - ``gaps``
+     - ``frm_valid`` gaps of one cycle and of three or more cycles
+   * - ``phase_edges``
+     - phase held near 0 and near 4095 with small alternating steps, no turn
+       jump within a cycle
+   * - ``cell_edges``
+     - polar samples placed on table cell edges
+   * - ``delays``
+     - Dc, Ds and mu across their ranges
+   * - ``saturation``
+     - FIR sums beyond 16 bits at every shift, and Farrow saturation
+   * - ``resets``
+     - each reset alone and both together at the minimum length, in
+       mid-traffic and in each cycle of a transfer, from random and all-ones
+       states with run at 1, and an access in the first cycle after each
+       reset
+
+13.2 Model tests
+----------------
+
+The reference model is the Python package ``model``, run with
+``python3 -m pytest model/tests``. Its tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - Covers
+   * - ``model/tests/test_polar.py``
+     - every table cell above 1/8 of full scale swept against the angle
+       bound of 2 units
+   * - ``model/tests/test_unwrap.py``
+     - one fold per cycle near both range edges, the prefix-sum span below
+       one turn for every slope limit, clear to the reset state
