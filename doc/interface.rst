@@ -247,8 +247,34 @@ The header that it forwards is given in the table below.
      - none
      - hop decreased by one
 
-When a lane acts on a read, it replaces the data word with the read result.
-Every other address and data word is forwarded as received.
+The header is rewritten when it arrives, before the lane knows whether the
+frame will be complete. The lane acts on the frame at its data word, so a
+write takes effect and a read result is placed there. When a lane acts on a
+read, it replaces the data word with the read result. Every other address and
+data word is forwarded as received.
+
+A lane takes a header only in the first valid word after a cycle of valid
+low. A fourth consecutive valid word, and every valid word after it until
+valid is low again, is forwarded unchanged and not acted on.
+
+4.4 Address ranges
+------------------
+
+The address word selects the register space as given below. The lane decodes
+all 16 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Address
+     - Space
+   * - 0x0000 to 0x00FF
+     - ``clk_dsp`` registers (section 5.1), reached by a transfer
+   * - 0x0100 to 0x01FF
+     - ``clk_ring`` registers (section 5.2), served in the frame
+   * - 0x0200 to 0xFFFF
+     - none, a write has no effect and a read returns 0x0000 in the frame
 
 5 Registers
 ===========
@@ -315,11 +341,15 @@ below. Unused bits read 0 and are ignored on write.
      - [11:0]
      - quadrature tap j
 
-Every register resets to 0. The stored triple of a tap is computed when the
-tap is written. A write to an unlisted address in this range is accepted and
-has no effect, and a fetch from it returns 0. Taps beyond TAPS-1 are
-unmapped. The table SRAMs can be written but not read over the ring, and
-their contents are kept through a reset and destroyed by BIST.
+Every register resets to 0. A fetch of CONTROL returns run in bit 0 and 0
+in bit 1. TABLE_DATA_LO keeps its value until it is written again, so two
+TABLE_DATA_HI writes in a row commit the same low half. A fetch of
+TABLE_DATA_HI returns the last high half written. The stored triple of a tap
+is computed when the tap is written. A write to an unlisted address in this
+range is accepted and has no effect in every state, and a fetch from it
+returns 0. Taps beyond TAPS-1 are unmapped. The table SRAMs can be written
+but not read over the ring, and their contents are kept through a reset and
+destroyed by BIST.
 
 5.2 clk_ring registers
 ----------------------
@@ -358,7 +388,8 @@ domain and are read or written in the frame itself. Their map is given below.
      - a 1 in bit 0, 1 or 2 clears that sticky STATUS bit
 
 Bit m of BIST_DONE and BIST_PASS belongs to macro m: bits 0 to 7 are the
-table SRAMs of lanes 0 to 7 and bits 8 and 9 the delay SRAMs 0 and 1. A
+table SRAMs of sample positions 0 to 7 and bits 8 and 9 the delay SRAMs 0
+and 1. The ten macros are tested in step, so the ten done bits are equal. A
 write to a read-only register has no effect, and a read of an unlisted
 address in this range returns 0. The STATUS bits are given below.
 
@@ -389,19 +420,20 @@ address in this range returns 0. The STATUS bits are given below.
    * - 4
      - dsp_reset
      - synchronized
-     - the ``clk_dsp`` domain is in reset
+     - the ``clk_dsp`` half is in reset or has not yet seen req low after
+       it
    * - 5
      - bist_busy
      - synchronized
      - BIST is running
    * - 6
      - bist_done
-     - synchronized
-     - BIST has ended and its results are held
+     - qualified
+     - BIST has ended and BIST_DONE and BIST_PASS hold its results
    * - 7
      - bist_pass
      - qualified
-     - all ten macros passed
+     - bist_done is 1 and all ten macros passed
    * - 8
      - run
      - synchronized
@@ -435,7 +467,7 @@ req until the synchronized ack is low again.
 
 A read frame to a ``clk_dsp`` address returns 0x0000 in its data word and
 clears fetch_valid when its fetch starts. The value is read later from
-FETCH_DATA (section 9.5).
+FETCH_DATA (section 9.6).
 
 A frame that the lane acts on with an address in 0x0100 to 0x01FF never
 starts a transfer. A read returns the addressed register in the data word of
@@ -471,20 +503,35 @@ A fetch is never rejected.
 6.3 Frame spacing
 -----------------
 
-Frames that start transfers to one lane must be at least 12 ``clk_ring``
-cycles apart, counted from one header to the next. A closer frame is dropped
-with overrun. Frames to ``clk_ring`` registers and frames addressed to other
-lanes have only the one idle cycle of section 4.1 between them.
+A lane starts a transfer only when none is in flight and at least 12
+``clk_ring`` cycles have passed since it last started one. Frames that start
+transfers to one lane must therefore be at least 12 cycles apart, counted
+from one header to the next, and a closer frame is dropped with overrun. A
+dropped frame does not restart the count. At the lane's clocks a transfer
+ends 5 ``clk_ring`` cycles after its data word (two synchronizations each
+way, the ``clk_dsp`` steps taking under one ``clk_ring`` cycle), so the count
+leaves 7 cycles of margin. Frames to
+``clk_ring`` registers and frames addressed to other lanes need only the one
+idle cycle of section 4.1.
+
+6.4 Timing of run
+-----------------
+
+A write of CONTROL with run = 1 to a stopped lane gives the start pulse in
+the ``clk_dsp`` cycle after the edge that accepts it, and run reads 1 from
+the edge after that. A write of CONTROL with run = 0 clears run at the edge
+that accepts it, and both buses carry code 0 from the next edge.
 
 7 Status synchronization
 ========================
 
 The ``clk_dsp`` signals dsp_reset, run, bist_busy and bist_done pass
 ``dpc_sync`` into ``clk_ring`` continuously and appear in STATUS two to
-three ``clk_ring`` cycles after they change. The per-macro done and pass
-bits are held stable in ``clk_dsp`` from the end of BIST and are sampled
-into the BIST_DONE and BIST_PASS registers only while the synchronized
-bist_done is high.
+three ``clk_ring`` cycles after they change. The per-macro pass bits are held
+stable in ``clk_dsp`` from the end of BIST. They are sampled into BIST_PASS
+in the cycle after the synchronized bist_done rises, and STATUS.bist_done is
+set in the same cycle. While the synchronized bist_done is low, STATUS bits 6
+and 7, BIST_DONE and BIST_PASS read 0.
 
 8 Resets
 ========
@@ -550,13 +597,22 @@ section 6.2. The writes that are accepted in these states are given below.
 9.3 Frames during a transfer
 ----------------------------
 
-A frame that needs a transfer while one is in flight in the same lane
-(overrun) is dropped and sets overrun. The lane still acts on the header, so
-the frame is forwarded with done set, and a dropped read returns 0x0000 and
-leaves fetch_valid and FETCH_DATA as they were. A frame to a ``clk_ring``
-register is served in the same frame while a transfer is in flight.
+A frame that needs a transfer while one is in flight in the same lane, or
+within 12 cycles of the last start (overrun), is dropped and sets overrun.
+The lane still acts on the header, so the frame is forwarded with done set,
+and a dropped read returns 0x0000 and leaves fetch_valid and FETCH_DATA as
+they were. While STATUS.dsp_reset is 1 such a frame is dropped with lost
+instead, and overrun is not set. A frame to a ``clk_ring`` register is served
+in the same frame while a transfer is in flight.
 
-9.4 Broadcast
+9.4 Sticky bits
+---------------
+
+A sticky bit that is set and cleared by STATUS_CLEAR in the same cycle
+stays set, so that no event is missed. A read of STATUS in the frame that
+sets a bit returns the value before it.
+
+9.5 Broadcast
 -------------
 
 A broadcast write acts in every lane and leaves the ring with its header
@@ -565,30 +621,33 @@ each lane sets its own overrun, lost or rejected bit. A broadcast write to
 STATUS_CLEAR clears the bits in every lane. A broadcast read is acted on by
 no lane, and its data word leaves the ring as it was sent.
 
-9.5 Split reads
+9.6 Split reads
 ---------------
 
 A ``clk_dsp`` register is read in two frames. The first reads the register's
 address, which starts a fetch and returns 0x0000. A later frame reads
 FETCH_DATA (0x0103), which returns the value of the last completed fetch. A
-read of STATUS shows fetch_valid = 1 once that fetch has completed, at the
-latest 12 ``clk_ring`` cycles after the first header. The data word of any
+read of STATUS shows fetch_valid = 1 once that fetch has completed. At the
+lane's clocks the fetch completes in time for a frame whose header follows
+the fetch's header by 4 ``clk_ring`` cycles, the closest that the next frame
+can follow, so the next read frame already returns the new value. The data
+word of any
 read returns the register that the read addresses. A read of another
 ``clk_dsp`` address starts a new fetch (or is dropped with overrun), and a
 read of FETCH_DATA before the fetch completes returns the previous value with
 fetch_valid = 0. A fetch lost to a ``clk_dsp`` reset leaves fetch_valid at 0
 and sets lost.
 
-9.6 Partial frames and spacing
+9.7 Partial frames and spacing
 ------------------------------
 
 A valid low after one or two words discards the partial frame. The lane acts
-on nothing of it, starts no transfer and changes no register, and forwards
-the words in the same way as those of a full frame. A frame that starts a
-transfer less than 12 cycles after the previous one to the same lane is
-dropped with overrun (section 6.3).
+on nothing of it, starts no transfer and changes no register. Its header is
+forwarded rewritten as for a full frame (section 4.3), and its address word
+as received. A frame that starts a transfer less than 12 cycles after the
+previous start in the same lane is dropped with overrun (section 6.3).
 
-9.7 Resets
+9.8 Resets
 ----------
 
 The outcome of each reset is given below.
@@ -602,31 +661,45 @@ The outcome of each reset is given below.
    * - ``rst_dsp_n`` alone
      - Every ``clk_dsp`` register is cleared (run 0, taps 0, TABLE_ADDR 0,
        Dc, Ds and mu 0, FIR_SHIFT 0, SLOPE_LIMIT 0, BIST idle and its results
-       cleared) and ack drops. The data path is cleared, frm_* are ignored,
-       and both buses carry code 0. On the synchronized dsp_reset the ring
-       half drops req and sets lost if a transfer was in flight. Frames that
-       need a transfer are dropped with lost until dsp_reset reads 0 again.
-       The ``clk_dsp`` half leaves reset waiting for req low, so a request
-       served before the reset is never served again. A write is applied
-       once or not at all, never twice or in part. Table SRAM contents are
-       kept.
+       cleared) and ack drops. The data path is cleared, ``frm_*`` are
+       ignored and both buses carry code 0. The tables keep their contents.
+       The ``clk_dsp`` half serves no request until 2 cycles after the reset
+       and until it has seen req low, and STATUS.dsp_reset is 1 until then.
+       On the synchronized dsp_reset the ring half drops req and sets lost
+       if a transfer was in flight, even if its ack was already seen in the
+       same cycle. A lost fetch leaves fetch_valid at 0 and FETCH_DATA as it
+       was. A write is applied once or not at all, never twice or in part,
+       and a write applied just before the reset is then cleared by it.
    * - ``rst_ring_n`` alone
-     - The sticky bits, fetch_valid, FETCH_DATA, BIST_DONE, BIST_PASS, req
-       and the forwarding registers are cleared, and ``ring_out_valid`` and
-       ``ring_out_data`` are 0 during the reset. The ``clk_dsp`` half sees
-       req low and drops ack as usual. A write whose req was seen before the
-       reset is applied once, and its outcome is not reported. The data path
-       runs on.
+     - The sticky bits, fetch_valid, FETCH_DATA, req, the spacing count and
+       the node's framing state are cleared. ``ring_out_valid`` and
+       ``ring_out_data`` are 0 while the synchronized reset is high. The
+       ``clk_dsp`` half sees req low and drops ack as usual. A write whose
+       req was raised before the reset is applied exactly once with its own
+       address and data, because req is high for at least one
+       ``clk_ring`` cycle and the held word is cleared only a cycle after req
+       falls. Its outcome is not reported. STATUS bits 6 and 7, BIST_DONE and
+       BIST_PASS read 0 and are captured again from the held ``clk_dsp``
+       results 3 cycles after the reset ends. The data path runs on.
    * - both together
      - Both domains are cleared as above. The ``clk_dsp`` half finds req low
-       and serves nothing from before the reset.
+       after its reset and serves nothing from before it.
    * - ring reset in mid-frame
-     - The frame is not acted on. After its reset ends the lane forwards
-       every word unchanged and acts on none until it has sampled valid low
-       once, so the rest of the frame passes as a partial frame and the next
-       frame that it acts on starts after an idle cycle.
+     - The frame is not acted on. Words that arrive while the synchronized
+       reset is high are not forwarded, so later lanes see valid low and
+       discard the partial frame. After the reset ends the lane forwards
+       every word unchanged and acts on none until it has sampled valid low.
+       A reset lasts at least 4 cycles and a frame 3 words, so the rest of an
+       interrupted frame has passed during the reset, and a frame that began
+       during the reset leaves the lane as a partial frame.
+   * - header in the first cycles after a ring reset
+     - A frame whose header reaches the lane before it has sampled valid low
+       is forwarded complete and unchanged, and a later lane acts on it with
+       a hop count one too high. Valid must therefore be low at the lane's
+       input for 4 ``clk_ring`` cycles after ``rst_ring_n`` rises.
    * - first access after a reset
-     - After ``rst_ring_n`` the first frame after valid low is served. After
-       ``rst_dsp_n`` a frame that needs a transfer is served once the
-       synchronized dsp_reset reads 0, and ``frm_data`` is used from the
-       first cycle after a start (dpc_lane specification, section 7).
+     - After ``rst_ring_n`` the first frame that follows a cycle of valid
+       low is served. After ``rst_dsp_n`` a frame that needs a transfer is
+       served once the synchronized dsp_reset is 0, and ``frm_data`` is used
+       from the first cycle after a start (dpc_lane specification,
+       section 7).

@@ -328,7 +328,7 @@ BIST, leaves the tables as they are, and ends the crossing's ``clk_dsp`` half
 so that no request is served twice. A ``clk_ring`` reset alone clears the ring
 node, the status registers and the ring half of the crossing, and the data
 path runs on. The outcome at the ports is given in the dpc_lane interface,
-section 9.7.
+section 9.8.
 
 5.3 Crossings
 -------------
