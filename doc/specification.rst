@@ -175,6 +175,36 @@ sum cannot overflow, because 31 taps of magnitude 2048 times 3 reach only
 
 an arithmetic shift that rounds half up, saturated to 16 bits.
 
+The longest-reach tap set (``model/taps.py``) drives the sustained workload.
+It is the least-squares fit, on 4096 evenly spaced frequencies across the
+Nyquist band of 8.5 GBd (up to 4.25 GHz either side of the carrier), of the inverse fibre response
+exp(+j beta2/2 w^2 z), delayed by (TAPS-1)/2 samples. The fibre is standard
+single-mode fibre at 1550 nm with D = 17 ps/(nm km), so beta2 =
+-21.68 ps2/km. Each tap component is rounded to 12 bits at weight 2^-11. The
+reach z is the largest whole kilometre at which the normalized mean-square
+error of the quantized response over the band is at most -20 dB. The shift
+S is the largest value at which at most 0.1% of the I and Q outputs saturate
+over 65,536 random PAM4 symbols (seed 1). The set at 23 taps is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value at 23 taps
+   * - reach
+     - 1852 km (31,484 ps/nm)
+   * - fit error
+     - -20.0 dB
+   * - largest tap component
+     - 552
+   * - FIR shift S
+     - 2
+   * - saturated outputs
+     - none at S = 2 (1.0% at S = 3)
+   * - peak output
+     - 29,772
+
 3.4 Polar conversion
 --------------------
 
@@ -579,9 +609,35 @@ The table read takes 240 ps (derated) of the cycle, which leaves under
 register. The read and address registers are therefore placed at the macro
 pins. The accumulator loop computes A + p[7] with each of the three offsets in
 parallel and selects one by two 12-bit compares of A against the thresholds
-registered at edge 12, about 400 ps at SS. The crossings between ``clk_dsp``
-and ``clk_ring`` are bounded by ``set_max_delay`` with
-``set_false_path -hold``, and each exception carries its reason.
+registered at edge 12, about 400 ps at SS.
+
+11.4 Exceptions
+---------------
+
+The timing exceptions of the ``func`` mode are listed below, each with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Paths
+     - Bound
+     - Reason
+   * - ``clk_ring`` to ``clk_dsp`` and back
+     - ``set_max_delay`` 941 ps, hold false
+     - The handshake holds address and data stable until the synchronized
+       ack returns, and status words are qualified by a synchronized done
+       bit, so a crossing needs a bound and not a setup check.
+   * - ``rst_dsp_n``
+     - ``set_max_delay`` 941 ps, hold false
+     - The input feeds only the first stage of its synchronizer.
+   * - ``rst_ring_n``
+     - ``set_max_delay`` 8 ns, hold false
+     - The input feeds only the first stage of its synchronizer.
+
+The SRAM arcs are derated by 10% in place of the 5% OCV, because their views
+are typical only.
 
 12 Test
 =======
