@@ -57,6 +57,7 @@ class Unwrap:
     def clear(self):
         self.accumulator = 0
         self.previous_angle = 0
+        self.offset = 0
 
     reset = clear
 
@@ -77,8 +78,8 @@ class Unwrap:
         sums = prefix_sums(steps)
         assert max(sums) - min(sums) < TURN
 
-        offset = fold_offset(self.accumulator, sums)
-        phases = [self.accumulator + total + offset for total in sums]
+        self.offset = fold_offset(self.accumulator, sums)
+        phases = [self.accumulator + total + self.offset for total in sums]
         assert all(0 <= phase <= PHASE_MAX for phase in phases)
 
         self.accumulator = phases[-1]

@@ -1,0 +1,55 @@
+// ============================================================================
+// dpc_output.sv    DAC output registers with stop and fill forcing
+// ============================================================================
+
+module dpc_output (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        run,
+  input  logic        start,
+  input  logic [6:0]  delay_cycles,
+  input  logic [63:0] phase_code,
+  input  logic [63:0] amp_code,
+  output logic [63:0] dac_phase,
+  output logic [63:0] dac_amp
+);
+
+  // --------------------------------------------------------------------------
+  // Fill counter
+  // --------------------------------------------------------------------------
+
+  // Loaded at the start edge, while run still reads 0. It then counts the
+  // pipeline depth after the start edge plus the delay line and its two
+  // fill cycles, so the count is Dc + 19.
+  logic [7:0] fill_count;
+  logic       filling;
+  logic       force_zero;
+
+  assign filling    = fill_count != 8'd0;
+  assign force_zero = reset | ~run | filling;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_count <= '0;
+    end else if (start) begin
+      fill_count <= {1'b0, delay_cycles} + 8'd19;
+    end else if (run & filling) begin
+      fill_count <= fill_count - 8'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // DAC registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (force_zero) begin
+      dac_phase <= '0;
+      dac_amp   <= '0;
+    end else begin
+      dac_phase <= phase_code;
+      dac_amp   <= amp_code;
+    end
+  end
+
+endmodule
