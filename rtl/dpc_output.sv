@@ -18,9 +18,8 @@ module dpc_output (
   // Fill counter
   // --------------------------------------------------------------------------
 
-  // Loaded at the start edge, while run still reads 0. It then counts the
-  // pipeline depth after the start edge plus the delay line and its two
-  // fill cycles, so the count is Dc + 19.
+  // Loaded at the start edge, while run still reads 0. Dc + 19 edges are
+  // forced after it: 17 for the pipeline and Dc + 2 for the fill cycles.
   logic [7:0] fill_count;
   logic       filling;
   logic       force_zero;
