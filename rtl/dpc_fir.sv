@@ -24,8 +24,8 @@ module dpc_fir #(
   // ==========================================================================
 
   // Each tree reduces TAPS product rows and one offset row with rows of
-  // 3:2 counters. Three rows are left for the edge 1 register and the last
-  // counter row runs in stage 2.
+  // 3:2 counters, about 120 ps a level at SS with the FAx1 output inverter.
+  // Stage 1 holds the select and LEVELS/2 levels, stage 2 the rest.
 
   function automatic int rows_after(int levels);
     int rows;
@@ -62,6 +62,7 @@ module dpc_fir #(
   localparam int LEVELS  = level_count();
   localparam int HISTORY = TAPS - 1;
   localparam int WINDOW  = TAPS + 7;
+  localparam int SPLIT   = LEVELS / 2;
 
   // Products enter with their bit 13 inverted, so the sign extension of
   // every row folds into this one constant (-TAPS * 2^13 modulo 2^19).
@@ -102,6 +103,17 @@ module dpc_fir #(
   assign pick_single = ~window_zero & ~window_mag3;
   assign pick_triple = ~window_zero & window_mag3;
   assign negate      = ~window_zero & window_sign;
+
+  // Negate flags for the carry slots of the stage 2 counters
+  logic [WINDOW-1:0] negate_delayed;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      negate_delayed <= '0;
+    end else begin
+      negate_delayed <= negate;
+    end
+  end
 
   logic round_up;
 
@@ -161,8 +173,10 @@ module dpc_fir #(
         assign first_carry    = negate[TAPS-1+k] & ~taps[0];
         assign products[TAPS] = {OFFSET[WIDTH-1:2], first_carry, correction[1]};
 
-        // Counter levels of stage 1
-        for (level = 0; level < LEVELS - 1; level++) begin : g_level
+        // Counter levels
+        // The first SPLIT levels run in stage 1 and the rest in stage 2. The
+        // last counter takes the rounding bit in its carry slot.
+        for (level = 0; level < LEVELS; level++) begin : g_level
           localparam int INPUTS  = rows_after(level);
           localparam int GROUPS  = INPUTS / 3;
           localparam int OUTPUTS = INPUTS - GROUPS;
@@ -173,6 +187,8 @@ module dpc_fir #(
           for (r = 0; r < INPUTS; r++) begin : g_input
             if (level == 0) begin : g_products
               assign rows_in[r] = products[r];
+            end else if (level == SPLIT) begin : g_registered
+              assign rows_in[r] = g_level[level-1].g_edge1.stage1_rows[r];
             end else begin : g_previous
               assign rows_in[r] = g_level[level-1].rows_out[r];
             end
@@ -183,44 +199,44 @@ module dpc_fir #(
             logic [WIDTH-1:0] b;
             logic [WIDTH-1:0] c;
             logic [WIDTH-2:0] majority;
+            logic             slot;
 
             assign a        = rows_in[3*g];
             assign b        = rows_in[3*g+1];
             assign c        = rows_in[3*g+2];
             assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
 
+            if (FIRST + g == TAPS - 2) begin : g_round
+              assign slot = round_up;
+            end else if (level < SPLIT) begin : g_early
+              assign slot = correction[FIRST+g+2];
+            end else begin : g_late
+              assign slot = negate_delayed[TAPS-1+k-(FIRST+g+2)];
+            end
+
             assign rows_out[2*g]   = a ^ b ^ c;
-            assign rows_out[2*g+1] = {majority, correction[FIRST+g+2]};
+            assign rows_out[2*g+1] = {majority, slot};
           end
 
           for (r = 3 * GROUPS; r < INPUTS; r++) begin : g_pass
             assign rows_out[r-GROUPS] = rows_in[r];
           end
-        end
 
-        // Edge 1
-        logic [WIDTH-1:0] stage1_a;
-        logic [WIDTH-1:0] stage1_b;
-        logic [WIDTH-1:0] stage1_c;
+          // Edge 1
+          if (level == SPLIT - 1) begin : g_edge1
+            logic [WIDTH-1:0] stage1_rows [0:OUTPUTS-1];
 
-        always_ff @(posedge clk) begin
-          if (clear) begin
-            stage1_a <= '0;
-            stage1_b <= '0;
-            stage1_c <= '0;
-          end else begin
-            stage1_a <= g_level[LEVELS-2].rows_out[0];
-            stage1_b <= g_level[LEVELS-2].rows_out[1];
-            stage1_c <= g_level[LEVELS-2].rows_out[2];
+            always_ff @(posedge clk) begin
+              for (int i = 0; i < OUTPUTS; i++) begin
+                if (clear) begin
+                  stage1_rows[i] <= '0;
+                end else begin
+                  stage1_rows[i] <= rows_out[i];
+                end
+              end
+            end
           end
         end
-
-        // Last counter row
-        logic [WIDTH-1:0] stage2_sum_next;
-        logic [WIDTH-2:0] stage2_majority;
-
-        assign stage2_sum_next = stage1_a ^ stage1_b ^ stage1_c;
-        assign stage2_majority = (stage1_a[WIDTH-2:0] & stage1_b[WIDTH-2:0]) | (stage1_a[WIDTH-2:0] & stage1_c[WIDTH-2:0]) | (stage1_b[WIDTH-2:0] & stage1_c[WIDTH-2:0]);
 
         // Edge 2
         logic [WIDTH-1:0] stage2_sum;
@@ -231,8 +247,8 @@ module dpc_fir #(
             stage2_sum   <= '0;
             stage2_carry <= '0;
           end else begin
-            stage2_sum   <= stage2_sum_next;
-            stage2_carry <= {stage2_majority, round_up};
+            stage2_sum   <= g_level[LEVELS-1].rows_out[0];
+            stage2_carry <= g_level[LEVELS-1].rows_out[1];
           end
         end
 
