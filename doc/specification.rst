@@ -236,7 +236,10 @@ chosen per cycle from the accumulator A:
 * F = +2048 when A + min(p) < 0,
 * F = 0 otherwise.
 
-The sample phases are phase[k] = A + p[k] + F, all in 0 to 4095, and A takes
+The hardware registers the thresholds T_high = 4095 - max(p, 0) and
+T_low = -min(p, 0) at edge 12 and compares A against them at edge 13
+(F = -2048 when A > T_high, +2048 when A < T_low), which selects the same
+offset. The sample phases are phase[k] = A + p[k] + F, all in 0 to 4095, and A takes
 phase[7]. The phase code of sample k is phase[k] >> 4. The prefix sums of a
 cycle span at most 7L = 1792 units, less than one turn, so one offset always
 brings all eight phases into range. A and the previous angle reset and clear
@@ -245,13 +248,53 @@ to zero, and the previous angle is the unclamped angle a[7].
 3.6 Alignment delay and Farrow
 ------------------------------
 
-The amplitude code of each sample is delayed by 8 Dc + Ds + mu/256 samples
-relative to its phase code. Dc is set by the distance of the write and read
-addresses of the two delay SRAMs, which hold lanes 0 to 3 and 4 to 7
-(16 bits each, lane k at bits 16k+15:16k of its SRAM). Ds selects a window of
-eight samples offset by 0 to 7 samples, and a second-order (three-point)
-Farrow filter interpolates by mu. Its result is rounded and saturated to the
-8-bit amplitude code.
+The amplitude code x[n] of sample n = 8c + k (16 bits, from the table entry)
+is delayed by i + f samples relative to its phase code, with i = 8 Dc + Ds
+and f = mu/256. The output of lane k interpolates between x[n-i] (newest),
+x[n-i-1] and x[n-i-2] (oldest).
+
+The delay SRAMs hold one word of eight samples per cycle, lanes 0 to 3 in
+SRAM 0 and lanes 4 to 7 in SRAM 1 (lane k at bits 16k+15:16k of its SRAM).
+The write address steps by one each cycle from 0 after a clear. The read
+address trails the write address by Dc + 1 at every SRAM edge, so the word of
+cycle c is read at the edge that writes the word of cycle c + Dc + 1. At
+Dc = 127 both ports address one word and the SRAM returns the old word.
+The read register and two older registers hold the word read, the
+word before it and the last sample of the word before that, a span of 17
+samples in which span sample s is x[8(c - Dc) - 9 + s]. The window select at
+edge 11 takes the ten span samples from s = 7 - Ds, so window sample m is
+x[8(c - Dc) - Ds - 2 + m] and lane k uses window samples k + 2, k + 1 and k.
+
+The Farrow filter evaluates the three-point Lagrange interpolator
+
+  y = x0 + f (x1 - x0) + f (f - 1)/2 (x0 - 2 x1 + x2),
+
+with x0 = x[n-i], x1 = x[n-i-1] and x2 = x[n-i-2], in the fixed-point steps
+given below. All shifts are arithmetic and round toward minus infinity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 12
+     - c0 = x0, g = (x0 - x1) >> 2 (15 bits), d2 = (x0 - 2 x1 + x2) >> 5
+       (13 bits)
+   * - 13
+     - slope = (-64 g - (256 - mu) d2 + 40 - ((256 - mu) >> 1)) >> 7
+       (15 bits)
+   * - 14
+     - r = (32 c0 + mu slope + 4096) >> 13 (11 bits)
+   * - 15
+     - amp_code = r saturated to 0 to 255
+   * - 16
+     - balance register
+
+The constant 40 - ((256 - mu) >> 1) adds half a unit and removes the mean
+truncation of g and d2, so the value before the last rounding is within
+6 LSB (of the 16-bit code) of the exact interpolator. At mu = 0 the result
+is (x0 + 128) >> 8 saturated to 255, the 16-bit code rounded half up.
 
 3.7 Output
 ----------
