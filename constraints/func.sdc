@@ -1,0 +1,90 @@
+# ============================================================================
+# func.sdc    Functional mode constraints of dpc_lane (ps, fF)
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ---- Clocks -------------------------------------------------------------------
+
+set dsp_period  941
+set ring_period 8000
+
+create_clock -name clk_dsp  -period $dsp_period  [get_ports clk_dsp]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---- Mode ---------------------------------------------------------------------
+
+# Functional mode: scan shift is off, so every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+
+# ---- Drivers and loads --------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  [all_inputs]
+set_load 4  [all_outputs]
+set_load 10 [get_ports {dac_amp[*] dac_phase[*]}]
+
+# ---- Derates ------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs carry twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+
+# ---- clk_dsp interfaces -------------------------------------------------------
+
+set dsp_outside [at_mean_arrival clk_dsp]
+
+set framer_inputs [get_ports {frm_data[*] frm_valid}]
+set_input_delay {*}$dsp_outside -max 375 $framer_inputs
+set_input_delay {*}$dsp_outside -min 0   $framer_inputs
+
+set dac_outputs [get_ports {dac_amp[*] dac_phase[*]}]
+set_output_delay {*}$dsp_outside -max 470 $dac_outputs
+set_output_delay {*}$dsp_outside -min 0   $dac_outputs
+
+# ---- clk_ring interfaces ------------------------------------------------------
+
+set ring_outside [at_mean_arrival clk_ring]
+
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# ---- Asynchronous inputs ------------------------------------------------------
+
+# Each reset input feeds only the first stage of its own synchronizer, so it is
+# bounded to one period of that domain instead of timed against a clock
+set_max_delay -ignore_clock_latency $dsp_period -from [get_ports rst_dsp_n]
+set_false_path -hold -from [get_ports rst_dsp_n]
+
+# As above, in the clk_ring domain
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# ---- Crossings between clk_dsp and clk_ring -----------------------------------
+
+# The handshake holds address and data stable until the synchronized acknowledge
+# returns, and status words are qualified by a synchronized done bit, so a
+# crossing needs only a bound, one clk_dsp period, instead of a setup check
+set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_dsp]  -to [get_clocks clk_ring]
+
+# The clocks are asynchronous, so a hold check across them has no meaning
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp]  -to [get_clocks clk_ring]

@@ -1,0 +1,131 @@
+# ============================================================================
+# common.tcl    Design loading and reports shared by the stages
+# ============================================================================
+
+set build   $::env(BUILD)
+set reports $build/reports
+
+# ---- Loading ------------------------------------------------------------------
+
+proc read_libraries {} {
+  source $::env(PLATFORM_TCL)
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+  source $::env(SET_RC_TCL)
+  # The resizer keeps off the same cells as synthesis, less the scan flops
+  # that the swap put in and that it may size
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ne "SDF*"} {
+      set_dont_use $pattern
+    }
+  }
+}
+
+proc load_stage {database} {
+  read_libraries
+  read_db $::env(BUILD)/$database
+  read_constraints
+}
+
+# ---- Keep-out and pins ----------------------------------------------------------
+
+# Keep-out box in microns, {x1 y1 x2 y2}, at the north-east corner of the core
+proc keepout_box {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set size  $::env(KEEPOUT_SIZE)
+  set x2 [expr {[$core xMax] / double($dbu)}]
+  set y2 [expr {[$core yMax] / double($dbu)}]
+  return [list [expr {$x2 - $size}] [expr {$y2 - $size}] $x2 $y2]
+}
+
+proc pin_constraints {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set die_width  [expr {[$die xMax] / double($dbu)}]
+  set die_height [expr {[$die yMax] / double($dbu)}]
+  set core_x1    [expr {[$core xMin] / double($dbu)}]
+  set core_y1    [expr {[$core yMin] / double($dbu)}]
+  set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+  lassign [keepout_box] keepout_x1 keepout_y1
+  set fir_end [expr {$core_x1 + $::env(FIR_SHARE) * $core_width}]
+  set east_middle [expr {($core_y1 + $keepout_y1) / 2}]
+
+  # Framer inputs on the west edge, at the input register
+  set_io_pin_constraint -pin_names [get_ports {frm_data[*] frm_valid}] \
+    -region left:[expr {0.25 * $die_height}]-[expr {0.75 * $die_height}]
+
+  # DAC outputs on the east edge below the keep-out, amplitude under phase
+  set_io_pin_constraint -pin_names [get_ports {dac_amp[*]}] \
+    -region right:[expr {$core_y1 + 1}]-[expr {$east_middle - 0.5}]
+  set_io_pin_constraint -pin_names [get_ports {dac_phase[*]}] \
+    -region right:[expr {$east_middle + 0.5}]-[expr {$keepout_y1 - 1}]
+
+  # Clock root and its reset next to the keep-out
+  set_io_pin_constraint -pin_names [get_ports clk_dsp] \
+    -region top:[expr {$keepout_x1 - 2}]-[expr {$keepout_x1 - 1}]
+  set_io_pin_constraint -pin_names [get_ports rst_dsp_n] \
+    -region top:[expr {$keepout_x1 - 6}]-[expr {$keepout_x1 - 3}]
+
+  # Ring, its clock and reset over the control strip
+  set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n}] \
+    -region top:[expr {$fir_end}]-[expr {$keepout_x1 - 8}]
+
+  # Test pins over the FIR
+  set_io_pin_constraint -pin_names [get_ports {scan_*}] \
+    -region top:[expr {$core_x1 + 4}]-[expr {$fir_end - 4}]
+}
+
+proc place_io {} {
+  pin_constraints
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.2
+}
+
+# ---- Reports ------------------------------------------------------------------
+
+proc utilization_report {stage} {
+  set block [ord::get_db_block]
+  set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set core  [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu2}]
+  set keepout_area [expr {$::env(KEEPOUT_SIZE) ** 2}]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu2}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  set utilization [expr {100 * ($cells + $macros) / ($core_area - $keepout_area)}]
+  set text [format "%-10s cells %6d  cell area %8.1f um2  macros %7.1f um2  core %8.1f um2  utilization %5.1f%% (core less keep-out)" \
+    $stage $count $cells $macros $core_area $utilization]
+  puts $text
+  return $text
+}
+
+proc timing_report {stage} {
+  set file $::reports/$stage.timing.rpt
+  report_tns > $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  puts "$stage: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+}

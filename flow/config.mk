@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk    ORFS settings of the dpc_lane block
+# ============================================================================
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ---- Design -----------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = dpc_lane
+export DESIGN_NICKNAME = dpc_lane
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export TAPS               ?= 23
+export VERILOG_TOP_PARAMS  = TAPS $(TAPS)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export TABLE_MACRO = fakeram7_256x32
+export DELAY_MACRO = fakeregfile_128x64
+export MACRO_LEFS  = $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef $(PLATFORM_DIR)/lef/$(DELAY_MACRO).lef
+export MACRO_LIBS  = $(PLATFORM_DIR)/lib/NLDM/$(TABLE_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(DELAY_MACRO).lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# The macros have a typical view only, so the same file serves both corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ---- Synthesis --------------------------------------------------------------
+
+# Map at the slow corner; the platform's default is the fast one
+export CORNER = WC
+
+# The stock full and half adder map and ABC inside synth gave slow adder trees
+# at this size, so adders go through ABC's delay mapping instead
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# ABC targets the clk_dsp period less the setup uncertainty
+export ABC_CLOCK_PERIOD_IN_PS = 913
+
+# ---- Floorplan --------------------------------------------------------------
+
+# Utilization is judged on the core less the keep-out, taps and macros in
+export TARGET_UTILIZATION = 54
+export CORE_ASPECT        = 1.5
+export CORE_MARGIN        = 2.16
+export KEEPOUT_SIZE       = 30
+
+# Cell area from the scan netlist to the routed layout (clock tree, hold
+# buffers at the SRAM pins and on shift paths, repair)
+export CELL_GROWTH = 1.15
+
+# A fixed core width (um) overrides the derived one once the RTL is frozen
+export CORE_WIDTH ?=
+
+# Halo of a macro edge that carries pins: floor area that the logic of one pin
+# needs (register and about five hold buffers at half density), over the edge
+export PIN_FLOOR_AREA = 1.2
+export HALO_MINIMUM   = 4.0
+export HALO_SIDE      = 1.0
+
+# West region that holds the FIR and tap bank, as a share of the core width
+export FIR_SHARE = 0.44
+
+# ---- Power grid -------------------------------------------------------------
+
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn_grid.tcl
+
+# ---- Placement --------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.62
+export SETUP_SLACK_MARGIN = 0
+
+# SLVT cells with this much slack (ps) go back to LVT, down to the share (%)
+export SLVT_SHARE      = 20
+export SLVT_SWAP_SLACK = 80
+
+# Trial global route after placement, for the congestion report only
+export PLACE_CONGESTION = 1

@@ -1,0 +1,245 @@
+# ============================================================================
+# floorplan.tcl    Outline, keep-out, macros, scan flops, taps and pins
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+read_libraries
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_verilog $build/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set dbu2  [expr {double($dbu) ** 2}]
+
+# ---- Outline ------------------------------------------------------------------
+
+# Cell area of the scan netlist, then its growth to the routed layout
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu2}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFF([HL])Q(N?)x(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge inverted drive vt]} {
+      set twin [[ord::get_db] findMaster SDF${edge}x${drive}_$vt]
+      set cell_area [expr {$cell_area + ([$twin getWidth] - [$master getWidth]) * double([$master getHeight]) / $dbu2}]
+    }
+  }
+}
+set planned_area [expr {$cell_area * $::env(CELL_GROWTH) + $macro_area}]
+set keepout_area [expr {$::env(KEEPOUT_SIZE) ** 2}]
+set core_area    [expr {$planned_area / ($::env(TARGET_UTILIZATION) / 100.0) + $keepout_area}]
+
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite $::env(PLACE_SITE)]] ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+if {$::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+} else {
+  set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+}
+set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
+
+# Width on the site grid, height in whole pairs of rows so both edges are VSS
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set margin      $::env(CORE_MARGIN)
+
+initialize_floorplan \
+  -site $::env(PLACE_SITE) \
+  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+set core [$block getCoreArea]
+set core_x1 [expr {[$core xMin] / double($dbu)}]
+set core_y1 [expr {[$core yMin] / double($dbu)}]
+set core_x2 [expr {[$core xMax] / double($dbu)}]
+set core_y2 [expr {[$core yMax] / double($dbu)}]
+set core_width  [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+puts [format "Core %.3f x %.3f um for %.0f um2 of planned cells and macros" $core_width $core_height $planned_area]
+
+# ---- Keep-out -----------------------------------------------------------------
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+lassign [keepout_box] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set die [$block getDieArea]
+
+odb::dbBlockage_create $block [dbu $keepout_x1] [dbu $keepout_y1] [dbu $keepout_x2] [dbu $keepout_y2]
+
+# Routing blockages reach the die edge, so no wire passes beside the core either
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [dbu $keepout_x1] [dbu $keepout_y1] [$die xMax] [$die yMax]
+}
+
+# Rows stop at the keep-out, so no tap or endcap lands in it
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  set row_y  [lindex $origin 1]
+  if {$row_y + [$site getHeight] <= [dbu $keepout_y1]} continue
+  set row_x  [lindex $origin 0]
+  set sites  [expr {([dbu $keepout_x1] - $row_x) / [$site getWidth]}]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# ---- Macros -------------------------------------------------------------------
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+set tables [macros_of $::env(TABLE_MACRO)]
+set delays [macros_of $::env(DELAY_MACRO)]
+if {[llength $tables] != 8 || [llength $delays] != 2} {
+  error "expected 8 $::env(TABLE_MACRO) and 2 $::env(DELAY_MACRO), found [llength $tables] and [llength $delays]"
+}
+
+# Depth in front of a macro's pin edge: its live pins (tied ones left out) each
+# need PIN_FLOOR_AREA of floor, spread along the edge
+proc pin_halo {instances} {
+  set depth $::env(HALO_MINIMUM)
+  foreach inst $instances {
+    set master [$inst getMaster]
+    set edge [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set live 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        incr live
+      }
+    }
+    set depth [expr {max($depth, $live * $::env(PIN_FLOOR_AREA) / $edge)}]
+  }
+  return $depth
+}
+
+set table_halo [pin_halo $tables]
+set delay_halo [pin_halo $delays]
+set side_halo  $::env(HALO_SIDE)
+puts [format "Pin-edge halo: table %.2f um, delay %.2f um" $table_halo $delay_halo]
+
+set table_master [[lindex $tables 0] getMaster]
+set delay_master [[lindex $delays 0] getMaster]
+set table_width  [expr {[$table_master getWidth] / double($dbu)}]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+set delay_width  [expr {[$delay_master getWidth] / double($dbu)}]
+
+if {$core_height < 2 * $table_height + 2 * $side_halo + 4 * $row_height} {
+  error [format "core height %.2f um leaves no band between the table rows" $core_height]
+}
+
+# A pair is MY (pins east) and R0 (pins west) facing one channel
+proc place_pair {left right x y width channel} {
+  set site_width $::site_width
+  set x [expr {round($x / $site_width) * $site_width}]
+  set right_x [expr {round(($x + $width + $channel) / $site_width) * $site_width}]
+  place_macro -macro_name [$left getName]  -location [list $x $y]       -orientation MY
+  place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0
+  return [expr {$right_x + $width}]
+}
+
+# Regions west to east: FIR, polar, delay and Farrow, unwrap and outputs
+set fir_end    [expr {$core_x1 + $::env(FIR_SHARE) * $core_width}]
+set delay_span [expr {2 * $delay_width + 2 * $delay_halo}]
+set east_strip [expr {$core_width * 10.0 / 172}]
+set delay_x    [expr {$core_x2 - $east_strip - $delay_span - $side_halo}]
+
+# Table rows: two pairs back to back, centred between the FIR and the delay pair
+set table_channel [expr {2 * $table_halo}]
+set row_span      [expr {4 * $table_width + 2 * $table_channel}]
+set table_x       [expr {($fir_end + $delay_x - $row_span) / 2}]
+if {$table_x < $fir_end} {
+  error [format "table rows (%.1f um) do not fit between the FIR and the delay pair" $row_span]
+}
+set south_y $core_y1
+# place_macro puts the pins on the 48 nm track grid, which could push a macro
+# flush with the north edge out of the core, so that row starts a track lower
+set north_y [expr {floor(($core_y2 - $table_height) / 0.048) * 0.048}]
+
+set x $table_x
+foreach {left right} [lrange $tables 0 3] {
+  set x [place_pair $left $right $x $south_y $table_width $table_channel]
+}
+set x $table_x
+foreach {left right} [lrange $tables 4 7] {
+  set x [place_pair $left $right $x $north_y $table_width $table_channel]
+}
+
+place_pair {*}$delays $delay_x $south_y $delay_width [expr {2 * $delay_halo}]
+
+foreach inst [concat $tables $delays] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ---- Scan flops ---------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scan_replace.tcl
+
+# ---- Taps ---------------------------------------------------------------------
+
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $side_halo \
+  -halo_width_y $side_halo
+
+# ---- Pins ---------------------------------------------------------------------
+
+place_io
+
+# ---- Results ------------------------------------------------------------------
+
+set summary [utilization_report floorplan]
+set planned [expr {100 * $planned_area / ($core_width * $core_height - $keepout_area)}]
+set file [open $reports/floorplan.rpt w]
+puts $file $summary
+puts $file [format "outline    core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+puts $file [format "planned    utilization %.1f%% after growth %.2f, target %s%%" $planned $::env(CELL_GROWTH) $::env(TARGET_UTILIZATION)]
+puts $file [format "halos      table %.2f um, delay %.2f um, side %.2f um" $table_halo $delay_halo $side_halo]
+close $file
+
+write_db $build/2_floorplan.odb

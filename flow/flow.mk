@@ -1,0 +1,96 @@
+# ============================================================================
+# flow.mk    Synthesis, floorplan, power grid and placement targets
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/dpc_lane
+THREADS   ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+BUILD  := $(abspath $(BUILD_DIR))
+STAMPS := $(BUILD)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin and would stop the flop swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD)/orfs \
+	NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	BUILD=$(BUILD)
+
+# Run one of the project's stage scripts in openroad with the ORFS settings
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) >$(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(1).time
+endef
+
+# ---- Content stamps -----------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs (files and the config sections it
+# reads) and is rewritten only when that hash changes, so make reruns a stage
+# on a change of content, never of date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   awk -v want='|$(2)|' '/^# ---- /{ title = $$0; sub(/^# ---- /, "", title); sub(/ -+$$/, "", title); next } \
+	     index(want, "|" title "|")' flow/config.mk; \
+	   echo '$(3)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+STAGE_COMMON := flow/common.tcl constraints/func.sdc
+
+$(STAMPS)/synth.hash: $(RTL_FILES) constraints/func.sdc FORCE
+	$(call stamp,synth,Design|Synthesis,$(DONT_USE) $(abspath $(RTL_FILES)))
+
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v $(STAGE_COMMON) flow/floorplan.tcl flow/scan_replace.tcl FORCE
+	$(call stamp,floorplan,Design|Floorplan,$(THREADS))
+
+$(STAMPS)/pdn.hash: $(BUILD)/2_floorplan.odb $(STAGE_COMMON) flow/pdn.tcl flow/pdn_grid.tcl FORCE
+	$(call stamp,pdn,Design|Floorplan|Power grid,$(THREADS))
+
+$(STAMPS)/place.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place.tcl FORCE
+	$(call stamp,place,Design|Floorplan|Placement,$(THREADS))
+
+.PHONY: FORCE
+FORCE:
+
+# ---- Stages -------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn place place-ci clean-flow
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(ORFS) clean_synth synth >$(BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/1_synth.time
+	cp $(BUILD)/orfs/results/asap7/dpc_lane/base/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/asap7/dpc_lane/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call stage,floorplan)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call stage,pdn)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place.hash
+	$(call stage,place)
+
+# The CI's placement: the whole flow to placement, then the floorplan check
+place-ci: place
+	python3 scripts/check_floorplan.py --build $(BUILD)
+
+clean-flow:
+	rm -rf $(BUILD)
