@@ -208,20 +208,119 @@ over 65,536 random PAM4 symbols (seed 1). The set at 23 taps is given below.
 3.4 Polar conversion
 --------------------
 
-Each of the eight samples has its own ``dpc_polar_lane`` and table SRAM. The
-pair (fir_i, fir_q) is folded into the first octant by its signs and by a
-swap so that 0 <= Q <= I, and the top bits of the folded pair form the
-8-bit table address. Each 32-bit entry holds the amplitude drive code in
-bits 31:16 and the angle field in bits 15:0. The angle field carries the
-coarse angle and the micro-rotation directions that reach it. The CORDIC
-applies those directions, repeats the last table-decided iteration so that
-the ranges of neighbouring cells overlap, and decides the remaining
-iterations in three stages. The angle is assembled from the coarse angle,
-the fine angle and the octant.
+Each of the eight samples has its own ``dpc_polar_lane`` and table SRAM, and
+the eight tables hold identical contents. An input of exactly zero
+(I = Q = 0) gives amplitude 0 and angle 0, because it clears the entry
+register.
 
-The angle error against atan2 must be at most 2 units for every sample whose
-magnitude is above 1/8 of full scale. The eight tables hold identical
-contents.
+**Fold (edge 4).** The pair (I, Q) is folded into the octant 0 <= y <= x
+with x = min(abs(I), 32767) and y = min(abs(Q), 32767), both 15-bit
+unsigned, so -32768 is taken as -32767. The two are swapped when y > x. The
+octant bits (swap, I negative, Q negative) travel with the sample. The table
+address is
+
+  address = k * k + max(w - 1, 0), with k = x[14:11] and w = {y[14:11], x[10]}.
+
+Column pair k covers 2048 codes of x and holds 2k + 1 cells. Below y = 2048
+the pair is one cell of 2048 x 2048 codes, and above it each column of 1024
+codes of x has cells of 2048 codes of y. The 16 pairs fill the 256 addresses
+exactly, and every address is reached.
+
+**Entry.** The table entry format is given below. A direction bit of 1 means
+a clockwise rotation, so the coarse angle is the sum of plus or minus
+atan(1/2) and plus or minus atan(1/4), of magnitude 12.53 or 40.60 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:16
+     - amplitude drive code, 16-bit unsigned
+   * - 15:2
+     - coarse angle, 14-bit two's complement in units of 2^-16 turn
+   * - 1
+     - direction of the rotation by atan(1/4)
+   * - 0
+     - direction of the rotation by atan(1/2)
+
+The contents are computed by ``model/tables.py``. The intensity modulator is
+taken as a push-pull Mach-Zehnder biased at null, with field sin(pi/2 v) for
+a normalized drive v, so the amplitude code of a cell is
+round(65535 (2/pi) asin(min(r/32768, 1))), rounded half up, where r is the
+magnitude of the centroid of the cell's folded integer points. The CORDIC
+converges for a residual of at most atan(1/4) + atan(2^-3) + ... +
+atan(2^-8) + atan(2^-8) = 28.32 degrees. Of the four coarse angles, the
+table takes the one whose range holds the cell's angles with the largest
+margin, counting only the part of the cell above magnitude 4096, or the
+whole cell when none of it is. The coarse angle is stored as
+round(angle / 2 pi 2^16).
+
+**CORDIC (edges 7 to 9).** The CORDIC works on x and y shifted left by two
+guard bits, x as 18-bit unsigned and y as 18-bit two's complement, both
+wrapping. A clockwise rotation by atan(2^-i) gives x + (y >> i) and
+y - (x >> i), and an anticlockwise one x - (y >> i) and y + (x >> i), with
+arithmetic shifts. A decided rotation is clockwise when y >= 0. Each
+rotation adds its angle alpha(i) = round(atan(2^-i) / 2 pi 2^16) to the
+angle when clockwise and subtracts it otherwise. The schedule is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Work
+   * - 7
+     - rotations by atan(1/2) and atan(1/4) in the table's directions, then
+       atan(1/4) again with its direction decided, and the coarse angle
+       loaded into the angle
+   * - 8
+     - rotations by atan(2^-3), atan(2^-4) and atan(2^-5), decided
+   * - 9
+     - rotations by atan(2^-6), atan(2^-7) and atan(2^-8), decided, and a
+       last decision that adds plus or minus alpha(9) without a rotation
+   * - 10
+     - angle assembly and unfold
+
+The rotation angles in units of 2^-16 turn are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10 10 10 10 10
+
+   * - i
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - alpha(i)
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+
+**Unfold (edge 10).** The folded angle a is a 16-bit two's complement value
+in units of 2^-16 turn. With negate = swap XOR (I negative) XOR
+(Q negative), the quarter is 2 - swap when I is negative and swap otherwise,
+and it is negated (modulo 4) when Q is negative. The turn is
+t = (plus or minus a + 2^14 quarter) modulo 2^16, with a negated when negate
+is 1, and the output angle is ((t + 16) modulo 2^16) >> 5, an 11-bit angle
+rounded half up and wrapped.
+
+The angle error against atan2 must be at most 2 units of 2^-11 turn for
+every input whose magnitude is above 4096 (1/8 of full scale).
 
 3.5 Phase unwrap
 ----------------
