@@ -570,8 +570,14 @@ the 30 x 30 um keep-out. The first estimate is derived below.
      - 19,364 um2
    * - core at 3:2
      - 170.4 x 113.6 um
+   * - die, 2.16 um margin (8 rows) on each side
+     - 174.7 x 117.9 um
 
-Sign-off's own ``utilisation_pct`` counts the keep-out as core and reads
+The flow takes the cell area of the scan netlist times 1.15 for the growth
+to the routed layout (clock tree, hold buffers and repair), and rounds the
+core to the site width and to whole pairs of rows. The keep-out is the
+north-east 30 x 30 um of the core, and its routing blockages reach the die
+edge. Sign-off's own ``utilisation_pct`` counts the keep-out as core and reads
 51.5% on this estimate, 2.5 points lower, so the project's floorplan check
 gives the figure that is judged. The keep-out has placement and routing
 blockages on M1 to M9, and the grid is cut around it.
@@ -644,7 +650,7 @@ Neither the DAC registers nor the SRAM clocks are gated.
 --------------------------
 
 VDD and VSS bumps lie on a 50 um grid aligned to the die's south-west
-corner, with centres at (25 + 50i, 25 + 50j) um and VDD where i + j is even.
+corner (die coordinates), with centres at (25 + 50i, 25 + 50j) um and VDD where i + j is even.
 On the first outline the die holds the bumps listed below, and none lies in
 the keep-out. A bump inside the keep-out would belong to the PLL and is never
 a feed point.
@@ -670,10 +676,46 @@ square at its centre, and never all the block's straps.
 -----------
 
 The grid has M1 and M2 rails on every row, M5, M6 and M7 straps, and an M8
-and M9 mesh that carries power only and is fed at the bumps. M8 and M9 each
-give at least 30% of the layer to each rail. The M5 to M7 strap pitch over
-the FIR is set from the power map, as switched capacitance per unit area from
-the workload's activity, and those straps are kept as sparse as the drop
+and M9 mesh that carries power only and is fed at the bumps. M8 and M9 must
+each give at least 30% of the layer to each rail, because at 20% the upper
+mesh alone drops 3.1%. The straps are given below (widths and pitches in um,
+one pitch holding one VDD and one VSS strap).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width
+     - Pitch
+     - Share of the layer per rail
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - 0.120
+     - 5.40
+     - 2.2%
+   * - M6
+     - 0.288
+     - 5.40
+     - 5.3%
+   * - M7
+     - 0.544
+     - 10.80
+     - 5.0%
+   * - M8
+     - 1.600
+     - 4.80
+     - 33%
+   * - M9
+     - 1.600
+     - 4.80
+     - 33%
+
+The M5 to M7 strap pitch over the FIR is set from the power map, as switched
+capacitance per unit area from the workload's activity, and those straps are kept as sparse as the drop
 allows so that the adder trees can still route. Signal routing uses M1 to
 M7 only.
 
@@ -707,7 +749,8 @@ The first estimate is given below.
      - 26 to 43 mA
 
 The critical point is the north-west corner, under the FIR and the control
-strip, 84 and 92 um from the two nearest VDD bumps. The east strip is closer
+strip, 83 and 94 um from the two nearest VDD bumps at (75, 75) and
+(25, 25). The east strip is closer
 to a bump and carries less current.
 
 11 Timing
