@@ -904,7 +904,34 @@ selected by ``+test=`` and are listed below.
        states with run at 1, and an access in the first cycle after each
        reset
 
-13.2 Model tests
+13.2 Unit benches
+-----------------
+
+Each unit is also checked on its own under Verilator against the reference
+model. The benches are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bench
+     - Covers
+   * - ``tests/unit/fir/run_fir.py``
+     - input register, tap bank and FIR, bit for bit at 15, 23 and 31 taps
+   * - ``tests/unit/polar/run_polar.py``
+     - fold, table read, CORDIC and angle of ``dpc_polar_lane``
+   * - ``tests/unit/unwrap/run_unwrap.py``
+     - ``dpc_unwrap`` and ``dpc_output`` with the fill count
+   * - ``tests/unit/delay/run_delay.py``
+     - delay line, window select and Farrow
+   * - ``tests/unit/control/run.sh``
+     - two lanes of the control strip (ring node, handshake, configuration,
+       BIST): hop count and done bit, split reads, taps and table, overrun,
+       rejections, partial frames, a ring reset in mid-frame, a
+       ``clk_dsp`` reset in each cycle of a transfer, ring reset sweeps,
+       access after each reset, BIST and a stuck bit
+
+13.3 Model tests
 ----------------
 
 The reference model is the Python package ``model``, run with
@@ -916,9 +943,19 @@ The reference model is the Python package ``model``, run with
 
    * - Test
      - Covers
+   * - ``model/tests/test_fir.py``
+     - Gray decode, rounding and saturation of the shift, the triple and
+       sum widths, the FIR against a plain convolution, the zero history
+       after reset and the longest-reach set
    * - ``model/tests/test_polar.py``
-     - every table cell above 1/8 of full scale swept against the angle
-       bound of 2 units
+     - table format, every address reached, the fold of -32768, zero input,
+       no data-path wrap, every cell above magnitude 4096 swept in all
+       eight octants against the bound of 2 units (DR-6), and a corrupted
+       entry caught by the sweep
    * - ``model/tests/test_unwrap.py``
-     - one fold per cycle near both range edges, the prefix-sum span below
-       one turn for every slope limit, clear to the reset state
+     - one fold per cycle near both range edges (DR-7), the prefix-sum span
+       below one turn for every slope limit, clear to the reset state
+   * - ``model/tests/test_delay.py``
+     - rounding of the 8-bit code, exactness at mu = 0, the 6 LSB error
+       against the Lagrange value, ramps and parabolas, saturation, the
+       register widths and whole-cycle and whole-sample delays
