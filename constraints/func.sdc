@@ -66,14 +66,34 @@ set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
+# ---- Scan ports ---------------------------------------------------------------
+
+# The chains are stitched by the flow; in this mode the scan ports carry the
+# functional port budgets of their chain's clock
+set dsp_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set dsp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$dsp_outside  -max 375  $dsp_scan_in
+set_input_delay  {*}$dsp_outside  -min 0    $dsp_scan_in
+set_output_delay {*}$dsp_outside  -max 470  $dsp_scan_out
+set_output_delay {*}$dsp_outside  -min 0    $dsp_scan_out
+
+set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
+
 # ---- Asynchronous inputs ------------------------------------------------------
 
-# Each reset input feeds only the first stage of its own synchronizer, so it is
-# bounded to one period of that domain instead of timed against a clock
+# Each reset input feeds only the first stage of its own synchronizer, so its
+# delay from the domain's clock only places it, and the path is bounded to
+# one period of that domain instead of timed against the clock
+set_input_delay {*}$dsp_outside 0 [get_ports rst_dsp_n]
 set_max_delay -ignore_clock_latency $dsp_period -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 
 # As above, in the clk_ring domain
+set_input_delay {*}$ring_outside 0 [get_ports rst_ring_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 

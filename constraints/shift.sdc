@@ -1,0 +1,107 @@
+# ============================================================================
+# shift.sdc    Scan shift mode constraints of dpc_lane (ps, fF)
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ---- Clocks -------------------------------------------------------------------
+
+set dsp_period  10000
+set ring_period 10000
+
+create_clock -name clk_dsp  -period $dsp_period  [get_ports clk_dsp]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---- Mode ---------------------------------------------------------------------
+
+# Shift mode: every scan flop takes SI, and every clock gate is held open
+set_case_analysis 1 [get_ports scan_en]
+
+# ---- Drivers and loads --------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  [all_inputs]
+set_load 4  [all_outputs]
+set_load 10 [get_ports {dac_amp[*] dac_phase[*]}]
+
+# ---- Derates ------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs carry twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+
+# ---- Scan chains --------------------------------------------------------------
+
+# Chains 0 to 6 hold the clk_dsp flops and chain 7 the clk_ring flops
+set dsp_outside  [at_mean_arrival clk_dsp]
+set ring_outside [at_mean_arrival clk_ring]
+
+set dsp_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set dsp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$dsp_outside  -max 4000 $dsp_scan_in
+set_input_delay  {*}$dsp_outside  -min 0    $dsp_scan_in
+set_output_delay {*}$dsp_outside  -max 4000 $dsp_scan_out
+set_output_delay {*}$dsp_outside  -min 0    $dsp_scan_out
+
+set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
+
+# ---- Functional ports ---------------------------------------------------------
+
+# Budgets as in the functional mode, so every port keeps its checks at the
+# slower shift clock
+set framer_inputs [get_ports {frm_data[*] frm_valid}]
+set_input_delay {*}$dsp_outside -max 375 $framer_inputs
+set_input_delay {*}$dsp_outside -min 0   $framer_inputs
+
+set dac_outputs [get_ports {dac_amp[*] dac_phase[*]}]
+set_output_delay {*}$dsp_outside -max 470 $dac_outputs
+set_output_delay {*}$dsp_outside -min 0   $dac_outputs
+
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# ---- Asynchronous inputs ------------------------------------------------------
+
+# Each reset input feeds only the first stage of its own synchronizer, so its
+# delay from the domain's clock only places it, and the path is bounded to
+# one functional period of that domain instead of timed against the clock
+set_input_delay {*}$dsp_outside 0 [get_ports rst_dsp_n]
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_dsp_n]
+set_false_path -hold -from [get_ports rst_dsp_n]
+
+# As above, in the clk_ring domain
+set_input_delay {*}$ring_outside 0 [get_ports rst_ring_n]
+set_max_delay -ignore_clock_latency 8000 -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# ---- Crossings between clk_dsp and clk_ring -----------------------------------
+
+# No chain mixes the clocks, so the only crossings are the functional handshake
+# and status paths, bounded as in the functional mode by one clk_dsp period
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_dsp]  -to [get_clocks clk_ring]
+
+# The clocks are asynchronous, so a hold check across them has no meaning
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp]  -to [get_clocks clk_ring]
