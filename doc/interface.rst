@@ -568,8 +568,6 @@ The outcomes at the SRAMs are given below.
      - rejected
    * - delay SRAM read and write of one address at one edge
      - the read returns the old word
-   * - table contents after BIST
-     - destroyed, and they must be loaded again before a run
 
 9.2 Writes while running or during BIST
 ---------------------------------------

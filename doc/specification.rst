@@ -177,8 +177,8 @@ an arithmetic shift that rounds half up, saturated to 16 bits.
 
 The longest-reach tap set (``model/taps.py``) drives the sustained workload.
 It is the least-squares fit, on 4096 evenly spaced frequencies across the
-Nyquist band of 8.5 GBd (up to 4.25 GHz either side of the carrier), of the inverse fibre response
-exp(+j beta2/2 w^2 z), delayed by (TAPS-1)/2 samples. The fibre is standard
+Nyquist band of 8.5 GBd (up to 4.25 GHz either side of the carrier), of the
+inverse fibre response exp(+j beta2/2 w^2 z), delayed by (TAPS-1)/2 samples. The fibre is standard
 single-mode fibre at 1550 nm with D = 17 ps/(nm km), so beta2 =
 -21.68 ps2/km. Each tap component is rounded to 12 bits at weight 2^-11. The
 reach z is the largest whole kilometre at which the normalized mean-square
@@ -399,8 +399,9 @@ is (x0 + 128) >> 8 saturated to 255, the 16-bit code rounded half up.
 ----------
 
 ``dpc_output`` loads ``dac_amp`` and ``dac_phase`` at edge 17 from amp_code
-and phase_code, or loads code 0 on both buses when forced (section 7). Its
-registers are never gated.
+and phase_code, or loads code 0 on both buses while run is 0, during a
+``clk_dsp`` reset and during the fill (section 7). Run is 0 while BIST is
+busy, because run = 1 is rejected then.
 
 4 Memories
 ==========
@@ -430,7 +431,7 @@ the macro is not enabled. A table write returns the old word, and a load
 write takes the port ahead of a functional read. A read and a write of one
 delay SRAM address at one edge return the old word. The chip enables are held
 off while ``scan_en`` is 1. The table is loaded by a broadcast write to all
-eight SRAMs and is not cleared by reset.
+eight SRAMs.
 
 BIST runs March C- on all ten macros in parallel with solid backgrounds of 0
 and 1: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It is
@@ -496,8 +497,8 @@ The minimum lengths are given below.
        reset cycle of every ``clk_ring`` register
 
 A ``clk_dsp`` reset alone clears every ``clk_dsp`` register, the data path and
-BIST, leaves the tables as they are, and ends the crossing's ``clk_dsp`` half
-so that no request is served twice. A ``clk_ring`` reset alone clears the ring
+BIST, and leaves the tables as they are. The crossing's ``clk_dsp`` half then
+waits until it has seen the request low, so that no request is served twice. A ``clk_ring`` reset alone clears the ring
 node, the status registers and the ring half of the crossing, and the data
 path runs on. The outcome at the ports is given in the dpc_lane interface,
 section 9.8.
@@ -519,25 +520,26 @@ tap_index, tap_is_q, tap_data) and the table loads (table_write, table_addr,
 table_data). Everything but run is static while the lane runs, because a
 write to it is rejected while run is 1 or BIST is busy.
 
-While run is 0, while BIST is busy and during a ``clk_dsp`` reset both DAC
-buses carry code 0.
-
 7 Start and fill
 ================
 
 The data path (``dpc_input``, ``dpc_fir``, the pipeline registers of
 ``dpc_polar_lane``, ``dpc_unwrap``, ``dpc_delay_line`` and ``dpc_farrow``)
-runs on one gated clock, clk_path, with the enable run OR clear. The start
-pulse is the cycle in which run goes from 0 to 1, and clear is the
-``clk_dsp`` reset OR the start pulse. Clear returns every register of these
+runs on one gated clock, clk_path, with the enable run OR clear. An accepted
+write of run = 1 to a stopped lane gives the start pulse, one ``clk_dsp``
+cycle that is the last with run at 0, and clear is the ``clk_dsp`` reset OR
+the start pulse. Clear returns every register of these
 units to its reset value, so after a start the lane behaves exactly as after
 a reset (history, pipeline, previous angle and accumulator at zero).
 
 The first symbols enter the input register at the first edge after run is 1.
 That input cycle is c = 0. The outputs of input cycle c reach the DAC
 registers at edge c + 17, counted from the edge 0 of that cycle. The outputs
-of cycles c < Dc + 2 are forced to code 0 on both buses (the fill), so that
-no stale delay-line word reaches a DAC.
+of cycles c < Dc + 2 are forced to code 0 on both buses (the fill), because
+the delay SRAMs are not cleared and the window of cycle c reaches back to the
+word of cycle c - Dc - 2. ``dpc_output`` loads a count of Dc + 19 at the
+start edge and forces every DAC load until it has counted down, 17 edges for
+the pipeline and Dc + 2 for the fill.
 
 8 Floorplan
 ===========
@@ -620,12 +622,19 @@ to 167 um of the 170.4 um estimate. The regions are listed below.
 The FIR width is set from its own area. The FIR and tap bank need 3,340 to
 4,300 um2 of cells, which at the core's 54% needs 70 um at full height. At
 75 um the region is at 39 to 50%, which leaves the vertical tracks for the
-tap broadcast (23 complex taps of 12 and 14 bits, 1,196 wires). The polar
-width holds four macro columns (33.4 um) and two pair channels. The table
-rows take 84 um of the 113.6 um height and leave a 29.6 um band between them.
-The delay width holds two macro columns (16.7 um) and their channel. The
+tap broadcast (23 complex taps of 12 and 14 bits, 1,196 wires).
+
+A channel is two halos wide, and a halo is deep enough to give each live pin
+of the edge 1.2 um2 of floor (its register and about five hold buffers at
+half density), with a minimum of 4 um. A table SRAM has 75 live pins on its
+42 um edge, which needs 2.1 um, so its halo is 4 um and a table row of two
+pairs spans 4 x 8.36 + 2 x 8 = 49.4 um of the 55 um polar width. The table
+rows take 84 um of the 113.6 um height and leave a 29.6 um band between
+them. A delay SRAM has 146 live pins (the write mask is tied) on 33.6 um,
+which needs 5.2 um, so the delay pair spans 2 x 8.36 + 10.4 = 27.1 um. The
 east strip takes the 128 DAC pins over the 83.6 um below the keep-out, at a
-pitch of 0.65 um.
+pitch of 0.65 um. The control logic takes the north edge between the FIR and
+the keep-out, beside and between the north table pairs.
 
 The table address and read registers are placed in the pair channels within
 a few microns of the macro pins, because each of the eight reads must reach
@@ -641,7 +650,6 @@ keep-out. Its farthest sink is the south-west corner of the FIR, up to
 255 um away (Manhattan). The SRAM clock pins hang on the register tree, not
 on a separate macro tree, so that the table read and its register see the
 same insertion delay. The ``clk_ring`` tree serves only the control strip.
-Neither the DAC registers nor the SRAM clocks are gated.
 
 10 Power grid
 =============
@@ -650,8 +658,8 @@ Neither the DAC registers nor the SRAM clocks are gated.
 --------------------------
 
 VDD and VSS bumps lie on a 50 um grid aligned to the die's south-west
-corner (die coordinates), with centres at (25 + 50i, 25 + 50j) um and VDD where i + j is even.
-On the first outline the die holds the bumps listed below, and none lies in
+corner, with centres at (25 + 50i, 25 + 50j) um in die coordinates and VDD
+where i + j is even. On the first outline the die holds the bumps listed below, and none lies in
 the keep-out. A bump inside the keep-out would belong to the PLL and is never
 a feed point.
 
@@ -851,9 +859,7 @@ the flow stitches the chains.
 Clock gates are ICG cells behind ``dpc_clock_gate``, with the test enable on
 ``scan_en``. The gates enable the static registers (taps, configuration) on
 their writes, the data path on run OR clear, and BIST on its start and busy
-state, and the domain's synchronized reset is ORed into every enable. The
-DAC registers and the SRAM clocks are not gated, and the SRAM chip enables
-are held off while ``scan_en`` is 1.
+state. The DAC registers and the SRAM clocks are never gated.
 
 13 Verification plan
 ====================
