@@ -107,13 +107,14 @@ ports are listed below, with the external delays of the ``func`` mode.
      - in
      - shift
      - north
-     - chain inputs, chain i on bit i
+     - chain inputs, chain i on bit i, input delay 4 ns in ``shift``
    * - ``scan_out``
      - 8
      - out
      - shift
      - north
-     - chain outputs, tied 0 in the RTL and stitched by the flow
+     - chain outputs, output delay 4 ns in ``shift``, tied 0 in the RTL
+       and stitched by the flow
 
 The parameter ``TAPS`` (15 to 31, default 23) sets the FIR tap count. The
 DAC buses carry a code in every cycle and have no valid signal.

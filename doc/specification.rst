@@ -807,8 +807,8 @@ registered at edge 12, about 400 ps at SS.
 11.4 Exceptions
 ---------------
 
-The timing exceptions of the ``func`` mode are listed below, each with its
-reason.
+The timing exceptions are listed below, each with its reason. They are the
+same in both modes.
 
 .. list-table::
    :header-rows: 1
