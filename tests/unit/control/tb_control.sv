@@ -719,6 +719,72 @@ module tb_control;
     end
   endtask
 
+  // Accesses in the first ring cycles after each reset ends
+  task automatic test_access_after_reset();
+    logic [15:0] status;
+    logic [15:0] value;
+    int base;
+
+    // A write whose data word arrives at the first ring edge after a reset
+    // of the minimum length still sees clk_dsp in reset, and one whose data
+    // word arrives at the fourth edge does not
+    clear_status(0);
+    base = table_writes[0];
+    @(negedge clk_ring);
+    rst_dsp_n_0 = 1'b0;
+    idle(1);
+    drive(1'b1, header(1'b1, 1'b0, 0));
+    drive(1'b1, TABLE_DATA_HI);
+    @(negedge clk_ring);
+    rst_dsp_n_0 = 1'b1;
+    in_valid = 1'b1;
+    in_data  = 16'h0011;
+    driven_words++;
+    idle(GAP - 3);
+    read_status(0, status);
+    check(status[2] && table_writes[0] == base, $sformatf("write at the end of a clk_dsp reset lost (STATUS %h)", status));
+    clear_status(0);
+
+    @(negedge clk_ring);
+    rst_dsp_n_0 = 1'b0;
+    idle(3);
+    @(negedge clk_ring);
+    rst_dsp_n_0 = 1'b1;
+    drive(1'b1, header(1'b1, 1'b0, 0));
+    drive(1'b1, TABLE_DATA_HI);
+    drive(1'b1, 16'h0013);
+    idle(GAP - 3);
+    read_status(0, status);
+    check(!status[2] && table_writes[0] == base + 1, $sformatf("write four ring cycles after a clk_dsp reset applied (STATUS %h)", status));
+
+    // A header in the first ring cycle after the synchronized ring reset
+    // falls comes before any valid low, so it is forwarded unchanged
+    rst_ring_n_0 = 1'b0;
+    idle(4);
+    rst_ring_n_0 = 1'b1;
+    @(negedge lane0.reset_ring);
+    resync();
+    rst_ring_n_0 = 1'b0;
+    @(posedge lane0.reset_ring);
+    in_valid = 1'b1;
+    in_data  = 16'h0000;
+    rst_ring_n_0 = 1'b1;
+    @(negedge lane0.reset_ring);
+    @(negedge clk_ring);
+    in_valid = 1'b1;
+    in_data  = header(1'b1, 1'b0, 0);
+    driven_words++;
+    drive(1'b1, FIR_SHIFT);
+    drive(1'b1, 16'h0002);
+    idle(3);
+    check(lane0.u_config.fir_shift != 3'd2, "frame in the first cycle after a ring reset ignored");
+    check(seen_middle.size() >= 3 && seen_middle[seen_middle.size() - 3] == header(1'b1, 1'b0, 0),
+          "frame in the first cycle after a ring reset forwarded unchanged");
+    resync();
+    frame(header(1'b1, 1'b0, 0), FIR_SHIFT, 16'h0002, GAP, value, value);
+    check(lane0.u_config.fir_shift == 3'd2, "next frame after a ring reset applied");
+  endtask
+
   task automatic test_bist();
     logic [15:0] status;
     logic [15:0] value;
@@ -844,6 +910,7 @@ module tb_control;
     if (only == "all" || only == "reset") begin
       test_dsp_reset_sweep(0, 75);
       test_ring_reset_sweep();
+      test_access_after_reset();
     end
     if (only == "all" || only == "bist") begin
       test_bist();
