@@ -63,6 +63,7 @@ module dpc_fir #(
   localparam int HISTORY = TAPS - 1;
   localparam int WINDOW  = TAPS + 7;
   localparam int SPLIT   = LEVELS / 2;
+  localparam int PREFIX_LEVELS = 5;
 
   // Products enter with their bit 13 inverted, so the sign extension of
   // every row folds into this one constant (-TAPS * 2^13 modulo 2^19).
@@ -258,7 +259,32 @@ module dpc_fir #(
         logic             overflow;
         logic [15:0]      result;
 
-        assign total = stage2_sum + stage2_carry;
+        // Sklansky prefix carries, written out so that adder extraction in
+        // synthesis cannot turn this add into a ripple of full adders.
+        for (level = 0; level <= PREFIX_LEVELS; level++) begin : g_prefix
+          logic [WIDTH-1:0] generate_bits;
+          logic [WIDTH-1:0] propagate_bits;
+
+          if (level == 0) begin : g_start
+            assign generate_bits  = stage2_sum & stage2_carry;
+            assign propagate_bits = stage2_sum ^ stage2_carry;
+          end else begin : g_merge
+            for (r = 0; r < WIDTH; r++) begin : g_bit
+              localparam int SPAN = 1 << (level - 1);
+              localparam int LOW  = ((r / SPAN) * SPAN) - 1;
+
+              if ((r / SPAN) % 2 == 1) begin : g_combine
+                assign generate_bits[r]  = g_prefix[level-1].generate_bits[r] | (g_prefix[level-1].propagate_bits[r] & g_prefix[level-1].generate_bits[LOW]);
+                assign propagate_bits[r] = g_prefix[level-1].propagate_bits[r] & g_prefix[level-1].propagate_bits[LOW];
+              end else begin : g_keep
+                assign generate_bits[r]  = g_prefix[level-1].generate_bits[r];
+                assign propagate_bits[r] = g_prefix[level-1].propagate_bits[r];
+              end
+            end
+          end
+        end
+
+        assign total = g_prefix[0].propagate_bits ^ {g_prefix[PREFIX_LEVELS].generate_bits[WIDTH-2:0], 1'b0};
 
         always_comb begin
           case (fir_shift)
