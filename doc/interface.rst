@@ -249,10 +249,9 @@ The header that it forwards is given in the table below.
      - hop decreased by one
 
 The header is rewritten when it arrives, before the lane knows whether the
-frame will be complete. The lane acts on the frame at its data word, so a
-write takes effect and a read result is placed there. When a lane acts on a
-read, it replaces the data word with the read result. Every other address and
-data word is forwarded as received.
+frame will be complete. The lane acts on the frame at its data word. A read
+that the lane acts on has its data word replaced by the read result, and
+every other address and data word is forwarded as received.
 
 A lane takes a header only in the first valid word after a cycle of valid
 low. A fourth consecutive valid word, and every valid word after it until
@@ -327,7 +326,7 @@ below. Unused bits read 0 and are ignored on write.
    * - 0x0009
      - TABLE_DATA_LO
      - [15:0]
-     - low half of the entry, held until the high half is written
+     - low half of the entry
    * - 0x000A
      - TABLE_DATA_HI
      - [15:0]
@@ -405,7 +404,8 @@ address in this range returns 0. The STATUS bits are given below.
    * - 0
      - overrun
      - sticky
-     - a frame that needed a transfer arrived while one was in flight
+     - a frame that needed a transfer was dropped by the spacing rule of
+       section 6.3
    * - 1
      - rejected
      - sticky
@@ -421,8 +421,8 @@ address in this range returns 0. The STATUS bits are given below.
    * - 4
      - dsp_reset
      - synchronized
-     - the ``clk_dsp`` half is in reset or has not yet seen req low after
-       it
+     - the ``clk_dsp`` half is in reset, or in the 2 cycles after it, or
+       has not yet seen req low since
    * - 5
      - bist_busy
      - synchronized
@@ -511,9 +511,8 @@ from one header to the next, and a closer frame is dropped with overrun. A
 dropped frame does not restart the count. At the lane's clocks a transfer
 ends 5 ``clk_ring`` cycles after its data word (two synchronizations each
 way, the ``clk_dsp`` steps taking under one ``clk_ring`` cycle), so the count
-leaves 7 cycles of margin. Frames to
-``clk_ring`` registers and frames addressed to other lanes need only the one
-idle cycle of section 4.1.
+leaves 7 cycles of margin. Frames to ``clk_ring`` registers and frames
+addressed to other lanes need only the one idle cycle of section 4.1.
 
 6.4 Timing of run
 -----------------

@@ -435,8 +435,10 @@ eight SRAMs.
 
 BIST runs March C- on all ten macros in parallel with solid backgrounds of 0
 and 1: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It is
-started by CONTROL.bist_start while the lane is stopped and is busy until
-the last macro ends. The done and pass bits of each macro are held until the
+started by CONTROL.bist_start while the lane is stopped. The ten macros are
+stepped together over 256 addresses, and the delay SRAMs take part only at
+addresses 0 to 127, so BIST is busy for 2,562 ``clk_dsp`` cycles (2.41 us),
+the last two for the final compare and the capture of the results. The done and pass bits of each macro are held until the
 next BIST start or a ``clk_dsp`` reset. BIST destroys the table contents.
 
 The macro Liberty views are typical only, so the table read is taken as its
