@@ -629,8 +629,7 @@ read of STATUS shows fetch_valid = 1 once that fetch has completed. At the
 lane's clocks the fetch completes in time for a frame whose header follows
 the fetch's header by 4 ``clk_ring`` cycles, the closest that the next frame
 can follow, so the next read frame already returns the new value. The data
-word of any
-read returns the register that the read addresses. A read of another
+word of any read returns the register that the read addresses. A read of another
 ``clk_dsp`` address starts a new fetch (or is dropped with overrun), and a
 read of FETCH_DATA before the fetch completes returns the previous value with
 fetch_valid = 0. A fetch lost to a ``clk_dsp`` reset leaves fetch_valid at 0
