@@ -696,7 +696,10 @@ The outcome of each reset is given below.
        input for 4 ``clk_ring`` cycles after ``rst_ring_n`` rises.
    * - first access after a reset
      - After ``rst_ring_n`` the first frame that follows a cycle of valid
-       low is served. After ``rst_dsp_n`` a frame that needs a transfer is
-       served once the synchronized dsp_reset is 0, and ``frm_data`` is used
-       from the first cycle after a start (dpc_lane specification,
-       section 7).
+       low is served. After ``rst_dsp_n`` rises, a frame that needs a
+       transfer is served once the synchronized dsp_reset is 0. A frame
+       whose data word arrives at the first ``clk_ring`` edge after the rise
+       is dropped with lost, and one whose data word arrives at the fourth
+       edge or later is served, whatever the phase of the clocks.
+       ``frm_data`` is used from the first cycle after a start (dpc_lane
+       specification, section 7).
