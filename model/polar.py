@@ -20,13 +20,28 @@ field in bits 15:0. The field holds the coarse angle in bits 15:2 (14-bit two's
 complement, 2^-16 turn) and the directions of the rotations by atan(1/2)
 (bit 0) and atan(1/4) (bit 1) that reach it, 1 for a clockwise rotation.
 
+The hardware does not read the direction bits. The rotations start before the
+entry arrives, so their directions come from the cell itself: atan(1/2) is
+always clockwise, and atan(1/4) is clockwise when 2 * y[14:11] >= x[14:11] and
+x[14:11] is not 0, which is the cell's angle against atan(1/2). The table
+generator sets the two bits to the same values.
+
 The CORDIC works on x and y with two guard bits (18-bit x unsigned, 18-bit y
-two's complement, both wrapping). It applies the two table rotations, repeats
-the atan(1/4) rotation with its direction decided from the sign of y, and then
-decides the rotations by atan(2^-i) for i = 3 to 8. A last decision adds
-atan(2^-9) to the angle without a rotation. The angle accumulates in 2^-16 turn
-and is unfolded by the octant bits, rounded half up to 2^-11 turn and wrapped
-to 11 bits. An input of exactly zero (I = Q = 0) gives amplitude 0 and angle 0.
+two's complement, both wrapping). In hardware the edges are:
+
+    edge 4      x = min(|I|, 32767), y = min(|Q|, 32767), signs, zero flag
+    edge 5      compare and swap, table address at the SRAM pins
+    edge 6      SRAM samples the address; rotation by atan(1/2)
+    edge 7      table entry register (amplitude out); rotation by atan(1/4)
+    edge 8      repeated atan(1/4), direction from the sign of y
+    edges 9-14  one decided rotation each, atan(2^-3) to atan(2^-8)
+    edge 15     last decision adds atan(2^-9) without a rotation; angle out
+
+The angle accumulates in 2^-16 turn, one step per decision, and is unfolded by
+the octant bits, rounded half up to 2^-11 turn and wrapped to 11 bits. The
+hardware applies the unfold and the rounding in the accumulator's start value
+and flips each step's sign under negation, which gives the same result modulo
+2^16. An input of exactly zero (I = Q = 0) gives amplitude 0 and angle 0.
 """
 
 import math
@@ -92,6 +107,15 @@ def table_address(x, y):
     column = x >> 11
     row = ((y >> 11) << 1) | ((x >> 10) & 1)
     return column * column + np.maximum(row - 1, 0)
+
+
+def table_directions(x, y):
+    """Rotation directions by atan(1/2) and atan(1/4) of a cell, 1 = clockwise."""
+    column = _array(x) >> 11
+    row_pair = _array(y) >> 11
+    half = np.ones_like(column)
+    quarter = ((column != 0) & (2 * row_pair >= column)).astype(np.int64)
+    return half, quarter
 
 
 def cell_bounds(address):
@@ -178,37 +202,25 @@ def coarse_angle(field):
 
 def cordic(x, y, field):
     """Folded angle in 2^-16 turn (16-bit two's complement) from the folded
-    components and the coarse angle field."""
+    components and the coarse angle field. Bits 1:0 of the field are ignored."""
+    half, quarter = table_directions(x, y)
     x = _array(x) << GUARD
     y = _array(y) << GUARD
     field = _array(field)
 
-    # Stage 1 (edge 7): table rotations and the repeated atan(1/4)
-    x, y = rotate(x, y, field & 1, 1)
-    x, y = rotate(x, y, (field >> 1) & 1, 2)
-    decision_2 = decide(y)
-    x, y = rotate(x, y, decision_2, 2)
+    # Table rotations (edges 6 and 7)
+    x, y = rotate(x, y, half, 1)
+    x, y = rotate(x, y, quarter, 2)
     angle = wrap_signed(coarse_angle(field), ANGLE_BITS)
 
-    # Stage 2 (edge 8)
-    decisions = {}
-    for iteration in (3, 4, 5):
-        decisions[iteration] = decide(y)
-        x, y = rotate(x, y, decisions[iteration], iteration)
-    angle = wrap_signed(angle + angle_step(decision_2, 2), ANGLE_BITS)
+    # Decided rotations (edges 8 to 14)
+    for iteration in (2, 3, 4, 5, 6, 7, 8):
+        decision = decide(y)
+        x, y = rotate(x, y, decision, iteration)
+        angle = wrap_signed(angle + angle_step(decision, iteration), ANGLE_BITS)
 
-    # Stage 3 (edge 9)
-    for iteration in (6, 7, 8):
-        decisions[iteration] = decide(y)
-        x, y = rotate(x, y, decisions[iteration], iteration)
-    decisions[9] = decide(y)
-    angle = wrap_signed(angle + angle_step(decisions[3], 3) + angle_step(decisions[4], 4)
-                        + angle_step(decisions[5], 5), ANGLE_BITS)
-
-    # Assembly (edge 10), fine part
-    angle = wrap_signed(angle + angle_step(decisions[6], 6) + angle_step(decisions[7], 7)
-                        + angle_step(decisions[8], 8) + angle_step(decisions[9], 9),
-                        ANGLE_BITS)
+    # Last decision (edge 15)
+    angle = wrap_signed(angle + angle_step(decide(y), 9), ANGLE_BITS)
     return angle
 
 

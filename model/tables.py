@@ -25,7 +25,8 @@ atan(1/4) + atan(2^-3) + ... + atan(2^-8) + atan(2^-8) = 28.32 degrees, so of
 the four reachable coarse angles (+-12.53 and +-40.60 degrees) the table takes
 the one whose range holds the cell's angles with the largest margin. Only the
 part of a cell above magnitude 4096 is counted, or the whole cell when none of
-it is.
+it is. The hardware ignores bits 1:0 and decodes the directions from the cell
+(polar.table_directions), which agrees with this choice on every cell.
 """
 
 import math

@@ -32,105 +32,129 @@ module dpc_polar_lane (
 );
 
   // Rotation angles atan(2^-i) in 2^-16 turn
-  localparam logic signed [15:0] ALPHA_2 = 16'sd2555;
-  localparam logic signed [15:0] ALPHA_3 = 16'sd1297;
-  localparam logic signed [15:0] ALPHA_4 = 16'sd651;
-  localparam logic signed [15:0] ALPHA_5 = 16'sd326;
-  localparam logic signed [15:0] ALPHA_6 = 16'sd163;
-  localparam logic signed [15:0] ALPHA_7 = 16'sd81;
-  localparam logic signed [15:0] ALPHA_8 = 16'sd41;
-  localparam logic signed [15:0] ALPHA_9 = 16'sd20;
+  localparam logic [15:0] ALPHA [2:9] = '{16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81, 16'd41, 16'd20};
+
+  // Half an output unit, for rounding
+  localparam logic [15:0] ROUNDING = 16'd16;
 
   // ==========================================================================
-  // Micro-rotation
+  // Helpers
   // ==========================================================================
 
-  function automatic logic [35:0] rotate(
-    input logic        [17:0] x,
-    input logic signed [17:0] y,
-    input logic               clockwise,
-    input int                 shift
+  // Column pair k holds 2k + 1 cells starting at k * k
+  function automatic logic [7:0] cell_address(
+    input logic [14:0] x,
+    input logic [14:0] y
   );
-    logic        [17:0] x_shifted;
-    logic signed [17:0] y_shifted;
-    logic        [17:0] x_next;
-    logic        [17:0] y_next;
-    x_shifted = x >> shift;
-    y_shifted = y >>> shift;
-    if (clockwise) begin
-      x_next = x + y_shifted;
-      y_next = y - x_shifted;
-    end else begin
-      x_next = x - y_shifted;
-      y_next = y + x_shifted;
-    end
-    return {x_next, y_next};
+    logic [3:0] column;
+    logic [4:0] row;
+    logic [7:0] row_offset;
+    column     = x[14:11];
+    row        = {y[14:11], x[10]};
+    row_offset = (row == 5'd0) ? 8'd0 : {3'd0, row - 5'd1};
+    return column * column + row_offset;
   endfunction
 
-  function automatic logic signed [15:0] step(
-    input logic               clockwise,
-    input logic signed [15:0] alpha
+  // Clockwise atan(1/4) when y >= x / 2 on the cell grid, outside column 0
+  function automatic logic quarter_clockwise(
+    input logic [14:0] x,
+    input logic [14:0] y
   );
-    return clockwise ? alpha : -alpha;
+    return (x[14:11] != 4'd0) && ({y[14:11], 1'b0} >= {1'b0, x[14:11]});
+  endfunction
+
+  // value + other, or value - other when subtract is 1
+  function automatic logic [17:0] add_shifted(
+    input logic [17:0] value,
+    input logic [17:0] other,
+    input logic        subtract
+  );
+    return value + (other ^ {18{subtract}}) + {17'd0, subtract};
   endfunction
 
   // ==========================================================================
-  // Octant fold and table address (edge 4)
+  // Magnitudes (edge 4)
   // ==========================================================================
+
+  logic [14:0] magnitude_i_next;
+  logic [14:0] magnitude_q_next;
+
+  // The +1 of the negation is dropped for -32768, which saturates it to 32767
+  assign magnitude_i_next = fir_i[15] ? (~fir_i[14:0] + {14'd0, |fir_i[14:0]}) : fir_i[14:0];
+  assign magnitude_q_next = fir_q[15] ? (~fir_q[14:0] + {14'd0, |fir_q[14:0]}) : fir_q[14:0];
 
   logic [14:0] magnitude_i;
   logic [14:0] magnitude_q;
-  logic        fold_swap;
-  logic [14:0] fold_x;
-  logic [14:0] fold_y;
-  logic [3:0]  column;
-  logic [4:0]  row;
-  logic [7:0]  column_base;
-  logic [7:0]  row_offset;
-  logic [7:0]  address_next;
-  logic        input_zero;
-
-  // The +1 of the negation is dropped for -32768, which saturates it to 32767
-  assign magnitude_i = fir_i[15] ? (~fir_i[14:0] + {14'd0, |fir_i[14:0]}) : fir_i[14:0];
-  assign magnitude_q = fir_q[15] ? (~fir_q[14:0] + {14'd0, |fir_q[14:0]}) : fir_q[14:0];
-
-  assign fold_swap = magnitude_q > magnitude_i;
-  assign fold_x    = fold_swap ? magnitude_q : magnitude_i;
-  assign fold_y    = fold_swap ? magnitude_i : magnitude_q;
-
-  // Column pair k holds 2k + 1 cells starting at k * k
-  assign column       = fold_x[14:11];
-  assign row          = {fold_y[14:11], fold_x[10]};
-  assign column_base  = column * column;
-  assign row_offset   = (row == 5'd0) ? 8'd0 : {3'd0, row - 5'd1};
-  assign address_next = column_base + row_offset;
-
-  assign input_zero = (fir_i == 16'd0) && (fir_q == 16'd0);
-
-  logic [7:0]  address;
-  logic [14:0] x_4;
-  logic [14:0] y_4;
-  logic [2:0]  octant_4;
+  logic        negative_i_4;
+  logic        negative_q_4;
   logic        zero_4;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      address  <= 8'd0;
-      x_4      <= 15'd0;
-      y_4      <= 15'd0;
-      octant_4 <= 3'd0;
-      zero_4   <= 1'b1;
+      magnitude_i  <= 15'd0;
+      magnitude_q  <= 15'd0;
+      negative_i_4 <= 1'b0;
+      negative_q_4 <= 1'b0;
+      zero_4       <= 1'b1;
     end else begin
-      address  <= address_next;
-      x_4      <= fold_x;
-      y_4      <= fold_y;
-      octant_4 <= {fir_q[15], fir_i[15], fold_swap};
-      zero_4   <= input_zero;
+      magnitude_i  <= magnitude_i_next;
+      magnitude_q  <= magnitude_q_next;
+      negative_i_4 <= fir_i[15];
+      negative_q_4 <= fir_q[15];
+      zero_4       <= (fir_i == 16'd0) && (fir_q == 16'd0);
     end
   end
 
   // ==========================================================================
-  // Table read (edges 5 and 6)
+  // Octant fold and table address (edge 5)
+  // ==========================================================================
+
+  // Both swap choices are worked out beside the compare, which then selects
+  logic       fold_swap;
+  logic [7:0] address_direct;
+  logic [7:0] address_swapped;
+  logic       quarter_direct;
+  logic       quarter_swapped;
+
+  assign fold_swap       = magnitude_q > magnitude_i;
+  assign address_direct  = cell_address(magnitude_i, magnitude_q);
+  assign address_swapped = cell_address(magnitude_q, magnitude_i);
+  assign quarter_direct  = quarter_clockwise(magnitude_i, magnitude_q);
+  assign quarter_swapped = quarter_clockwise(magnitude_q, magnitude_i);
+
+  logic [7:0]  address;
+  logic [14:0] x_5;
+  logic [14:0] y_5;
+  logic        quarter_5;
+  logic        swap_5;
+  logic        negative_i_5;
+  logic        negative_q_5;
+  logic        zero_5;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      address      <= 8'd0;
+      x_5          <= 15'd0;
+      y_5          <= 15'd0;
+      quarter_5    <= 1'b0;
+      swap_5       <= 1'b0;
+      negative_i_5 <= 1'b0;
+      negative_q_5 <= 1'b0;
+      zero_5       <= 1'b1;
+    end else begin
+      address      <= fold_swap ? address_swapped : address_direct;
+      x_5          <= fold_swap ? magnitude_q : magnitude_i;
+      y_5          <= fold_swap ? magnitude_i : magnitude_q;
+      quarter_5    <= fold_swap ? quarter_swapped : quarter_direct;
+      swap_5       <= fold_swap;
+      negative_i_5 <= negative_i_4;
+      negative_q_5 <= negative_q_4;
+      zero_5       <= zero_4;
+    end
+  end
+
+  // ==========================================================================
+  // Table read (edges 6 and 7)
   // ==========================================================================
 
   logic [31:0] read_data;
@@ -156,228 +180,180 @@ module dpc_polar_lane (
     .read_data   (read_data)
   );
 
-  logic [14:0] x_5;
-  logic [14:0] y_5;
-  logic [2:0]  octant_5;
-  logic        zero_5;
+  // ==========================================================================
+  // First table rotation (edge 6): atan(1/2), always clockwise
+  // ==========================================================================
 
+  logic [17:0] x_5_wide;
+  logic [17:0] y_5_wide;
+
+  assign x_5_wide = {1'b0, x_5, 2'b00};
+  assign y_5_wide = {1'b0, y_5, 2'b00};
+
+  logic [17:0] x_6;
+  logic [17:0] y_6;
+  logic        x_subtract_6;
+  logic        y_subtract_6;
+  logic        negate_6;
+  logic [1:0]  quadrant_6;
+  logic        zero_6;
+
+  // Octant unfold as a negation and a quarter-turn offset
+  logic [1:0] quadrant_i;
+
+  assign quadrant_i = negative_i_5 ? (2'd2 - {1'b0, swap_5}) : {1'b0, swap_5};
+
+  // Each adder gets its own subtract register, in opposite senses so that
+  // synthesis does not merge them back into one high-fanout flop
   always_ff @(posedge clk) begin
     if (clear) begin
-      x_5      <= 15'd0;
-      y_5      <= 15'd0;
-      octant_5 <= 3'd0;
-      zero_5   <= 1'b1;
+      x_6          <= 18'd0;
+      y_6          <= 18'd0;
+      x_subtract_6 <= 1'b0;
+      y_subtract_6 <= 1'b0;
+      negate_6     <= 1'b0;
+      quadrant_6   <= 2'd0;
+      zero_6       <= 1'b1;
     end else begin
-      x_5      <= x_4;
-      y_5      <= y_4;
-      octant_5 <= octant_4;
-      zero_5   <= zero_4;
+      x_6          <= x_5_wide + {1'b0, y_5_wide[17:1]};
+      y_6          <= y_5_wide - {1'b0, x_5_wide[17:1]};
+      x_subtract_6 <= ~quarter_5;
+      y_subtract_6 <= quarter_5;
+      negate_6     <= swap_5 ^ negative_i_5 ^ negative_q_5;
+      quadrant_6   <= negative_q_5 ? (2'd0 - quadrant_i) : quadrant_i;
+      zero_6       <= zero_5;
     end
   end
+
+  // ==========================================================================
+  // Entry register and second table rotation (edge 7): atan(1/4)
+  // ==========================================================================
 
   // The entry register takes the macro output with only its clear in front.
   // A zero input clears it too, which also hides a stale word after a restart.
   logic [31:0] entry;
-  logic [14:0] x_6;
-  logic [14:0] y_6;
-  logic [2:0]  octant_6;
-  logic        zero_6;
 
   always_ff @(posedge clk) begin
-    if (clear || zero_5) begin
+    if (clear || zero_6) begin
       entry <= 32'd0;
     end else begin
       entry <= read_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      x_6      <= 15'd0;
-      y_6      <= 15'd0;
-      octant_6 <= 3'd0;
-      zero_6   <= 1'b1;
-    end else begin
-      x_6      <= x_5;
-      y_6      <= y_5;
-      octant_6 <= octant_5;
-      zero_6   <= zero_5;
-    end
-  end
-
   assign amp = entry[31:16];
 
-  // ==========================================================================
-  // CORDIC stage 1 (edge 7): table rotations, repeated atan(1/4)
-  // ==========================================================================
+  // Registers indexed by the edge that loads them
+  logic [13:7][17:0] x_stage;
+  logic [13:7][17:0] y_stage;
+  logic [13:7]       x_subtract_stage;
+  logic [14:7]       y_subtract_stage;
+  logic [14:8][15:0] angle_stage;
+  logic [14:7]       negate_stage;
+  logic [14:7]       zero_stage;
 
-  logic        [17:0] x_6a;
-  logic signed [17:0] y_6a;
-  logic        [17:0] x_6b;
-  logic signed [17:0] y_6b;
-  logic        [17:0] x_6c;
-  logic signed [17:0] y_6c;
-  logic               decision_2;
-  logic        [17:0] x_6d;
-  logic signed [17:0] y_6d;
+  logic [17:0] x_7_next;
+  logic [17:0] y_7_next;
 
-  assign x_6a = {1'b0, x_6, 2'b00};
-  assign y_6a = {1'b0, y_6, 2'b00};
+  assign x_7_next = add_shifted(x_6, {{2{y_6[17]}}, y_6[17:2]}, x_subtract_6);
+  assign y_7_next = add_shifted(y_6, {2'b00, x_6[17:2]}, y_subtract_6);
 
-  assign {x_6b, y_6b} = rotate(x_6a, y_6a, entry[0], 1);
-  assign {x_6c, y_6c} = rotate(x_6b, y_6b, entry[1], 2);
-  assign decision_2   = ~y_6c[17];
-  assign {x_6d, y_6d} = rotate(x_6c, y_6c, decision_2, 2);
-
-  logic        [17:0] x_7;
-  logic signed [17:0] y_7;
-  logic signed [15:0] angle_7;
-  logic               decision_2_7;
-  logic        [2:0]  octant_7;
-  logic               zero_7;
+  // Negation, quarter turn and rounding enter the angle once, in its start value
+  logic [15:0] angle_offset;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      x_7          <= 18'd0;
-      y_7          <= 18'sd0;
-      angle_7      <= 16'sd0;
-      decision_2_7 <= 1'b0;
-      octant_7     <= 3'd0;
-      zero_7       <= 1'b1;
+      x_stage[7]          <= 18'd0;
+      y_stage[7]          <= 18'd0;
+      x_subtract_stage[7] <= 1'b0;
+      y_subtract_stage[7] <= 1'b0;
+      negate_stage[7]     <= 1'b0;
+      zero_stage[7]       <= 1'b1;
+      angle_offset        <= 16'd0;
     end else begin
-      x_7          <= x_6d;
-      y_7          <= y_6d;
-      angle_7      <= {{2{entry[15]}}, entry[15:2]};
-      decision_2_7 <= decision_2;
-      octant_7     <= octant_6;
-      zero_7       <= zero_6;
+      x_stage[7]          <= x_7_next;
+      y_stage[7]          <= y_7_next;
+      x_subtract_stage[7] <= y_7_next[17];
+      y_subtract_stage[7] <= ~y_7_next[17];
+      negate_stage[7]     <= negate_6;
+      zero_stage[7]       <= zero_6;
+      angle_offset        <= {quadrant_6, 14'd0} + ROUNDING + {15'd0, negate_6};
     end
   end
 
   // ==========================================================================
-  // CORDIC stage 2 (edge 8): atan(2^-3) to atan(2^-5)
+  // Decided iterations (edges 8 to 14): atan(2^-2) again, then 2^-3 to 2^-8
   // ==========================================================================
 
-  logic               decision_3;
-  logic               decision_4;
-  logic               decision_5;
-  logic        [17:0] x_7a;
-  logic signed [17:0] y_7a;
-  logic        [17:0] x_7b;
-  logic signed [17:0] y_7b;
-  logic        [17:0] x_7c;
-  logic signed [17:0] y_7c;
+  logic [15:0] coarse_angle;
+  logic [15:0] angle_start;
 
-  assign decision_3   = ~y_7[17];
-  assign {x_7a, y_7a} = rotate(x_7, y_7, decision_3, 3);
-  assign decision_4   = ~y_7a[17];
-  assign {x_7b, y_7b} = rotate(x_7a, y_7a, decision_4, 4);
-  assign decision_5   = ~y_7b[17];
-  assign {x_7c, y_7c} = rotate(x_7b, y_7b, decision_5, 5);
+  assign coarse_angle = {{2{entry[15]}}, entry[15:2]};
+  assign angle_start  = (coarse_angle ^ {16{negate_stage[7]}}) + angle_offset;
 
-  logic        [17:0] x_8;
-  logic signed [17:0] y_8;
-  logic signed [15:0] angle_8;
-  logic        [2:0]  decisions_8;
-  logic        [2:0]  octant_8;
-  logic               zero_8;
+  for (genvar e = 8; e <= 14; e++) begin : g_iteration
+    localparam int SHIFT = (e == 8) ? 2 : e - 6;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      x_8         <= 18'd0;
-      y_8         <= 18'sd0;
-      angle_8     <= 16'sd0;
-      decisions_8 <= 3'd0;
-      octant_8    <= 3'd0;
-      zero_8      <= 1'b1;
-    end else begin
-      x_8         <= x_7c;
-      y_8         <= y_7c;
-      angle_8     <= angle_7 + step(decision_2_7, ALPHA_2);
-      decisions_8 <= {decision_5, decision_4, decision_3};
-      octant_8    <= octant_7;
-      zero_8      <= zero_7;
+    logic [17:0] x_shifted;
+    logic [17:0] y_shifted;
+    logic [17:0] y_next;
+    logic        clockwise;
+    logic [15:0] angle_before;
+
+    assign x_shifted = {{SHIFT{1'b0}}, x_stage[e-1][17:SHIFT]};
+    assign y_shifted = {{SHIFT{y_stage[e-1][17]}}, y_stage[e-1][17:SHIFT]};
+    assign y_next    = add_shifted(y_stage[e-1], x_shifted, y_subtract_stage[e-1]);
+
+    // The angle takes its direction from the x copy, which has the lighter
+    // load, and every step turns the other way under negation
+    assign clockwise    = ~x_subtract_stage[e-1] ^ negate_stage[e-1];
+    assign angle_before = (e == 8) ? angle_start : angle_stage[e-1];
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        y_subtract_stage[e] <= 1'b0;
+        angle_stage[e]      <= 16'd0;
+        negate_stage[e]     <= 1'b0;
+        zero_stage[e]       <= 1'b1;
+      end else begin
+        y_subtract_stage[e] <= ~y_next[17];
+        angle_stage[e]      <= angle_before + (clockwise ? ALPHA[SHIFT] : -ALPHA[SHIFT]);
+        negate_stage[e]     <= negate_stage[e-1];
+        zero_stage[e]       <= zero_stage[e-1];
+      end
+    end
+
+    // After atan(2^-8) only the sign of y is needed
+    if (e < 14) begin : g_rotation
+      always_ff @(posedge clk) begin
+        if (clear) begin
+          x_stage[e]          <= 18'd0;
+          y_stage[e]          <= 18'd0;
+          x_subtract_stage[e] <= 1'b0;
+        end else begin
+          x_stage[e]          <= add_shifted(x_stage[e-1], y_shifted, x_subtract_stage[e-1]);
+          y_stage[e]          <= y_next;
+          x_subtract_stage[e] <= y_next[17];
+        end
+      end
     end
   end
 
   // ==========================================================================
-  // CORDIC stage 3 (edge 9): atan(2^-6) to atan(2^-8), last sign
+  // Last decision and output (edge 15): atan(2^-9) without a rotation
   // ==========================================================================
 
-  logic               decision_6;
-  logic               decision_7;
-  logic               decision_8;
-  logic               decision_9;
-  logic        [17:0] x_8a;
-  logic signed [17:0] y_8a;
-  logic        [17:0] x_8b;
-  logic signed [17:0] y_8b;
-  logic        [17:0] x_8b_shifted;
-  logic signed [17:0] y_8c;
+  logic        clockwise_last;
+  logic [15:0] angle_last;
 
-  assign decision_6   = ~y_8[17];
-  assign {x_8a, y_8a} = rotate(x_8, y_8, decision_6, 6);
-  assign decision_7   = ~y_8a[17];
-  assign {x_8b, y_8b} = rotate(x_8a, y_8a, decision_7, 7);
-  assign decision_8   = ~y_8b[17];
-
-  // Only the sign of y is needed after the last rotation, so x is not updated
-  assign x_8b_shifted = x_8b >> 8;
-  assign y_8c         = decision_8 ? (y_8b - x_8b_shifted) : (y_8b + x_8b_shifted);
-  assign decision_9   = ~y_8c[17];
-
-  logic signed [15:0] angle_9;
-  logic        [3:0]  decisions_9;
-  logic        [2:0]  octant_9;
-  logic               zero_9;
+  assign clockwise_last = y_subtract_stage[14] ^ negate_stage[14];
+  assign angle_last     = angle_stage[14] + (clockwise_last ? ALPHA[9] : -ALPHA[9]);
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      angle_9     <= 16'sd0;
-      decisions_9 <= 4'd0;
-      octant_9    <= 3'd0;
-      zero_9      <= 1'b1;
-    end else begin
-      angle_9     <= angle_8 + step(decisions_8[0], ALPHA_3) + step(decisions_8[1], ALPHA_4) + step(decisions_8[2], ALPHA_5);
-      decisions_9 <= {decision_9, decision_8, decision_7, decision_6};
-      octant_9    <= octant_8;
-      zero_9      <= zero_8;
-    end
-  end
-
-  // ==========================================================================
-  // Angle assembly (edge 10)
-  // ==========================================================================
-
-  logic signed [15:0] folded_angle;
-  logic               octant_swap;
-  logic               negative_i;
-  logic               negative_q;
-  logic               negate;
-  logic        [1:0]  quarter_i;
-  logic        [1:0]  quarter;
-  logic        [15:0] signed_angle;
-  logic        [15:0] turn_angle;
-  logic        [15:0] rounded_angle;
-
-  assign folded_angle = angle_9 + step(decisions_9[0], ALPHA_6) + step(decisions_9[1], ALPHA_7) + step(decisions_9[2], ALPHA_8) + step(decisions_9[3], ALPHA_9);
-
-  assign octant_swap = octant_9[0];
-  assign negative_i  = octant_9[1];
-  assign negative_q  = octant_9[2];
-  assign negate      = octant_swap ^ negative_i ^ negative_q;
-  assign quarter_i   = negative_i ? (2'd2 - {1'b0, octant_swap}) : {1'b0, octant_swap};
-  assign quarter     = negative_q ? (2'd0 - quarter_i) : quarter_i;
-
-  assign signed_angle  = negate ? -folded_angle : folded_angle;
-  assign turn_angle    = signed_angle + {quarter, 14'd0};
-  assign rounded_angle = turn_angle + 16'd16;
-
-  always_ff @(posedge clk) begin
-    if (clear || zero_9) begin
+    if (clear || zero_stage[14]) begin
       angle <= 11'd0;
     end else begin
-      angle <= rounded_angle[15:5];
+      angle <= angle_last[15:5];
     end
   end
 

@@ -83,6 +83,22 @@ def test_address_formula_on_every_column_and_row():
             assert x0 <= x_value <= x1 and y0 <= y_value <= y1
 
 
+def test_direction_bits_match_the_decode(words):
+    for address in range(polar.ENTRIES):
+        x, y = polar.cell_samples(address)
+        half, quarter = polar.table_directions(x, y)
+        assert (half == words[address] & 1).all()
+        assert (quarter == (words[address] >> 1) & 1).all()
+
+
+def test_direction_bits_are_ignored(words):
+    generator = np.random.default_rng(7)
+    i = generator.integers(-32768, 32768, 20000)
+    q = generator.integers(-32768, 32768, 20000)
+    flipped = [word ^ 0b11 for word in words]
+    assert (polar.convert(i, q, words)[1] == polar.convert(i, q, flipped)[1]).all()
+
+
 def test_fold_saturates_minimum_input():
     x, y, swap, negative_i, negative_q = polar.fold(-32768, -32768)
     assert (int(x), int(y), int(swap), int(negative_i), int(negative_q)) == (32767, 32767, 0, 1, 1)
@@ -138,10 +154,11 @@ def test_minimum_input_within_bound(words):
 
 
 def test_sweep_catches_one_corrupted_entry(words, good_sweep):
-    # Cell 4 lies between 0 and 26.6 degrees, so the other atan(1/4) direction
-    # leaves it outside the CORDIC range
+    # Cell 4 lies between 0 and 26.6 degrees, so the coarse angle of the other
+    # atan(1/4) direction misses the rotations the hardware applies
     corrupted = list(words)
-    corrupted[4] ^= 0b10
+    other = 2 * polar.ALPHA[2] << 2
+    corrupted[4] = (corrupted[4] & 0xFFFF0000) | ((corrupted[4] + other) & 0xFFFF)
     assert max(sweep(corrupted).values()) > ANGLE_BOUND
 
     # A coarse angle off by 3 units of 2^-11 turn

@@ -20,8 +20,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 DEFAULT_BUILD = pathlib.Path("/var/cache/portia-dpc/work/polar/bench")
 
 SAMPLES = 8
-AMP_REGISTERS = 3
-ANGLE_REGISTERS = 7
+AMP_REGISTERS = 4
+ANGLE_REGISTERS = 12
 
 Row = collections.namedtuple(
     "Row", "reset clear run table_write table_addr table_data fir_i fir_q")
