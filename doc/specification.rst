@@ -854,7 +854,9 @@ mixes clocks and no lockup latch is needed.
      - ``clk_ring``
      - every ``clk_ring`` flop
 
-No chain ends on the first stage of a synchronizer. Scan shift runs at
+No chain ends on the first stage of a synchronizer. The flow replaces each
+flop by its ASAP7 SDFH or SDFL twin at the floorplan stage. The twins have
+only a QN output, so a flop that drove Q gets an inverter at D. Scan shift runs at
 100 MHz with ``scan_en`` at 1, and ``scan_out`` is tied 0 in the RTL until
 the flow stitches the chains.
 
