@@ -18,8 +18,10 @@ module dpc_output (
   // Fill counter
   // --------------------------------------------------------------------------
 
-  // Loaded at the start edge, while run still reads 0. Dc + 19 edges are
-  // forced after it: 17 for the pipeline and Dc + 2 for the fill cycles.
+  // Loaded at the start edge, while run still reads 0. Dc + 25 edges are
+  // forced after it: 23 for the pipeline and Dc + 2 for the fill cycles.
+  localparam logic [7:0] FORCED_EDGES = 8'd25;
+
   logic [7:0] fill_count;
   logic       filling;
   logic       force_zero;
@@ -31,7 +33,7 @@ module dpc_output (
     if (reset) begin
       fill_count <= '0;
     end else if (start) begin
-      fill_count <= {1'b0, delay_cycles} + 8'd19;
+      fill_count <= {1'b0, delay_cycles} + FORCED_EDGES;
     end else if (run & filling) begin
       fill_count <= fill_count - 8'd1;
     end

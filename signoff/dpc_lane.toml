@@ -1,0 +1,45 @@
+# ============================================================================
+# dpc_lane.toml    Sign-off configuration of the lane
+# ============================================================================
+
+include = "signoff/dpc_lane.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/dpc_lane/synth/1_synth.v"
+odb   = "build/dpc_lane/final/6_final.odb"
+gds   = "build/dpc_lane/final/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after synthesis"
