@@ -53,7 +53,7 @@ module dpc_unwrap (
   end
 
   // --------------------------------------------------------------------------
-  // Edge 12: prefix sums, extremes, fold thresholds
+  // Edge 12: prefix sums
   // --------------------------------------------------------------------------
 
   logic [7:0][12:0]   step_wide;
@@ -62,7 +62,6 @@ module dpc_unwrap (
   logic signed [12:0] pair_45;
   logic signed [12:0] pair_67;
   logic signed [12:0] triple_456;
-  logic signed [12:0] quad_0123;
   logic signed [12:0] quad_4567;
   logic [7:0][12:0]   prefix_next;
   logic [7:0][12:0]   prefix;
@@ -71,81 +70,117 @@ module dpc_unwrap (
     assign step_wide[k] = {{3{step[k][9]}}, step[k]};
   end
 
+  // Sklansky tree, three adders deep
   assign pair_01    = step_wide[0] + step_wide[1];
   assign pair_23    = step_wide[2] + step_wide[3];
   assign pair_45    = step_wide[4] + step_wide[5];
   assign pair_67    = step_wide[6] + step_wide[7];
   assign triple_456 = pair_45 + step_wide[6];
-  assign quad_0123  = pair_01 + pair_23;
   assign quad_4567  = pair_45 + pair_67;
 
   assign prefix_next[0] = step_wide[0];
   assign prefix_next[1] = pair_01;
   assign prefix_next[2] = pair_01 + step_wide[2];
-  assign prefix_next[3] = quad_0123;
-  assign prefix_next[4] = quad_0123 + step_wide[4];
-  assign prefix_next[5] = quad_0123 + pair_45;
-  assign prefix_next[6] = quad_0123 + triple_456;
-  assign prefix_next[7] = quad_0123 + quad_4567;
-
-  // Extremes over the eight sums and zero, so the thresholds need no clip
-  logic signed [12:0] low_level1 [4];
-  logic signed [12:0] high_level1 [4];
-  logic signed [12:0] low_level2 [2];
-  logic signed [12:0] high_level2 [2];
-  logic signed [12:0] prefix_min;
-  logic signed [12:0] prefix_max;
-  logic [11:0]        extreme_low;
-  logic [11:0]        extreme_high;
-
-  for (genvar j = 0; j < 4; j++) begin : extreme_level1
-    logic signed [12:0] even;
-    logic signed [12:0] odd;
-
-    assign even = prefix_next[2 * j];
-    assign odd  = prefix_next[2 * j + 1];
-
-    assign low_level1[j]  = odd < even ? odd : even;
-    assign high_level1[j] = odd > even ? odd : even;
-  end
-
-  for (genvar j = 0; j < 2; j++) begin : extreme_level2
-    assign low_level2[j]  = low_level1[2 * j + 1] < low_level1[2 * j] ? low_level1[2 * j + 1] : low_level1[2 * j];
-    assign high_level2[j] = high_level1[2 * j + 1] > high_level1[2 * j] ? high_level1[2 * j + 1] : high_level1[2 * j];
-  end
-
-  assign prefix_min   = low_level2[1] < low_level2[0] ? low_level2[1] : low_level2[0];
-  assign prefix_max   = high_level2[1] > high_level2[0] ? high_level2[1] : high_level2[0];
-  assign extreme_low  = prefix_min[12] ? prefix_min[11:0] : 12'd0;
-  assign extreme_high = prefix_max[12] ? 12'd0 : prefix_max[11:0];
-
-  logic [11:0] threshold_low_next;
-  logic [11:0] threshold_high_next;
-  logic [11:0] threshold_low;
-  logic [11:0] threshold_high;
-
-  assign threshold_low_next  = 12'd0 - extreme_low;
-  assign threshold_high_next = ~extreme_high;
+  assign prefix_next[3] = pair_01 + pair_23;
+  assign prefix_next[4] = prefix_next[3] + step_wide[4];
+  assign prefix_next[5] = prefix_next[3] + pair_45;
+  assign prefix_next[6] = prefix_next[3] + triple_456;
+  assign prefix_next[7] = prefix_next[3] + quad_4567;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      prefix         <= '0;
+      prefix <= '0;
+    end else begin
+      prefix <= prefix_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 13: extremes and fold thresholds
+  // --------------------------------------------------------------------------
+
+  // Candidate 0 is zero, so the thresholds need no clip
+  logic [8:0][12:0] candidate;
+  logic [8:0][11:0] high_option;
+  logic [8:0][11:0] low_option;
+
+  assign candidate[0] = '0;
+
+  for (genvar i = 1; i < 9; i++) begin : candidate_lane
+    assign candidate[i] = prefix[i - 1];
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : option_lane
+    assign high_option[i] = ~candidate[i][11:0];
+    assign low_option[i]  = 12'd0 - candidate[i][11:0];
+  end
+
+  // All pairs compare at once. The maximum takes the first of equal
+  // candidates and the minimum the last, so each select is one-hot.
+  logic [8:0][8:0] below;
+
+  for (genvar i = 0; i < 9; i++) begin : compare_row
+    for (genvar j = 0; j < 9; j++) begin : compare_column
+      if (j > i) begin : pair
+        assign below[i][j] = $signed(candidate[i]) < $signed(candidate[j]);
+      end else begin : unused
+        assign below[i][j] = 1'b0;
+      end
+    end
+  end
+
+  logic [8:0]  is_highest;
+  logic [8:0]  is_lowest;
+  logic [11:0] threshold_high_next;
+  logic [11:0] threshold_low_next;
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      is_highest[i] = 1'b1;
+      is_lowest[i]  = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        is_highest[i] = is_highest[i] & below[j][i];
+        is_lowest[i]  = is_lowest[i] & ~below[j][i];
+      end
+      for (int j = i + 1; j < 9; j++) begin
+        is_highest[i] = is_highest[i] & ~below[i][j];
+        is_lowest[i]  = is_lowest[i] & below[i][j];
+      end
+    end
+  end
+
+  always_comb begin
+    threshold_high_next = '0;
+    threshold_low_next  = '0;
+    for (int i = 0; i < 9; i++) begin
+      threshold_high_next = threshold_high_next | ({12{is_highest[i]}} & high_option[i]);
+      threshold_low_next  = threshold_low_next | ({12{is_lowest[i]}} & low_option[i]);
+    end
+  end
+
+  logic [7:0][12:0] prefix_delayed;
+  logic [11:0]      threshold_low;
+  logic [11:0]      threshold_high;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      prefix_delayed <= '0;
       threshold_low  <= '0;
       threshold_high <= 12'd4095;
     end else begin
-      prefix         <= prefix_next;
+      prefix_delayed <= prefix;
       threshold_low  <= threshold_low_next;
       threshold_high <= threshold_high_next;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Edge 13: accumulator loop and sample phases
+  // Edge 14: accumulator loop and sample phases
   // --------------------------------------------------------------------------
 
-  logic        fold_down;
-  logic        fold_up;
-  logic [11:0] accumulator;
+  logic             fold_down;
+  logic             fold_up;
+  logic [11:0]      accumulator;
   logic [7:0][11:0] phase_next;
   logic [7:0][11:0] phase;
 
@@ -157,7 +192,7 @@ module dpc_unwrap (
     logic [13:0] sum_down;
     logic [13:0] sum_up;
 
-    assign sum      = {2'b00, accumulator} + {prefix[k][12], prefix[k]};
+    assign sum      = {2'b00, accumulator} + {prefix_delayed[k][12], prefix_delayed[k]};
     assign sum_down = sum - 14'd2048;
     assign sum_up   = sum + 14'd2048;
 
@@ -183,25 +218,22 @@ module dpc_unwrap (
   end
 
   // --------------------------------------------------------------------------
-  // Edges 14 to 16: phase code and balance
+  // Edges 15 and 16: phase code and balance
   // --------------------------------------------------------------------------
 
-  logic [63:0] code_edge14;
   logic [63:0] code_edge15;
-  logic [63:0] code_edge14_next;
+  logic [63:0] code_edge15_next;
 
   for (genvar k = 0; k < 8; k++) begin : code_lane
-    assign code_edge14_next[8 * k +: 8] = phase[k][11:4];
+    assign code_edge15_next[8 * k +: 8] = phase[k][11:4];
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      code_edge14 <= '0;
       code_edge15 <= '0;
       phase_code  <= '0;
     end else begin
-      code_edge14 <= code_edge14_next;
-      code_edge15 <= code_edge14;
+      code_edge15 <= code_edge15_next;
       phase_code  <= code_edge15;
     end
   end
