@@ -17,10 +17,10 @@ sys.path.insert(0, str(ROOT))
 from model import unwrap  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-DEFAULT_BUILD = pathlib.Path("/var/cache/portia-dpc/work/unwrap/bench")
+DEFAULT_BUILD = ROOT / "build" / "unit" / "unwrap"
 
 UNWRAP_LATENCY = 5
-PIPELINE_TO_DAC = 17
+PIPELINE_TO_DAC = 23
 FILL_CYCLES = 2
 MAX_CODE_STEP = 17
 
