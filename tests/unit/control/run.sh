@@ -17,7 +17,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$rtl/dpc_table_ram.sv" "$rtl/dpc_delay_ram.sv" \
   "$rtl/dpc_ring_node.sv" "$rtl/dpc_handshake.sv" "$rtl/dpc_config.sv" "$rtl/dpc_mbist.sv" \
   "$root/tb/models/fakeram7_256x32.sv" "$root/tb/models/fakeregfile_128x64.sv" \
-  "$root/tests/unit/control/ICGx1_ASAP7_75t_R.sv" \
+  "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/unit/control/control_strip.sv" "$root/tests/unit/control/tb_control.sv" \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "FAIL: bench did not build"; exit 1; }
 
@@ -45,4 +45,21 @@ done
 # clk_dsp reset while the request is still high and exercise the wait for
 # the request to fall
 run "short_reset" +verilator+seed+11 +only=reset +dsp_reset_ps=8000 "$@"
+# Four-state check under Icarus of every control output after reset
+if iverilog -g2012 -o "$build/unknown.vvp" -s tb_control_unknown \
+  "$rtl/dpc_sync.sv" "$rtl/dpc_reset_sync.sv" "$rtl/dpc_clock_gate.sv" \
+  "$rtl/dpc_table_ram.sv" "$rtl/dpc_delay_ram.sv" \
+  "$rtl/dpc_ring_node.sv" "$rtl/dpc_handshake.sv" "$rtl/dpc_config.sv" "$rtl/dpc_mbist.sv" \
+  "$root/tb/models/fakeram7_256x32.sv" "$root/tb/models/fakeregfile_128x64.sv" \
+  "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
+  "$root/tests/unit/control/control_strip.sv" "$root/tests/unit/control/tb_control_unknown.sv" \
+  > "$build/unknown_build.log" 2>&1 \
+  && vvp -n "$build/unknown.vvp" > "$build/run_unknown.log" 2>&1 \
+  && grep -q "^TEST PASSED" "$build/run_unknown.log"; then
+  echo "PASS unknown: no control output unknown after reset"
+else
+  echo "FAIL unknown (logs $build/unknown_build.log, $build/run_unknown.log)"
+  grep -h -E "ERROR|error" "$build/unknown_build.log" "$build/run_unknown.log" 2>/dev/null | head -20
+  status=1
+fi
 exit $status

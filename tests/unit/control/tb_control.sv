@@ -719,6 +719,51 @@ module tb_control;
     end
   endtask
 
+  // Every register returns to its reset value on a reset of its own domain
+  task automatic test_reset_clears();
+    logic [15:0] value;
+    logic [15:0] status;
+    write_lane(0, FIR_SHIFT, 16'h0007);
+    write_lane(0, SLOPE_LIMIT, 16'h0100);
+    write_lane(0, DELAY_CYCLES, 16'h007F);
+    write_lane(0, DELAY_SAMPLES, 16'h0007);
+    write_lane(0, DELAY_FRACTION, 16'h00FF);
+    write_lane(0, TABLE_ADDR, 16'h0055);
+    write_lane(0, TABLE_DATA_LO, 16'hFFFF);
+    write_lane(0, TABLE_DATA_HI, 16'hFFFF);
+    write_lane(0, CONTROL, 16'h0001);
+    check(lane0.u_config.run && lane0.u_config.table_addr == 8'h56, "lane 0 loaded before the reset");
+    frame(header(1'b1, 1'b0, 0), FIR_SHIFT, 16'h0001, 4, value, value);
+    frame(header(1'b1, 1'b0, 0), FIR_SHIFT, 16'h0001, GAP, value, value);
+    expect_fetch(0, CONTROL, 16'h0001);
+    read_status(0, status);
+    check(status[1:0] == 2'b11 && status[3] && status[8], $sformatf("sticky bits set before the reset (STATUS %h)", status));
+
+    @(negedge clk_ring);
+    rst_dsp_n_0 = 1'b0;
+    idle(4);
+    rst_dsp_n_0 = 1'b1;
+    check(lane0.u_config.run == 1'b0 && lane0.u_config.fir_shift == 3'd0 && lane0.u_config.slope_limit == 9'd0
+          && lane0.u_config.delay_cycles == 7'd0 && lane0.u_config.delay_samples == 3'd0
+          && lane0.u_config.delay_fraction == 8'd0 && lane0.u_config.table_addr == 8'd0
+          && lane0.u_config.table_data == 32'd0 && !lane0.u_mbist.done && lane0.u_mbist.pass == 10'd0,
+          "clk_dsp reset clears every configuration register");
+    idle(4);
+    wait_dsp_ready(0);
+    expect_fetch(0, DELAY_CYCLES, 16'h0000);
+    expect_fetch(0, TABLE_DATA_LO, 16'h0000);
+
+    @(negedge clk_ring);
+    rst_ring_n_0 = 1'b0;
+    idle(4);
+    rst_ring_n_0 = 1'b1;
+    resync();
+    read_status(0, status);
+    check(status[3:0] == 4'b0000, $sformatf("clk_ring reset clears the sticky bits and fetch_valid (STATUS %h)", status));
+    read_lane(0, FETCH_DATA, value);
+    check(value == 16'd0, "clk_ring reset clears FETCH_DATA");
+  endtask
+
   // Accesses in the first ring cycles after each reset ends
   task automatic test_access_after_reset();
     logic [15:0] status;
@@ -911,6 +956,7 @@ module tb_control;
       test_dsp_reset_sweep(0, 75);
       test_ring_reset_sweep();
       test_access_after_reset();
+      test_reset_clears();
     end
     if (only == "all" || only == "bist") begin
       test_bist();
