@@ -19,8 +19,8 @@ from model import delay  # noqa: E402
 HERE = pathlib.Path(__file__).resolve().parent
 DEFAULT_BUILD = pathlib.Path("/var/cache/portia-dpc/work/delay/bench")
 
-# amp is loaded at edge 7 and amp_code leaves at edge 16
-WRITE_TO_CODE = 9
+# amp is loaded four edges before the window and amp_code nine after it
+WRITE_TO_CODE = 13
 FILL_CYCLES = 2
 WORDS = 128
 EXTREMES = (0, 1, 127, 128, 32767, 32768, 65407, 65408, 65534, 65535)
