@@ -113,9 +113,9 @@ The findings of the first review are listed below.
      - Two CORDIC stages give about 1,530 ps at SS, but the rotations and
        six decided steps need about 1,655 ps.
      - Moderate
-     - A third CORDIC stage (latency 17 of 25). The two table rotations and
-       the repeated atan(1/4) take the first stage, and the six decided
-       steps the other two.
+     - The table rotations take their directions from the cell address
+       during the SRAM read, and the decided rotations run one per edge.
+       The latency becomes 23 of 25.
      - Placed timing of the polar stages at SS, ``+test=latency``
    * - DR-13
      - The clk_dsp root next to the keep-out is up to 255 um (Manhattan)

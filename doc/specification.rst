@@ -28,7 +28,7 @@ SRAMs. The main figures are given below.
    * - throughput
      - 8 samples a cycle (8.5 GS/s), no stalls
    * - latency, input register to DAC registers
-     - 17 cycles (limit 25), programmed delay excluded
+     - 23 cycles (limit 25), programmed delay excluded
    * - FIR taps (``TAPS``)
      - 15 to 31, planned 23
    * - alignment delay
@@ -83,9 +83,10 @@ of 2^-11 turn unless stated.
 
 The pipeline runs in every cycle with no stall. Edges are counted from the
 edge that loads the input register (edge 0), and both paths reach the DAC
-registers at edge 17. A register of a unit loads at exactly the edge given
-below, and a unit may add internal registers only within its own edge range.
-The phase path and the amplitude path split after edge 6.
+registers at edge 23, two cycles inside the limit of 25. A register of a unit
+loads at exactly the edge given below, and a unit may add internal registers
+only within its own edge range. The amplitude leaves the polar unit at
+edge 8 and the angle at edge 16.
 
 .. list-table::
    :header-rows: 1
@@ -98,53 +99,63 @@ The phase path and the amplitude path split after edge 6.
      - ``dpc_input``
      - ``frm_data`` and ``frm_valid`` at the west pins, decoded after the
        register
-   * - 1, 2
+   * - 1 to 3
      - ``dpc_fir``
      - product select and carry-save levels
-   * - 3
+   * - 4
      - ``dpc_fir``
      - carry-propagate add, shift, round and saturate to fir_i, fir_q
-   * - 4
-     - ``dpc_polar_lane``
-     - octant fold, table address at the SRAM pins
    * - 5
-     - table SRAM
-     - samples the address
+     - ``dpc_polar_lane``
+     - magnitudes, signs and zero flag
    * - 6
      - ``dpc_polar_lane``
-     - table entry (32 bits), amplitude code entry[31:16] to the delay line
-   * - 7, 8, 9
+     - compare and swap, table address at the SRAM pins
+   * - 7
      - ``dpc_polar_lane``
-     - three CORDIC stages
-   * - 10
+     - table SRAM samples the address, rotation by atan(1/2)
+   * - 8
      - ``dpc_polar_lane``
-     - angle assembly, eight 11-bit angles
-   * - 11
+     - table entry (amplitude to the delay line), rotation by atan(1/4)
+   * - 9 to 15
+     - ``dpc_polar_lane``
+     - one decided rotation each, atan(1/4) again, then atan(2^-3) to
+       atan(2^-8)
+   * - 16
+     - ``dpc_polar_lane``
+     - last decision, eight 11-bit angles
+   * - 17
      - ``dpc_unwrap``
      - difference, wrap to half a turn, clamp to the slope limit
-   * - 12
+   * - 18
      - ``dpc_unwrap``
-     - prefix sums, their minimum and maximum, fold thresholds
-   * - 13
+     - prefix sums
+   * - 19
+     - ``dpc_unwrap``
+     - minimum and maximum, fold thresholds
+   * - 20
      - ``dpc_unwrap``
      - accumulator loop and sample phases
-   * - 14 to 16
+   * - 21, 22
      - ``dpc_unwrap``
-     - phase code and balance registers, phase_code at edge 16
-   * - 7
+     - phase code and balance, phase_code at edge 22
+   * - 9
      - ``dpc_delay_line``
      - amplitude write register at the delay SRAM pins
-   * - 8 to 10
+   * - 10, 11
      - ``dpc_delay_line``
-     - SRAM write and read, read register
-   * - 11
+     - read address register, SRAM write and read
+   * - 12
+     - ``dpc_delay_line``
+     - read register and the two older words
+   * - 13
      - ``dpc_delay_line``
      - sample-offset window select (0 to 7 samples)
-   * - 12 to 16
+   * - 14 to 22
      - ``dpc_farrow``
-     - coefficients, Horner steps with mu, round and saturate, amp_code at
-       edge 16
-   * - 17
+     - coefficients, Horner steps with mu, saturate and balance, amp_code at
+       edge 22
+   * - 23
      - ``dpc_output``
      - ``dac_amp`` and ``dac_phase``, code 0 forcing
 
@@ -213,7 +224,7 @@ the eight tables hold identical contents. An input of exactly zero
 (I = Q = 0) gives amplitude 0 and angle 0, because it clears the entry
 register.
 
-**Fold (edge 4).** The pair (I, Q) is folded into the octant 0 <= y <= x
+**Fold (edges 5 and 6).** The pair (I, Q) is folded into the octant 0 <= y <= x
 with x = min(abs(I), 32767) and y = min(abs(Q), 32767), both 15-bit
 unsigned, so -32768 is taken as -32767. The two are swapped when y > x. The
 octant bits (swap, I negative, Q negative) travel with the sample. The table
@@ -226,9 +237,7 @@ the pair is one cell of 2048 x 2048 codes, and above it each column of 1024
 codes of x has cells of 2048 codes of y. The 16 pairs fill the 256 addresses
 exactly, and every address is reached.
 
-**Entry.** The table entry format is given below. A direction bit of 1 means
-a clockwise rotation, so the coarse angle is the sum of plus or minus
-atan(1/2) and plus or minus atan(1/4), of magnitude 12.53 or 40.60 degrees.
+**Entry.** The table entry format is given below.
 
 .. list-table::
    :header-rows: 1
@@ -241,30 +250,38 @@ atan(1/2) and plus or minus atan(1/4), of magnitude 12.53 or 40.60 degrees.
    * - 15:2
      - coarse angle, 14-bit two's complement in units of 2^-16 turn
    * - 1
-     - direction of the rotation by atan(1/4)
+     - direction of the rotation by atan(1/4), 1 for clockwise
    * - 0
-     - direction of the rotation by atan(1/2)
+     - direction of the rotation by atan(1/2), 1 for clockwise
 
 The contents are computed by ``model/tables.py``. The intensity modulator is
 taken as a push-pull Mach-Zehnder biased at null, with field sin(pi/2 v) for
 a normalized drive v, so the amplitude code of a cell is
 round(65535 (2/pi) asin(min(r/32768, 1))), rounded half up, where r is the
-magnitude of the centroid of the cell's folded integer points. The CORDIC
-converges for a residual of at most atan(1/4) + atan(2^-3) + ... +
+magnitude of the centroid of the cell's folded integer points. The coarse
+angle is the sum of plus or minus atan(1/2) and plus or minus atan(1/4), of
+magnitude 12.53 or 40.60 degrees, stored as round(angle / 2 pi 2^16). The
+CORDIC converges for a residual of at most atan(1/4) + atan(2^-3) + ... +
 atan(2^-8) + atan(2^-8) = 28.32 degrees. Of the four coarse angles, the
 table takes the one whose range holds the cell's angles with the largest
 margin, counting only the part of the cell above magnitude 4096, or the
-whole cell when none of it is. The coarse angle is stored as
-round(angle / 2 pi 2^16).
+whole cell when none of it is.
 
-**CORDIC (edges 7 to 9).** The CORDIC works on x and y shifted left by two
+**Directions.** The two table rotations start before the entry arrives, so
+the hardware decodes their directions from the cell and ignores entry bits
+1:0. The rotation by atan(1/2) is always clockwise, and the rotation by
+atan(1/4) is clockwise when x[14:11] is not 0 and 2 y[14:11] >= x[14:11].
+This agrees with the table's choice on every cell, and the table generator
+writes the same values into bits 1:0.
+
+**CORDIC (edges 7 to 16).** The CORDIC works on x and y shifted left by two
 guard bits, x as 18-bit unsigned and y as 18-bit two's complement, both
 wrapping. A clockwise rotation by atan(2^-i) gives x + (y >> i) and
 y - (x >> i), and an anticlockwise one x - (y >> i) and y + (x >> i), with
-arithmetic shifts. A decided rotation is clockwise when y >= 0. Each
-rotation adds its angle alpha(i) = round(atan(2^-i) / 2 pi 2^16) to the
-angle when clockwise and subtracts it otherwise. The schedule is given
-below.
+arithmetic shifts. A decided rotation is clockwise when y >= 0. The angle
+starts at the coarse angle and, for each decided rotation, adds
+alpha(i) = round(atan(2^-i) / 2 pi 2^16) when it is clockwise and subtracts
+it otherwise. The schedule is given below.
 
 .. list-table::
    :header-rows: 1
@@ -273,16 +290,15 @@ below.
    * - Edge
      - Work
    * - 7
-     - rotations by atan(1/2) and atan(1/4) in the table's directions, then
-       atan(1/4) again with its direction decided, and the coarse angle
-       loaded into the angle
+     - rotation by atan(1/2), clockwise
    * - 8
-     - rotations by atan(2^-3), atan(2^-4) and atan(2^-5), decided
+     - rotation by atan(1/4) in the decoded direction, coarse angle loaded
    * - 9
-     - rotations by atan(2^-6), atan(2^-7) and atan(2^-8), decided, and a
-       last decision that adds plus or minus alpha(9) without a rotation
-   * - 10
-     - angle assembly and unfold
+     - atan(1/4) again, decided
+   * - 10 to 15
+     - atan(2^-3) to atan(2^-8), one decided rotation each
+   * - 16
+     - a last decision adds plus or minus alpha(9) without a rotation
 
 The rotation angles in units of 2^-16 turn are given below.
 
@@ -311,13 +327,16 @@ The rotation angles in units of 2^-16 turn are given below.
      - 41
      - 20
 
-**Unfold (edge 10).** The folded angle a is a 16-bit two's complement value
+**Unfold.** The folded angle a is a 16-bit two's complement value
 in units of 2^-16 turn. With negate = swap XOR (I negative) XOR
 (Q negative), the quarter is 2 - swap when I is negative and swap otherwise,
 and it is negated (modulo 4) when Q is negative. The turn is
 t = (plus or minus a + 2^14 quarter) modulo 2^16, with a negated when negate
 is 1, and the output angle is ((t + 16) modulo 2^16) >> 5, an 11-bit angle
-rounded half up and wrapped.
+rounded half up and wrapped. The hardware puts the quarter turn, the
+rounding and the negation into the start value of the angle at edge 8 and
+turns the sign of each later step under negation, which gives the same
+result modulo 2^16.
 
 The angle error against atan2 must be at most 2 units of 2^-11 turn for
 every input whose magnitude is above 4096 (1/8 of full scale).
@@ -336,7 +355,7 @@ chosen per cycle from the accumulator A:
 * F = 0 otherwise.
 
 The hardware registers the thresholds T_high = 4095 - max(p, 0) and
-T_low = -min(p, 0) at edge 12 and compares A against them at edge 13
+T_low = -min(p, 0) at edge 19 and compares A against them at edge 20
 (F = -2048 when A > T_high, +2048 when A < T_low), which selects the same
 offset. The sample phases are phase[k] = A + p[k] + F, all in 0 to 4095, and A takes
 phase[7]. The phase code of sample k is phase[k] >> 4. The prefix sums of a
@@ -361,7 +380,7 @@ Dc = 127 both ports address one word and the SRAM returns the old word.
 The read register and two older registers hold the word read, the
 word before it and the last sample of the word before that, a span of 17
 samples in which span sample s is x[8(c - Dc) - 9 + s]. The window select at
-edge 11 takes the ten span samples from s = 7 - Ds, so window sample m is
+edge 13 takes the ten span samples from s = 7 - Ds, so window sample m is
 x[8(c - Dc) - Ds - 2 + m] and lane k uses window samples k + 2, k + 1 and k.
 
 The Farrow filter evaluates the three-point Lagrange interpolator
@@ -377,18 +396,19 @@ given below. All shifts are arithmetic and round toward minus infinity.
 
    * - Edge
      - Step
-   * - 12
+   * - 14
      - c0 = x0, g = (x0 - x1) >> 2 (15 bits), d2 = (x0 - 2 x1 + x2) >> 5
        (13 bits)
-   * - 13
+   * - 15, 16
      - slope = (-64 g - (256 - mu) d2 + 40 - ((256 - mu) >> 1)) >> 7
-       (15 bits)
-   * - 14
-     - r = (32 c0 + mu slope + 4096) >> 13 (11 bits)
-   * - 15
+       (15 bits), carry-save at 15 and added at 16
+   * - 17, 18
+     - r = (32 c0 + mu slope + 4096) >> 13 (11 bits), carry-save at 17 and
+       added at 18
+   * - 19
      - amp_code = r saturated to 0 to 255
-   * - 16
-     - balance register
+   * - 20 to 22
+     - balance registers
 
 The constant 40 - ((256 - mu) >> 1) adds half a unit and removes the mean
 truncation of g and d2, so the value before the last rounding is within
@@ -398,7 +418,7 @@ is (x0 + 128) >> 8 saturated to 255, the 16-bit code rounded half up.
 3.7 Output
 ----------
 
-``dpc_output`` loads ``dac_amp`` and ``dac_phase`` at edge 17 from amp_code
+``dpc_output`` loads ``dac_amp`` and ``dac_phase`` at edge 23 from amp_code
 and phase_code, or loads code 0 on both buses while run is 0, during a
 ``clk_dsp`` reset and during the fill (section 7). Run is 0 while BIST is
 busy, because run = 1 is rejected then.
@@ -536,11 +556,11 @@ a reset (history, pipeline, previous angle and accumulator at zero).
 
 The first symbols enter the input register at the first edge after run is 1.
 That input cycle is c = 0. The outputs of input cycle c reach the DAC
-registers at edge c + 17, counted from the edge 0 of that cycle. The outputs
+registers at edge c + 23, counted from the edge 0 of that cycle. The outputs
 of cycles c < Dc + 2 are forced to code 0 on both buses (the fill), because
 the delay SRAMs are not cleared and the window of cycle c reaches back to the
-word of cycle c - Dc - 2. ``dpc_output`` loads a count of Dc + 19 at the
-start edge and forces every DAC load until it has counted down, 17 edges for
+word of cycle c - Dc - 2. ``dpc_output`` loads a count of Dc + 25 at the
+start edge and forces every DAC load until it has counted down, 23 edges for
 the pipeline and Dc + 2 for the fill.
 
 8 Floorplan
@@ -804,7 +824,7 @@ The table read takes 240 ps (derated) of the cycle, which leaves under
 register. The read and address registers are therefore placed at the macro
 pins. The accumulator loop computes A + p[7] with each of the three offsets in
 parallel and selects one by two 12-bit compares of A against the thresholds
-registered at edge 12, about 400 ps at SS.
+registered at edge 19, about 400 ps at SS.
 
 11.4 Exceptions
 ---------------
