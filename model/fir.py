@@ -128,7 +128,7 @@ class Fir:
     """FIR with its symbol history, no pipeline latency.
 
     step() gives the outputs that belong to one input register cycle. In
-    the RTL they leave dpc_fir three edges after that cycle's edge 0.
+    the RTL they leave dpc_fir four edges after that cycle's edge 0.
     """
 
     def __init__(self, taps_i, taps_q, shift):

@@ -73,37 +73,38 @@ module dpc_fir #(
   // Symbol history
   // ==========================================================================
 
-  logic [HISTORY-1:0] history_zero;
-  logic [HISTORY-1:0] history_sign;
-  logic [HISTORY-1:0] history_mag3;
-  logic [WINDOW-1:0]  window_zero;
-  logic [WINDOW-1:0]  window_sign;
-  logic [WINDOW-1:0]  window_mag3;
+  // The history holds the decoded selects rather than the triples, so only
+  // the eight new symbols are decoded and the older ones drive their product
+  // selects straight from the flops.
+  logic [7:0]         new_single;
+  logic [7:0]         new_triple;
+  logic [7:0]         new_negate;
+  logic [HISTORY-1:0] history_single;
+  logic [HISTORY-1:0] history_triple;
+  logic [HISTORY-1:0] history_negate;
+  logic [WINDOW-1:0]  pick_single;
+  logic [WINDOW-1:0]  pick_triple;
+  logic [WINDOW-1:0]  negate;
 
-  assign window_zero = {sym_zero, history_zero};
-  assign window_sign = {sym_sign, history_sign};
-  assign window_mag3 = {sym_mag3, history_mag3};
+  assign new_single = ~sym_zero & ~sym_mag3;
+  assign new_triple = ~sym_zero & sym_mag3;
+  assign new_negate = ~sym_zero & sym_sign;
+
+  assign pick_single = {new_single, history_single};
+  assign pick_triple = {new_triple, history_triple};
+  assign negate      = {new_negate, history_negate};
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      history_zero <= '1;
-      history_sign <= '0;
-      history_mag3 <= '0;
+      history_single <= '0;
+      history_triple <= '0;
+      history_negate <= '0;
     end else begin
-      history_zero <= window_zero[WINDOW-1 -: HISTORY];
-      history_sign <= window_sign[WINDOW-1 -: HISTORY];
-      history_mag3 <= window_mag3[WINDOW-1 -: HISTORY];
+      history_single <= pick_single[WINDOW-1 -: HISTORY];
+      history_triple <= pick_triple[WINDOW-1 -: HISTORY];
+      history_negate <= negate[WINDOW-1 -: HISTORY];
     end
   end
-
-  // Select decode
-  logic [WINDOW-1:0] pick_single;
-  logic [WINDOW-1:0] pick_triple;
-  logic [WINDOW-1:0] negate;
-
-  assign pick_single = ~window_zero & ~window_mag3;
-  assign pick_triple = ~window_zero & window_mag3;
-  assign negate      = ~window_zero & window_sign;
 
   // Negate flags for the carry slots of the stage 2 counters
   logic [WINDOW-1:0] negate_delayed;
@@ -253,12 +254,7 @@ module dpc_fir #(
           end
         end
 
-        // Carry-propagate add, shift, saturate
-        logic [WIDTH-1:0] total;
-        logic [24:0]      scaled;
-        logic             overflow;
-        logic [15:0]      result;
-
+        // Carry-propagate add
         // Sklansky prefix carries, written out so that adder extraction in
         // synthesis cannot turn this add into a ripple of full adders.
         for (level = 0; level <= PREFIX_LEVELS; level++) begin : g_prefix
@@ -284,25 +280,45 @@ module dpc_fir #(
           end
         end
 
+        logic [WIDTH-1:0] total;
+
         assign total = g_prefix[0].propagate_bits ^ {g_prefix[PREFIX_LEVELS].generate_bits[WIDTH-2:0], 1'b0};
+
+        // Edge 3
+        logic [WIDTH-1:0] stage3_total;
+
+        always_ff @(posedge clk) begin
+          if (clear) begin
+            stage3_total <= '0;
+          end else begin
+            stage3_total <= total;
+          end
+        end
+
+        // Shift and saturate
+        // The rounding bit is already in the total, so shift 0 drops bit 0
+        // and the other shifts only move the sum up.
+        logic [24:0] scaled;
+        logic        overflow;
+        logic [15:0] result;
 
         always_comb begin
           case (fir_shift)
-            3'd0:    scaled = {{7{total[WIDTH-1]}}, total[WIDTH-1:1]};
-            3'd1:    scaled = {{6{total[WIDTH-1]}}, total};
-            3'd2:    scaled = {{5{total[WIDTH-1]}}, total, 1'b0};
-            3'd3:    scaled = {{4{total[WIDTH-1]}}, total, 2'b0};
-            3'd4:    scaled = {{3{total[WIDTH-1]}}, total, 3'b0};
-            3'd5:    scaled = {{2{total[WIDTH-1]}}, total, 4'b0};
-            3'd6:    scaled = {total[WIDTH-1], total, 5'b0};
-            default: scaled = {total, 6'b0};
+            3'd0:    scaled = {{7{stage3_total[WIDTH-1]}}, stage3_total[WIDTH-1:1]};
+            3'd1:    scaled = {{6{stage3_total[WIDTH-1]}}, stage3_total};
+            3'd2:    scaled = {{5{stage3_total[WIDTH-1]}}, stage3_total, 1'b0};
+            3'd3:    scaled = {{4{stage3_total[WIDTH-1]}}, stage3_total, 2'b0};
+            3'd4:    scaled = {{3{stage3_total[WIDTH-1]}}, stage3_total, 3'b0};
+            3'd5:    scaled = {{2{stage3_total[WIDTH-1]}}, stage3_total, 4'b0};
+            3'd6:    scaled = {stage3_total[WIDTH-1], stage3_total, 5'b0};
+            default: scaled = {stage3_total, 6'b0};
           endcase
         end
 
         assign overflow = (scaled[24:15] != {10{scaled[24]}});
         assign result   = overflow ? {scaled[24], {15{~scaled[24]}}} : scaled[15:0];
 
-        // Edge 3
+        // Edge 4
         logic [15:0] output_reg;
 
         always_ff @(posedge clk) begin

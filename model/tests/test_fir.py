@@ -79,6 +79,16 @@ def test_longest_reach_set():
     assert all(taps.TAP_MIN <= value <= taps.TAP_MAX for value in taps_i + taps_q)
 
 
+def test_longest_reach_set_at_fifteen_taps():
+    taps_i, taps_q, shift, info = taps.longest_reach_taps(taps=15)
+    assert len(taps_i) == len(taps_q) == 15
+    assert info["reach_km"] == 1109
+    assert taps.quantized_fit(info["reach_km"] + 1, 15)[2] > taps.FIT_ERROR_DB
+    assert shift == 2
+    assert info["saturated_share"] <= taps.SATURATION_LIMIT
+    assert info["saturated_share_next"] > taps.SATURATION_LIMIT
+
+
 def test_random_taps_cover_extremes():
     taps_i, taps_q = taps.random_taps(23, random.Random(9))
     values = taps_i + taps_q

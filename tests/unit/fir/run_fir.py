@@ -23,7 +23,7 @@ SOURCES = [
     ROOT / "rtl" / "dpc_input.sv",
     ROOT / "rtl" / "dpc_tap_bank.sv",
     ROOT / "rtl" / "dpc_fir.sv",
-    HERE / "icg_model.sv",
+    ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.sv",
     HERE / "fir_unit_tb.sv",
 ]
 FIELDS = ("reset", "clear", "run", "scan_en", "frm_valid", "frm_data",
@@ -143,6 +143,7 @@ def expected_rows(rows, tap_count):
     history = [0] * (tap_count - 1)
     stage1 = (zeros, zeros)
     stage2 = (zeros, zeros)
+    stage3 = (zeros, zeros)
     outputs = (zeros, zeros)
     expected = []
     for row in rows:
@@ -153,10 +154,12 @@ def expected_rows(rows, tap_count):
                 history = [0] * (tap_count - 1)
                 stage1 = (zeros, zeros)
                 stage2 = (zeros, zeros)
+                stage3 = (zeros, zeros)
                 outputs = (zeros, zeros)
             else:
                 symbols = fir.decode(input_data, input_valid)
-                outputs = stage2
+                outputs = stage3
+                stage3 = stage2
                 stage2 = stage1
                 out_i, out_q, history = fir.fir_cycle(history, symbols, taps_i, taps_q, row["fir_shift"])
                 stage1 = (out_i, out_q)
