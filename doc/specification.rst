@@ -99,12 +99,15 @@ edge 8 and the angle at edge 16.
      - ``dpc_input``
      - ``frm_data`` and ``frm_valid`` at the west pins, decoded after the
        register
-   * - 1 to 3
+   * - 1, 2
      - ``dpc_fir``
      - product select and carry-save levels
+   * - 3
+     - ``dpc_fir``
+     - carry-propagate add to the 19-bit sums
    * - 4
      - ``dpc_fir``
-     - carry-propagate add, shift, round and saturate to fir_i, fir_q
+     - shift, round and saturate to fir_i, fir_q
    * - 5
      - ``dpc_polar_lane``
      - magnitudes, signs and zero flag
