@@ -2,7 +2,7 @@
 # fir.py    Input decode and complex FIR, bit exact
 # ============================================================================
 
-TAPS = 23
+TAPS = 15
 LANES = 8
 TAP_BITS = 12
 TRIPLE_BITS = 14

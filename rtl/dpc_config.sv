@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpc_config #(
-  parameter int TAPS = 23
+  parameter int TAPS = 15
 ) (
   input  logic                 clk_dsp,
   input  logic                 reset_dsp,

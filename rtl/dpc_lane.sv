@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpc_lane #(
-  parameter int TAPS = 23
+  parameter int TAPS = 15
 ) (
   input  logic        clk_dsp,
   input  logic        clk_ring,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpc_tap_bank #(
-  parameter int TAPS = 23
+  parameter int TAPS = 15
 ) (
   input  logic               clk,
   input  logic               reset,
