@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = dpc_lane
 
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
-export TAPS               ?= 23
+export TAPS               ?= 15
 export VERILOG_TOP_PARAMS  = TAPS $(TAPS)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 
