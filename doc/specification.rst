@@ -30,7 +30,7 @@ SRAMs. The main figures are given below.
    * - latency, input register to DAC registers
      - 23 cycles (limit 25), programmed delay excluded
    * - FIR taps (``TAPS``)
-     - 15 to 31, planned 23
+     - 15 to 31, set to 15 (the default)
    * - alignment delay
      - 0 to 1023 + 255/256 samples (just under 128 cycles), in steps of
        1/256 sample
@@ -198,26 +198,31 @@ single-mode fibre at 1550 nm with D = 17 ps/(nm km), so beta2 =
 reach z is the largest whole kilometre at which the normalized mean-square
 error of the quantized response over the band is at most -20 dB. The shift
 S is the largest value at which at most 0.1% of the I and Q outputs saturate
-over 65,536 random PAM4 symbols (seed 1). The set at 23 taps is given below.
+over 65,536 random PAM4 symbols (seed 1). The set at 15 taps is given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
-     - Value at 23 taps
+     - Value at 15 taps
    * - reach
-     - 1852 km (31,484 ps/nm)
+     - 1109 km (18,853 ps/nm)
    * - fit error
      - -20.0 dB
    * - largest tap component
-     - 552
+     - 688
    * - FIR shift S
      - 2
    * - saturated outputs
-     - none at S = 2 (1.0% at S = 3)
+     - none at S = 2 (0.9% at S = 3)
    * - peak output
-     - 29,772
+     - 26,868
+
+The tap count was set to 15 from trial synthesis. The FIR and tap bank
+cost about 1,570 mapped cells a tap and the other units about 51,000, so
+even 15 taps leave the lane above the planned 48,000 placed instances, and
+15 comes nearest.
 
 3.4 Polar conversion
 --------------------
@@ -575,7 +580,16 @@ the pipeline and Dc + 2 for the fill.
 The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze so that
 utilization is 54%. Utilization is the area of the standard cells (taps
 included, fill and decap excluded) and the macros, over the core area less
-the 30 x 30 um keep-out. The first estimate is derived below.
+the 30 x 30 um keep-out. The core area is therefore
+
+  core = (1.15 x cell area of the scan netlist + macro area) / 0.54 + 900 um2,
+
+with width sqrt(1.5 core) and height width / 1.5. The factor 1.15 is the
+growth from the scan netlist to the routed layout (clock tree, hold buffers
+and repair). The first estimate, made before synthesis at 23 taps, is
+derived below. The outline is fixed from the synthesized area at RTL freeze,
+and trial synthesis at 15 taps (about 82,000 mapped cells) points to a
+larger core than this estimate.
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +614,8 @@ the 30 x 30 um keep-out. The first estimate is derived below.
    * - die, 2.16 um margin (8 rows) on each side
      - 174.7 x 117.9 um
 
-The flow takes the cell area of the scan netlist times 1.15 for the growth
-to the routed layout (clock tree, hold buffers and repair), and rounds the
-core to the site width and to whole pairs of rows. The keep-out is the
+The flow rounds the core to the site width and to whole pairs of rows. The
+keep-out is the
 north-east 30 x 30 um of the core, and its routing blockages reach the die
 edge. Sign-off's own ``utilisation_pct`` counts the keep-out as core and reads
 51.5% on this estimate, 2.5 points lower, so the project's floorplan check
@@ -644,10 +657,12 @@ to 167 um of the 170.4 um estimate. The regions are listed below.
      - north, between the FIR and the keep-out
      - ring node, crossing, registers and BIST, under the ring pins
 
-The FIR width is set from its own area. The FIR and tap bank need 3,340 to
-4,300 um2 of cells, which at the core's 54% needs 70 um at full height. At
-75 um the region is at 39 to 50%, which leaves the vertical tracks for the
-tap broadcast (23 complex taps of 12 and 14 bits, 1,196 wires).
+The FIR width is set from its own area and is 0.44 of the core width. On
+the first estimate the FIR and tap bank need 3,340 to 4,300 um2 of cells,
+which at the core's 54% needs 70 um at full height. At 75 um the region is at
+39 to 50%, which leaves the vertical tracks for the tap broadcast (a complex
+tap carries 12 and 14 bits for each of I and Q, 1,196 wires at 23 taps and
+780 at 15). The east strip is 10/172 of the core width.
 
 A channel is two halos wide, and a halo is deep enough to give each live pin
 of the edge 1.2 um2 of floor (its register and about five hold buffers at
