@@ -116,7 +116,7 @@ ports are listed below, with the external delays of the ``func`` mode.
      - chain outputs, output delay 4 ns in ``shift``, tied 0 in the RTL
        and stitched by the flow
 
-The parameter ``TAPS`` (15 to 31, default 23) sets the FIR tap count. The
+The parameter ``TAPS`` (15 to 31, default 15) sets the FIR tap count. The
 DAC buses carry a code in every cycle and have no valid signal.
 
 2 Framer input
