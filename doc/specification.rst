@@ -809,7 +809,9 @@ to a bump and carries less current.
 
 Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV on
 cells and nets, 28 ps of setup and 8 ps of hold uncertainty. Of the 941 ps
-period about 850 ps remain for clock-to-output, logic, wire and setup.
+period, 913 ps remain after the uncertainty, and about 850 ps once the OCV
+derate of the clock paths and the logic is taken, for clock-to-output,
+logic, wire and setup.
 
 11.2 Port windows
 -----------------
