@@ -911,8 +911,11 @@ state. The DAC registers and the SRAM clocks are never gated.
 13.1 Testbench
 --------------
 
-The self-checking testbench drives the ports and checks both DAC buses bit
-for bit against the reference model (``model/lane.py``). Its runs are
+The self-checking testbench (``tb/dpc_lane_tb.sv``) drives the ports, loads
+the lane over the ring and checks both DAC buses bit for bit at edge 23
+against the reference model (``model/lane.py``). The data-path runs read their
+configuration, symbol stream and expected outputs from ``tests/cases/``,
+which ``scripts/make_cases.py`` generates from the model. The runs are
 selected by ``+test=`` and are listed below.
 
 .. list-table::
@@ -922,8 +925,9 @@ selected by ``+test=`` and are listed below.
    * - Run
      - Covers
    * - ``workload``
-     - random PAM4 through the longest-reach tap set with the tables loaded,
-       the sustained run, printing ``FIGURE sustained_start_ns`` and
+     - the sustained run, 3,000 cycles of random PAM4 through the
+       longest-reach tap set with the tables loaded (L = 192, Dc = 40,
+       Ds = 3, mu = 100), printing ``FIGURE sustained_start_ns`` and
        ``FIGURE samples_per_cycle``
    * - ``latency``
      - latency from the input register to the DAC registers with Dc, Ds
@@ -1005,6 +1009,9 @@ The reference model is the Python package ``model``, run with
    * - ``model/tests/test_unwrap.py``
      - one fold per cycle near both range edges (DR-7), the prefix-sum span
        below one turn for every slope limit, clear to the reset state
+   * - ``model/tests/test_lane.py``
+     - idle input resting at code 0, the fill, and the lane as the
+       composition of its units
    * - ``model/tests/test_delay.py``
      - rounding of the 8-bit code, exactness at mu = 0, the 6 LSB error
        against the Lagrange value, ramps and parabolas, saturation, the
