@@ -121,7 +121,7 @@ The findings of the first review are listed below.
      - The clk_dsp root next to the keep-out is up to 255 um (Manhattan)
        from the far corner of the FIR, not 150 um.
      - Minor
-     - The clock plan states 255 um.
+     - The specification states 255 um (section 9).
      - Clock tree insertion delay and skew in the first full pass
 
 The first review also worked through the FIR word growth, the accumulator
