@@ -59,7 +59,7 @@ def sparse_taps(tap_count, entries):
 
 class Case:
 
-    def __init__(self, name, config, cycles, marker=0, note=""):
+    def __init__(self, name, config, cycles, marker=0, note="", idle_prefix=True):
         for value in config.taps_i + config.taps_q:
             if not -2048 <= value <= TAP_MAX:
                 raise ValueError(f"{name}: tap {value} does not fit 12 bits")
@@ -70,10 +70,12 @@ class Case:
         self.note = note
         # The bench starts each stream after the fill, from idle input, so the
         # model runs the same idle prefix and drops its outputs.
-        prefix = [(0, 0)] * (config.delay_cycles + lane.FILL_EXTRA + 8)
+        prefix = [(0, 0)] * (config.delay_cycles + lane.FILL_EXTRA + 8) if idle_prefix else [(0, 0)]
         outputs = lane.run(config, prefix + list(cycles))
         self.rest = outputs[len(prefix) - 1]
         self.outputs = outputs[len(prefix):]
+        if not idle_prefix:
+            self.outputs = lane.run(config, cycles)
 
     def config_text(self):
         config = self.config
@@ -419,11 +421,32 @@ def build_cases(tap_count):
     cases.append(saturation_case("saturation_8", generator, tap_count, 7, 200))
 
     # Stop and restart
-    config = lane.Config(taps_i, taps_q, shift=shift, slope_limit=24)
+    # Ds = 7 makes the window of the first unforced cycle reach back to the
+    # oldest word the fill covers, so a short fill shows a stale word.
+    config = lane.Config(taps_i, taps_q, shift=shift, slope_limit=24, delay_cycles=3,
+                         delay_samples=7, delay_fraction=128)
     cases.append(Case("stop_start_0", config, random_cycles(generator, 1500),
                       note="stopped in mid-traffic"))
     cases.append(Case("stop_start_1", config, random_cycles(generator, 400),
                       note="after the restart"))
+
+    # Constant input held through the start: the outputs from c = 0 do not
+    # depend on the start edge, so the bench aligns on the first nonzero one
+    config = lane.Config(taps_i, taps_q, shift=shift, slope_limit=40)
+    data = fir.encode([3, -1, 1, 3, -3, 1, -1, 3])
+    first = config.delay_cycles + lane.FILL_EXTRA
+    case = Case("stop_start_2", config, [(data, 1)] * 60, marker=first, idle_prefix=False,
+                note="constant input through the start, first unforced cycle marked")
+    unforced = lane.Lane(config)
+    unforced_outputs = []
+    for _ in range(first + 1):
+        unforced.step(data, 1)
+        unforced_outputs.append((fir.pack(unforced.last["amp_codes"], 8),
+                                 fir.pack(unforced.last["phase_codes"], 8)))
+    if (case.outputs[first] == (0, 0) or any(out != (0, 0) for out in case.outputs[:first])
+            or unforced_outputs[first - 1] == unforced_outputs[first]):
+        raise RuntimeError("stop_start_2: the fill edge would not show")
+    cases.append(case)
 
     # Resets
     config = lane.Config(taps_i, taps_q, shift=shift, slope_limit=200, delay_cycles=20,

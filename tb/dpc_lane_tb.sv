@@ -58,7 +58,8 @@ module dpc_lane_tb;
     RULE_ZERO,
     RULE_FILL,
     RULE_STREAM,
-    RULE_STOP
+    RULE_STOP,
+    RULE_ALIGN
   } rule_t;
 
   // ==========================================================================
@@ -493,6 +494,7 @@ module dpc_lane_tb;
 
   rule_t dac_rule       = RULE_NONE;
   bit    stream_on      = 1'b0;
+  bit    hold_on        = 1'b0;
   int    stream_start   = 0;
   bit    rest_seen      = 1'b0;
   bit    zero_seen      = 1'b0;
@@ -505,6 +507,7 @@ module dpc_lane_tb;
   int    measure_from   = -1;
   bit    print_start    = 1'b0;
   logic [63:0] previous_phase;
+  bit          previous_forced = 1'b0;
 
   function automatic string bus_difference(input logic [63:0] got, input logic [63:0] expected);
     string text;
@@ -530,7 +533,7 @@ module dpc_lane_tb;
                        index, step, k));
       end
     end
-    if (index > 0) begin
+    if (index > 0 && !previous_forced) begin
       step = int'(phase[7:0]) - int'(previous_phase[63:56]);
       if (!(step <= limit && step >= -limit) && !(step - 128 <= limit && step - 128 >= -limit)
           && !(step + 128 <= limit && step + 128 >= -limit)) begin
@@ -547,11 +550,18 @@ module dpc_lane_tb;
     logic        is_zero;
     logic        is_rest;
     logic        is_expected;
-    index   = dsp_edge - stream_start - LATENCY;
     is_zero = (dac_amp === 64'h0) && (dac_phase === 64'h0);
+
+    // The first nonzero output of a start under held input is cycle marker
+    if (dac_rule == RULE_ALIGN && !is_zero) begin
+      stream_start    = dsp_edge - LATENCY - marker;
+      dac_rule        = RULE_STREAM;
+      previous_forced = 1'b1;
+    end
+    index = dsp_edge - stream_start - LATENCY;
     is_rest = (dac_amp === rest_amp) && (dac_phase === rest_phase);
     case (dac_rule)
-      RULE_ZERO: begin
+      RULE_ZERO, RULE_ALIGN: begin
         if (!is_zero) begin
           fail($sformatf("DAC buses %016h/%016h, expected code 0", dac_amp, dac_phase));
         end
@@ -589,7 +599,8 @@ module dpc_lane_tb;
             window_last = dsp_edge;
           end
           if (phase_steps_on && dac_rule == RULE_STREAM) check_phase_steps(index, dac_phase);
-          previous_phase = dac_phase;
+          previous_phase  = dac_phase;
+          previous_forced = is_zero;
         end
       end
       default: ;
@@ -617,7 +628,10 @@ module dpc_lane_tb;
     int index;
     check_dac();
     index = dsp_edge + 1 - stream_start;
-    if (stream_on && index >= 0 && index < stream_length) begin
+    if (hold_on) begin
+      frm_valid = stream_words[0][144];
+      frm_data  = stream_words[0][143:128];
+    end else if (stream_on && index >= 0 && index < stream_length) begin
       frm_valid = stream_words[index][144];
       frm_data  = stream_words[index][143:128];
     end else begin
@@ -1167,6 +1181,22 @@ module dpc_lane_tb;
 
     // Restart from the cleared state
     run_case("stop_start_1", 1'b1);
+
+    // Start under constant valid input: the fill ends at exactly c = Dc + 2
+    read_case("stop_start_2");
+    configure();
+    hold_on  = 1'b1;
+    dac_rule = RULE_ALIGN;
+    dsp_write(CONTROL, 16'h0001);
+    wait_status(RUN, 1'b1, 20, "start under held input");
+    wait_dsp(delay_cycles + FILL_EXTRA + LATENCY + 8);
+    if (dac_rule != RULE_STREAM) begin
+      fail("no output after a start under held input");
+    end else begin
+      wait_stream_end();
+    end
+    hold_on = 1'b0;
+    stop_lane();
   endtask
 
   // --------------------------------------------------------------------------
