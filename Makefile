@@ -6,3 +6,9 @@
 all: place
 
 include flow/flow.mk
+
+# ---- Checks -------------------------------------------------------------------
+
+.PHONY: ci test
+ci test:
+	bash scripts/ci.sh

@@ -58,7 +58,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=ring",
+      "+test=bist",
+      "+test=stop_start",
+      "+test=gaps",
+      "+test=phase_edges",
+      "+test=cell_edges",
+      "+test=delays",
+      "+test=saturation",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,10 @@ export ABC_AREA       = 0
 # ABC targets the clk_dsp period less the setup uncertainty
 export ABC_CLOCK_PERIOD_IN_PS = 913
 
+# The flow times scan_en as a static input rather than holding it at 0, so its
+# net is buffered and shift paths get hold repair (see constraints/func.sdc)
+export SCAN_EN_FREE = 1
+
 # ---- Floorplan --------------------------------------------------------------
 
 # Utilization is judged on the core less the keep-out, taps and macros in

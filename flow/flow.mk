@@ -56,7 +56,10 @@ $(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v $(STAGE_COMMON) flow/floorplan.tcl 
 $(STAMPS)/pdn.hash: $(BUILD)/2_floorplan.odb $(STAGE_COMMON) flow/pdn.tcl flow/pdn_grid.tcl FORCE
 	$(call stamp,pdn,Design|Floorplan|Power grid,$(THREADS))
 
-$(STAMPS)/place.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place.tcl FORCE
+$(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_global.tcl FORCE
+	$(call stamp,place_global,Design|Floorplan|Placement,$(THREADS))
+
+$(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.tcl FORCE
 	$(call stamp,place,Design|Floorplan|Placement,$(THREADS))
 
 .PHONY: FORCE
@@ -64,11 +67,12 @@ FORCE:
 
 # ---- Stages -------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place place-ci clean-flow
+.PHONY: synth floorplan pdn place-global place place-ci clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
+place-global: $(BUILD)/4_1_place_global.odb
 place: $(BUILD)/4_place.odb
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
@@ -85,12 +89,15 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(call stage,pdn)
 
+$(BUILD)/4_1_place_global.odb: $(STAMPS)/place_global.hash
+	$(call stage,place_global)
+
 $(BUILD)/4_place.odb: $(STAMPS)/place.hash
 	$(call stage,place)
 
-# The CI's placement: the whole flow to placement, then the floorplan check
-place-ci: place
-	python3 scripts/check_floorplan.py --build $(BUILD)
+# The CI's placement: the flow through global placement, then the floorplan check
+place-ci: place-global
+	python3 scripts/check_floorplan.py --build $(BUILD) --database $(BUILD)/4_1_place_global.odb
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,23 +1,12 @@
 # ============================================================================
-# place.tcl    Global placement, repair and detailed placement
+# place.tcl    Repair and detailed placement after global placement
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
-load_stage 3_pdn.odb
+load_stage 4_1_place_global.odb
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-
-# ---- Global placement -----------------------------------------------------------
-
-# A first pass without pins gives the pin placer the cells' positions
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-place_io
-
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-estimate_parasitics -placement
-utilization_report global
-timing_report global
 
 # ---- Repair -------------------------------------------------------------------
 

@@ -43,15 +43,12 @@ step cases python3 scripts/make_cases.py --check
 step signoff-bench signoff_verdict build/ci/signoff_bench.log \
   signoff run signoff/dpc_lane.toml --only lock,design,bench --out build/ci/signoff_bench
 
-# Flow through global placement
-step place make place-ci
+# Flow through global placement, with the floorplan and scan target check
+step place make place-ci THREADS=8
 
 # Constraints and taps on the placed database
 step signoff-early signoff_verdict build/ci/signoff_early.log \
-  signoff run signoff/dpc_lane.toml --early build/dpc_lane/place/3_3_place_gp.odb --out build/ci/signoff_early
-
-# Floorplan and scan targets
-step floorplan make check-floorplan
+  signoff run signoff/dpc_lane.toml --early build/dpc_lane/4_1_place_global.odb --out build/ci/signoff_early
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"

@@ -1,0 +1,21 @@
+# ============================================================================
+# place_global.tcl    Global placement
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+load_stage 3_pdn.odb
+source $::env(FASTROUTE_TCL)
+
+# ---- Global placement -----------------------------------------------------------
+
+# A first pass without pins gives the pin placer the cells' positions
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+place_io
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+utilization_report global
+timing_report global
+
+write_db $build/4_1_place_global.odb
