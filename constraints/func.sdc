@@ -22,10 +22,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ---- Mode ---------------------------------------------------------------------
 
 # Functional mode: scan shift is off, so every clock gate follows its enable.
-# The flow leaves scan_en free instead, as a static input of clk_dsp, so that
-# its net to every scan flop is buffered and the shift paths get hold repair.
+# The flow leaves scan_en free instead, so that its net to every scan flop is
+# buffered and the shift paths get hold repair. It is static in each mode, and
+# the shift mode's own sign-off times it against the 10 ns shift clock, so the
+# flow gives its paths no setup check at the functional period.
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
   set_input_delay {*}[at_mean_arrival clk_dsp] 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -41,7 +41,7 @@ step cases python3 scripts/make_cases.py --check
 
 # Sign-off of the sources and the bench
 step signoff-bench signoff_verdict build/ci/signoff_bench.log \
-  signoff run signoff/dpc_lane.toml --only lock,design,bench --out build/ci/signoff_bench
+  signoff run signoff/dpc_lane.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_bench
 
 # Flow through global placement, with the floorplan and scan target check
 step place make place-ci THREADS=8
