@@ -43,3 +43,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets in the shift mode
+# ----------------------------------------------------------------------------
+
+# The shift mode keeps the functional budgets on the functional ports, so every
+# port keeps its checks at the slower shift clock
+[[timing.port]]
+name     = ["frm_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["dac_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.470]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
