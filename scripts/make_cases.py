@@ -5,6 +5,7 @@
 
 import argparse
 import filecmp
+import itertools
 import os
 import random
 import sys
@@ -344,6 +345,95 @@ def saturation_case(name, generator, tap_count, shift, fraction):
 
 
 # ----------------------------------------------------------------------------
+# Farrow rounding
+# ----------------------------------------------------------------------------
+
+def offset_changes(triples, fraction):
+    """Codes that change when the slope offset is one LSB high or one LSB low."""
+    complement = delay.FRACTION_STEPS - fraction
+    counts = {1: 0, -1: 0}
+    for newest, middle, oldest in triples:
+        c0, first, second = delay.coefficients(newest, middle, oldest)
+        total = -64 * first - complement * second + 40 - (complement >> 1)
+        code = None
+        for error in counts:
+            if (total + error) >> 7 == total >> 7:
+                continue
+            if code is None:
+                if total >> 7 != delay.horner_first(first, second, fraction):
+                    raise RuntimeError("the slope total differs from the model's")
+                code = delay.saturate_code(delay.horner_second(c0, total >> 7, fraction))
+            moved = delay.saturate_code(delay.horner_second(c0, (total + error) >> 7, fraction))
+            counts[error] += moved != code
+    return counts
+
+
+def short_filter_triples(taps_i, taps_q, shift, words):
+    """Farrow inputs for every run of five symbols through taps 0 to 2."""
+    runs = list(itertools.product((-3, -1, 1, 3), repeat=3))
+    out_i = [fir.scale(sum(fir.product(t, s) for t, s in zip(taps_i, run)), shift) for run in runs]
+    out_q = [fir.scale(sum(fir.product(t, s) for t, s in zip(taps_q, run)), shift) for run in runs]
+    amplitudes, _ = polar.convert(out_i, out_q, words)
+    amplitude = dict(zip(runs, (int(a) for a in amplitudes)))
+    return [(amplitude[run[0:3]], amplitude[run[1:4]], amplitude[run[2:5]])
+            for run in itertools.product((-3, -1, 1, 3), repeat=5)]
+
+
+class TripleRecorder:
+    """Records the Farrow inputs of every sample the model interpolates."""
+
+    def __enter__(self):
+        self.interpolate = delay.interpolate
+        self.triples = []
+
+        def record(newest, middle, oldest, fraction):
+            self.triples.append((newest, middle, oldest))
+            return self.interpolate(newest, middle, oldest, fraction)
+
+        delay.interpolate = record
+        return self
+
+    def __exit__(self, *exception):
+        delay.interpolate = self.interpolate
+
+
+def fraction_case(name, generator, tap_count):
+    """Random odd mu with three random taps, searched so that random PAM4
+    often lands where a slope offset one LSB high or low changes the code.
+
+    Only an odd mu can show both errors. For an even mu the slope total has
+    fixed low bits, so it never sits at the rounding edge from both sides."""
+    words = tables.table_words()
+    for _ in range(50):
+        fraction = generator.randrange(3, 254, 2)
+        for _ in range(1500):
+            entries = {j: (generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+                       for j in range(3)}
+            shift = generator.randint(2, 4)
+            taps_i, taps_q = sparse_taps(tap_count, entries)
+            if min(offset_changes(short_filter_triples(taps_i[:3], taps_q[:3], shift, words),
+                                  fraction).values()) >= 2:
+                break
+        else:
+            continue
+        cycles_delay = generator.randint(0, 127)
+        samples_delay = generator.randint(0, 7)
+        config = lane.Config(taps_i, taps_q, shift=shift, slope_limit=256,
+                             delay_cycles=cycles_delay, delay_samples=samples_delay,
+                             delay_fraction=fraction)
+        cycles = random_cycles(generator, cycles_delay + 600)
+        with TripleRecorder() as recorder:
+            case = Case(name, config, cycles)
+        counts = offset_changes(recorder.triples[-LANES * len(cycles):], fraction)
+        if min(counts.values()) >= 4:
+            case.note = (f"Dc {cycles_delay}, Ds {samples_delay}, mu {fraction}, three taps, "
+                         f"a slope offset one LSB high changes {counts[1]} codes, "
+                         f"one LSB low {counts[-1]}")
+            return case
+    raise RuntimeError(f"{name}: no taps found that show a slope offset error")
+
+
+# ----------------------------------------------------------------------------
 # Case set
 # ----------------------------------------------------------------------------
 
@@ -413,6 +503,12 @@ def build_cases(tap_count):
         length = cycles_delay + 200
         cases.append(Case(f"delays_{n}", config, random_cycles(generator, length),
                           note=f"Dc {cycles_delay}, Ds {samples_delay}, mu {fraction}"))
+
+    # Random odd mu, where the Farrow's rounding offset is visible. Their own
+    # generator leaves the later cases as they were.
+    fraction_generator = random.Random(20260102)
+    for n in range(len(settings), len(settings) + 4):
+        cases.append(fraction_case(f"delays_{n}", fraction_generator, tap_count))
 
     # FIR saturation at every shift, and Farrow saturation
     for shift_value in range(8):

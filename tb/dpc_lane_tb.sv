@@ -1393,7 +1393,7 @@ module dpc_lane_tb;
       "gaps":        test_cases("gaps", 1, 120000.0);
       "phase_edges": test_cases("phase_edges", 2, 120000.0);
       "cell_edges":  test_cases("cell_edges", 3, 120000.0);
-      "delays":      test_cases("delays", 8, 150000.0);
+      "delays":      test_cases("delays", 12, 150000.0);
       "saturation":  test_cases("saturation", 9, 150000.0);
       "resets":      test_resets();
       default:       fail($sformatf("unknown test %s", test_name));
