@@ -1209,7 +1209,7 @@ module dpc_lane_tb;
   // a second one, leaves the lane running.
   int lost_count = 0;
 
-  task automatic reset_during_write(input real offset_ns);
+  task automatic reset_during_write(input real offset_ns, input real length_ns);
     logic [15:0] status;
     logic [15:0] out_header;
     logic [15:0] out_address;
@@ -1220,7 +1220,7 @@ module dpc_lane_tb;
       begin
         #(offset_ns);
         rst_dsp_n = 1'b0;
-        #32.0;
+        #(length_ns);
         rst_dsp_n = 1'b1;
       end
     join
@@ -1229,11 +1229,12 @@ module dpc_lane_tb;
     wait_ring(TRANSFER_SPACE);
     read_status(status);
     if (status[RUN] || status[TRANSFER_BUSY]) begin
-      fail($sformatf("STATUS %04h after a reset %0.1f ns into a write of run", status, offset_ns));
+      fail($sformatf("STATUS %04h after a %0.1f ns reset %0.1f ns into a write of run", status,
+                     length_ns, offset_ns));
     end
     lost_count += status[LOST];
-    check_register(CONTROL, 16'h0000, $sformatf("CONTROL after a reset %0.1f ns into its write",
-                                                offset_ns));
+    check_register(CONTROL, 16'h0000, $sformatf("CONTROL after a %0.1f ns reset %0.1f ns into its write",
+                                                length_ns, offset_ns));
     clear_sticky();
   endtask
 
@@ -1346,9 +1347,20 @@ module dpc_lane_tb;
     // buses stay at code 0 whether or not the write landed.
     for (int step = 0; step < 26; step++) begin
       offset_ns = 4.0 * real'(step) + real'($urandom_range(0, 3999)) / 1000.0;
-      reset_during_write(offset_ns);
+      reset_during_write(offset_ns, 32.0);
     end
     $display("resets in a write transfer: %0d of 26 reported lost", lost_count);
+
+    // Pulses of five clk_dsp cycles, below the minimum, while the request is
+    // high (from 28 ns to at least 52 ns). The ring half sees dsp_reset too
+    // late to drop the request before the reset ends, so only the clk_dsp
+    // half's wait for the request to fall keeps it from being served again.
+    lost_count = 0;
+    for (int step = 0; step < 12; step++) begin
+      offset_ns = 28.5 + real'(step) + real'($urandom_range(0, 899)) / 1000.0;
+      reset_during_write(offset_ns, 5.0 * dsp_period_ns);
+    end
+    $display("short resets in a write transfer: %0d of 12 reported lost", lost_count);
 
     // Both resets together at the minimum length in mid-traffic
     read_case("resets_2");
