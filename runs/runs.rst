@@ -1,0 +1,92 @@
+========
+Run table
+========
+
+Each row is one run of the flow or of a trial that decided something. Timing is the worst setup
+slack at the SS corner with 5% OCV and 28 ps uncertainty and ideal clocks, since no clock tree is
+built yet. Area is standard-cell area without macros. Hold, overflow and DRC are not measured before
+routing.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - 78d97d9
+     - unit trial synthesis
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - per unit
+     - r01_unit_timing_trials.rst
+   * - R02
+     - c0398f6
+     - unit trial synthesis
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - per unit
+     - r02_tap_count.rst
+   * - R03
+     - d335c0d
+     - detailed placement
+     - -964.1
+     - -3,746
+     - not run
+     - not run
+     - not run
+     - 12,875
+     - r03_first_placement.rst
+   * - R04a
+     - 904ed55
+     - global placement
+     - -1,381.1
+     - -4,912,243
+     - not run
+     - not run
+     - not run
+     - 13,019
+     - r04_placement.rst
+   * - R04
+     - 9f93fa1
+     - global placement
+     - -14.0
+     - -24.5
+     - not run
+     - not run
+     - not run
+     - 13,021
+     - r04_placement.rst
+   * - R04
+     - 9f93fa1
+     - detailed placement
+     - +12.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 13,021
+     - r04_placement.rst
+   * - R05
+     - 0530875
+     - sign-off of the sources, bench and mutants
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
+     - r05_bench.rst
