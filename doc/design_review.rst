@@ -173,3 +173,123 @@ through cycle by cycle. Its cases are listed below.
        fetch_valid. A read of a clk_ring register returns the register it
        addresses.
      - ``+test=ring``
+
+3 Re-planned pipeline
+=====================
+
+The pipeline was re-planned from 17 to 23 cycles with 15 taps, and the new
+plan was worked through against the RTL and the model. The cases are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 24 22
+
+   * - Case
+     - Case worked
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - Latency. Both paths were counted register by register (input 0,
+       FIR 1 to 4, polar 5 to 16 with the amplitude out at 8, unwrap 17 to
+       22, delay line 9 to 13, Farrow 14 to 22). Both reach the DAC
+       registers at edge 23, two inside the limit of 25.
+     - Sound
+     - None needed
+     - ``+test=latency``, ``run_unwrap.py`` (23 to the DAC),
+       ``run_delay.py`` (13 from the write register to amp_code)
+   * - RP-2
+     - Polar schedule. The rotations run one per edge from 7 to 15 and
+       the last decision at 16. The decoded directions of the two table
+       rotations were compared with entry bits 1:0 on all 256 cells, with
+       no mismatch.
+     - Sound
+     - None needed
+     - ``run_polar.py``, cell sweep in ``model/tests/test_polar.py``
+   * - RP-3
+     - Table read. The address register (edge 6) reaches the macro
+       through the load and BIST multiplexers only, whose selects are
+       static while running. The macro output reaches the entry register
+       (edge 8) through its synchronous clear alone.
+     - Sound
+     - None needed in the RTL. Placing these registers at the pins is
+       already open in R03.
+     - ``run_polar.py``, placed timing of the table reads (not yet run)
+   * - RP-4
+     - Alignment at Dc = 0, Ds = 0 to 7. The word of cycle c is written
+       at edge c + 10 and read at edge c + 11, so lane k shows
+       x[8c + k - Ds] at edge c + 23, with its phase code from the same
+       cycle.
+     - Sound
+     - None needed
+     - ``run_delay.py`` (Dc 0, 1 and 127, every Ds, mu 0, 1, 128 and
+       255), ``+test=delays``
+   * - RP-5
+     - Alignment at Dc = 127, Ds = 0 to 7. Both ports address one word,
+       and the read is right only if the macro returns the old word. This
+       rests on ``tb/models/fakeregfile_128x64.sv`` alone. The platform
+       Liberty has no collision rule, and its Verilog model is a
+       single-port model with other pin names. A write-through macro would
+       return the word of cycle c + 1 in place of cycle c - 127.
+     - Minor
+     - Section 4 of the specification names the behavioural model as the
+       source of the old-word outcome and marks it as an assumption on
+       the macro.
+     - ``run_delay.py`` at Dc 127 with every Ds, on the behavioural model
+   * - RP-6
+     - Fill against the oldest window sample. The count Dc + 25 forces
+       edges 0 to Dc + 24, so cycle Dc + 2 is the first shown. Its oldest
+       sample (lane 0 at Ds = 7) is lane 7 of cycle 0. At Dc = 127 the
+       count is 152 and fits its 8 bits.
+     - Sound
+     - None needed
+     - ``run_delay.py`` (random SRAM contents, compared from cycle
+       Dc + 2), ``run_unwrap.py`` (fill count), ``+test=stop_start``
+   * - RP-7
+     - Start and clear. The start pulse is registered at the accepting
+       edge. The next edge clears the data path, raises run and loads the
+       fill count, and the edge after it loads cycle 0 into the input
+       register. The symbols of the start cycle are dropped.
+     - Sound
+     - None needed
+     - ``run_unwrap.py`` (start rows), ``+test=stop_start``
+   * - RP-8
+     - Accumulator loop. The loop adds the delayed p[7] to A and
+       compares A with the two thresholds, both loaded at edge 19 from the
+       same cycle. The fold inverts bit 11 and the result returns to A, so
+       the loop holds one register. With A = 4090, L = 256 and steps of +10
+       and -10 one offset is chosen per cycle.
+     - Sound
+     - None needed
+     - ``run_unwrap.py`` (folds both ways), ``+test=phase_edges``, R01
+   * - RP-9
+     - FIR word growth at 15 taps. The largest sum is 15 x 6,144 + 1 =
+       92,161, inside the 19-bit sum. The 14 counters take 13 negate
+       corrections and the rounding bit, and the offset row takes the
+       first two corrections.
+     - Sound
+     - None needed
+     - ``run_fir.py --taps 15 23 31``, ``+test=saturation``
+   * - RP-10
+     - FIR bench default. ``run_fir.py`` without ``--taps`` runs 23 taps
+       only, so the frozen count of 15 is not in its default run,
+       although section 13.2 of the specification lists 15, 23 and 31.
+     - Minor
+     - The default becomes ``--taps 15 23 31``.
+     - ``run_fir.py``
+   * - RP-11
+     - Edge labels. The RTL comments still carry earlier numbers. For
+       example, ``dpc_unwrap.sv`` puts the accumulator loop at edge 14
+       (20 in the specification) and ``dpc_farrow.sv`` its balance
+       registers at 19 to 21 (20 to 22). ``dpc_delay_line.sv`` and
+       ``dpc_polar_lane.sv`` are also off, and so are the docstrings of
+       ``model/delay.py`` and ``model/polar.py``.
+     - Minor
+     - The labels are renumbered to the edges of section 3.1.
+     - Reading the sources, no test
+
+For this review the four unit benches (``run_fir.py`` at 15, 23 and 31
+taps) and the model tests were run, and all passed. The direction check of
+RP-2 was run once and is not a standing test. The lane testbench runs named
+in the table were not run.
