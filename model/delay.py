@@ -33,14 +33,14 @@ def convert(amplitude):
 # ----------------------------------------------------------------------------
 
 def coefficients(newest, middle, oldest):
-    """Edge 13: c0, the first difference g and the second difference d2."""
+    """Edge 14: c0, the first difference g and the second difference d2."""
     first = newest - middle
     second = newest - 2 * middle + oldest
     return newest, first >> 2, second >> 5
 
 
 def horner_first(first, second, fraction):
-    """Edges 14 and 15: c1 + f * c2 in units of 8 LSB."""
+    """Edges 15 and 16: c1 + f * c2 in units of 8 LSB."""
     complement = FRACTION_STEPS - fraction
     # The offset is half a unit less the mean truncation of g and d2, so the
     # error stays within 6 LSB of the exact value
@@ -49,7 +49,7 @@ def horner_first(first, second, fraction):
 
 
 def horner_second(c0, slope, fraction):
-    """Edges 16 and 17: c0 + f * (c1 + f * c2), rounded to the code LSB."""
+    """Edges 17 and 18: c0 + f * (c1 + f * c2), rounded to the code LSB."""
     total = 32 * c0 + fraction * slope + 4096
     return total >> 13
 
@@ -87,10 +87,10 @@ def window(history, cycles, offset):
 # ----------------------------------------------------------------------------
 
 class Delay:
-    """Amplitude path from the delay line write to amp_code at edge 21.
+    """Amplitude path from the delay line write to amp_code at edge 22.
 
     step() takes the eight amplitudes of input cycle c and returns the eight
-    codes that leave at edge 21 of the same cycle. Output lane k is sample
+    codes that leave at edge 22 of the same cycle. Output lane k is sample
     n = 8c + k delayed by i + f, i = 8 Dc + Ds and f = mu / 256, from the
     samples x[n - i], x[n - i - 1] and x[n - i - 2].
 

@@ -29,13 +29,13 @@ generator sets the two bits to the same values.
 The CORDIC works on x and y with two guard bits (18-bit x unsigned, 18-bit y
 two's complement, both wrapping). In hardware the edges are:
 
-    edge 4      x = min(|I|, 32767), y = min(|Q|, 32767), signs, zero flag
-    edge 5      compare and swap, table address at the SRAM pins
-    edge 6      SRAM samples the address; rotation by atan(1/2)
-    edge 7      table entry register (amplitude out); rotation by atan(1/4)
-    edge 8      repeated atan(1/4), direction from the sign of y
-    edges 9-14  one decided rotation each, atan(2^-3) to atan(2^-8)
-    edge 15     last decision adds atan(2^-9) without a rotation; angle out
+    edge 5      x = min(|I|, 32767), y = min(|Q|, 32767), signs, zero flag
+    edge 6      compare and swap, table address at the SRAM pins
+    edge 7      SRAM samples the address; rotation by atan(1/2)
+    edge 8      table entry register (amplitude out); rotation by atan(1/4)
+    edge 9      repeated atan(1/4), direction from the sign of y
+    edges 10-15 one decided rotation each, atan(2^-3) to atan(2^-8)
+    edge 16     last decision adds atan(2^-9) without a rotation; angle out
 
 The angle accumulates in 2^-16 turn, one step per decision, and is unfolded by
 the octant bits, rounded half up to 2^-11 turn and wrapped to 11 bits. The
@@ -208,18 +208,18 @@ def cordic(x, y, field):
     y = _array(y) << GUARD
     field = _array(field)
 
-    # Table rotations (edges 6 and 7)
+    # Table rotations (edges 7 and 8)
     x, y = rotate(x, y, half, 1)
     x, y = rotate(x, y, quarter, 2)
     angle = wrap_signed(coarse_angle(field), ANGLE_BITS)
 
-    # Decided rotations (edges 8 to 14)
+    # Decided rotations (edges 9 to 15)
     for iteration in (2, 3, 4, 5, 6, 7, 8):
         decision = decide(y)
         x, y = rotate(x, y, decision, iteration)
         angle = wrap_signed(angle + angle_step(decision, iteration), ANGLE_BITS)
 
-    # Last decision (edge 15)
+    # Last decision (edge 16)
     angle = wrap_signed(angle + angle_step(decide(y), 9), ANGLE_BITS)
     return angle
 

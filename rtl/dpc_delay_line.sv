@@ -28,7 +28,7 @@ module dpc_delay_line (
 );
 
   // --------------------------------------------------------------------------
-  // Edge 7: write register, edge 8: read address register
+  // Edge 9: write register, edge 10: read address register
   // --------------------------------------------------------------------------
 
   // The read address trails the write address by Dc + 1 at every RAM edge,
@@ -54,7 +54,7 @@ module dpc_delay_line (
   end
 
   // --------------------------------------------------------------------------
-  // Edges 8 and 9: delay SRAMs, lanes 0..3 and 4..7
+  // Edges 10 and 11: delay SRAMs, lanes 0..3 and 4..7
   // --------------------------------------------------------------------------
 
   logic [127:0] read_data;
@@ -104,7 +104,7 @@ module dpc_delay_line (
   );
 
   // --------------------------------------------------------------------------
-  // Edge 10: read register and the two older words
+  // Edge 12: read register and the two older words
   // --------------------------------------------------------------------------
 
   // Consecutive cycles read consecutive words, so the older samples that the
@@ -126,7 +126,7 @@ module dpc_delay_line (
   end
 
   // --------------------------------------------------------------------------
-  // Edge 11: window select
+  // Edge 13: window select
   // --------------------------------------------------------------------------
 
   // Span sample s is x[8(c - Dc) - 9 + s], and the window starts at 7 - Ds

@@ -127,7 +127,7 @@ module dpc_farrow (
   localparam logic [23:0] OUTPUT_LITERAL = 24'h559000;
 
   // ==========================================================================
-  // Edge 13: coefficients
+  // Edge 14: coefficients
   // ==========================================================================
 
   // Window sample m is x[8(c - Dc) - Ds - 2 + m], so lane k interpolates
@@ -174,7 +174,7 @@ module dpc_farrow (
       end
 
       // ======================================================================
-      // Edge 14: slope tree, -64 g - (256 - mu) d2 + offset in carry-save
+      // Edge 15: slope tree, -64 g - (256 - mu) d2 + offset in carry-save
       // ======================================================================
 
       // A Booth row enters with its sign bit inverted, so its sign extension
@@ -230,7 +230,7 @@ module dpc_farrow (
       end
 
       // ======================================================================
-      // Edge 15: slope carry-propagate add, slope = total / 128
+      // Edge 16: slope carry-propagate add, slope = total / 128
       // ======================================================================
 
       logic [23:0] slope_total;
@@ -250,7 +250,7 @@ module dpc_farrow (
       end
 
       // ======================================================================
-      // Edge 16: output tree, 32 c0 + mu slope + 4096 in carry-save
+      // Edge 17: output tree, 32 c0 + mu slope + 4096 in carry-save
       // ======================================================================
 
       logic [23:0] output_rows [0:6];
@@ -300,7 +300,7 @@ module dpc_farrow (
       end
 
       // ======================================================================
-      // Edge 17: output carry-propagate add, result = total / 8192
+      // Edge 18: output carry-propagate add, result = total / 8192
       // ======================================================================
 
       logic [23:0] output_total;
@@ -317,7 +317,7 @@ module dpc_farrow (
       end
 
       // ======================================================================
-      // Edge 18: saturate to 0..255
+      // Edge 19: saturate to 0..255
       // ======================================================================
 
       logic [7:0] code;
@@ -339,7 +339,7 @@ module dpc_farrow (
   endgenerate
 
   // ==========================================================================
-  // Edges 19 to 21: balance registers
+  // Edges 20 to 22: balance registers
   // ==========================================================================
 
   logic [63:0] balance_first;

@@ -73,7 +73,7 @@ module dpc_polar_lane (
   endfunction
 
   // ==========================================================================
-  // Magnitudes (edge 4)
+  // Magnitudes (edge 5)
   // ==========================================================================
 
   logic [14:0] magnitude_i_next;
@@ -106,7 +106,7 @@ module dpc_polar_lane (
   end
 
   // ==========================================================================
-  // Octant fold and table address (edge 5)
+  // Octant fold and table address (edge 6)
   // ==========================================================================
 
   // Both swap choices are worked out beside the compare, which then selects
@@ -154,7 +154,7 @@ module dpc_polar_lane (
   end
 
   // ==========================================================================
-  // Table read (edges 6 and 7)
+  // Table read (edges 7 and 8)
   // ==========================================================================
 
   logic [31:0] read_data;
@@ -181,7 +181,7 @@ module dpc_polar_lane (
   );
 
   // ==========================================================================
-  // First table rotation (edge 6): atan(1/2), always clockwise
+  // First table rotation (edge 7): atan(1/2), always clockwise
   // ==========================================================================
 
   logic [17:0] x_5_wide;
@@ -226,7 +226,7 @@ module dpc_polar_lane (
   end
 
   // ==========================================================================
-  // Entry register and second table rotation (edge 7): atan(1/4)
+  // Entry register and second table rotation (edge 8): atan(1/4)
   // ==========================================================================
 
   // The entry register takes the macro output with only its clear in front.
@@ -282,7 +282,7 @@ module dpc_polar_lane (
   end
 
   // ==========================================================================
-  // Decided iterations (edges 8 to 14): atan(2^-2) again, then 2^-3 to 2^-8
+  // Decided iterations (edges 9 to 15): atan(2^-2) again, then 2^-3 to 2^-8
   // ==========================================================================
 
   logic [15:0] coarse_angle;
@@ -340,7 +340,7 @@ module dpc_polar_lane (
   end
 
   // ==========================================================================
-  // Last decision and output (edge 15): atan(2^-9) without a rotation
+  // Last decision and output (edge 16): atan(2^-9) without a rotation
   // ==========================================================================
 
   logic        clockwise_last;

@@ -11,7 +11,7 @@ module dpc_unwrap (
 );
 
   // --------------------------------------------------------------------------
-  // Edge 11: difference, wrap to half a turn, clamp
+  // Edge 17: difference, wrap to half a turn, clamp
   // --------------------------------------------------------------------------
 
   logic [98:0]        angle_history;
@@ -53,7 +53,7 @@ module dpc_unwrap (
   end
 
   // --------------------------------------------------------------------------
-  // Edge 12: prefix sums
+  // Edge 18: prefix sums
   // --------------------------------------------------------------------------
 
   logic [7:0][12:0]   step_wide;
@@ -96,7 +96,7 @@ module dpc_unwrap (
   end
 
   // --------------------------------------------------------------------------
-  // Edge 13: extremes and fold thresholds
+  // Edge 19: extremes and fold thresholds
   // --------------------------------------------------------------------------
 
   // Candidate 0 is zero, so the thresholds need no clip
@@ -175,7 +175,7 @@ module dpc_unwrap (
   end
 
   // --------------------------------------------------------------------------
-  // Edge 14: accumulator loop and sample phases
+  // Edge 20: accumulator loop and sample phases
   // --------------------------------------------------------------------------
 
   logic             fold_down;
@@ -218,7 +218,7 @@ module dpc_unwrap (
   end
 
   // --------------------------------------------------------------------------
-  // Edges 15 and 16: phase code and balance
+  // Edges 21 and 22: phase code and balance
   // --------------------------------------------------------------------------
 
   logic [63:0] code_edge15;

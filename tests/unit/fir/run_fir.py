@@ -259,7 +259,7 @@ def run_case(build_dir, tap_count, seed, cycles):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, nargs="+", default=[23])
+    parser.add_argument("--taps", type=int, nargs="+", default=[15, 23, 31])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=2000)
     parser.add_argument("--build", type=pathlib.Path, default=DEFAULT_BUILD)
