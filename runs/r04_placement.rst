@@ -82,6 +82,8 @@ synthesized area. The run times were 202 s for synthesis, 19 s for the floorplan
 =============
 
 No clock tree was built, so hold, skew and the port budgets from the mean clock arrival are not
-judged yet. The congestion estimate after placement wrote no report, so the FIR region's routing
-demand (DR-9) is not recorded. Region guidance for the polar logic (green, which spreads round the
+judged yet. The congestion estimate inside the placement stage wrote no report. A separate global
+route of the placed database (outside the flow, at the same settings) had no overflow on any layer,
+with a usage of 35.6% on M2, 26.8% on M3, 12.9% on M4 and 15.8% over M1 to M7, but it gave no
+figure for the FIR region alone, so the region's routing demand (DR-9) is not recorded. Region guidance for the polar logic (green, which spreads round the
 FIR) is not built. The placed count is about twice the plan's 48,000 (R02).
