@@ -614,9 +614,26 @@ larger core than this estimate.
    * - die, 2.16 um margin (8 rows) on each side
      - 174.7 x 117.9 um
 
+The same rule applied to the synthesized lane at 15 taps gives the outline
+below, which the flow now builds. It is the trial outline until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - standard cells of the scan netlist, taps included
+     - 13,073 um2
+   * - cells with growth, and macros
+     - 18,404 um2
+   * - core at 3:2
+     - 228.0 x 152.3 um
+   * - die
+     - 232.3 x 156.6 um
+
 The flow rounds the core to the site width and to whole pairs of rows. The
-keep-out is the
-north-east 30 x 30 um of the core, and its routing blockages reach the die
+keep-out is the north-east 30 x 30 um of the core, and its routing blockages reach the die
 edge. Sign-off's own ``utilisation_pct`` counts the keep-out as core and reads
 51.5% on this estimate, 2.5 points lower, so the project's floorplan check
 gives the figure that is judged. The keep-out has placement and routing
