@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=${BUILD_DIR:-/var/cache/portia-dpc/work/control/unit}
+build=${BUILD_DIR:-$root/build/unit/control}
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 

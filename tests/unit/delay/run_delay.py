@@ -17,7 +17,7 @@ sys.path.insert(0, str(ROOT))
 from model import delay  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-DEFAULT_BUILD = pathlib.Path("/var/cache/portia-dpc/work/delay/bench")
+DEFAULT_BUILD = ROOT / "build" / "unit" / "delay"
 
 # amp is loaded four edges before the window and amp_code nine after it
 WRITE_TO_CODE = 13

@@ -17,7 +17,7 @@ from model import fir  # noqa: E402
 from model import taps as tapsets  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-DEFAULT_BUILD = pathlib.Path("/var/cache/portia-dpc/work/fir/bench")
+DEFAULT_BUILD = ROOT / "build" / "unit" / "fir"
 SOURCES = [
     ROOT / "rtl" / "dpc_clock_gate.sv",
     ROOT / "rtl" / "dpc_input.sv",

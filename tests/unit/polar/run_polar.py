@@ -17,7 +17,7 @@ sys.path.insert(0, str(ROOT))
 from model import polar, tables  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-DEFAULT_BUILD = pathlib.Path("/var/cache/portia-dpc/work/polar/bench")
+DEFAULT_BUILD = ROOT / "build" / "unit" / "polar"
 
 SAMPLES = 8
 AMP_REGISTERS = 4
