@@ -67,7 +67,8 @@
       "+test=cell_edges",
       "+test=delays",
       "+test=saturation",
-      "+test=resets"
+      "+test=resets",
+      "+test=bist_fault +sram_fault=u_polar.g_lane5:151:17:0,u_ram_high:85:40:1 +bist_pass=1DF"
     ]
   },
   "spec": "doc/specification.rst",

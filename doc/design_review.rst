@@ -351,3 +351,89 @@ the run that made each figure.
        register mean. The clk_ring tree had 12 ps of skew.
      - R06 final database, ``scripts/check_layout.py``. The plan sets no
        limit.
+
+5 Floorplan and grid review
+===========================
+
+The 3:2 outline, the macro grids, the wider M8 and M9 straps, the delay pair
+on a VDD bump and the polar fences were reviewed before their first run,
+against the requirements and the plan, by a reviewer who had no part in
+them. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The fences were filled before the scan flop swap, which recreates
+       every flop, so they held no register. The placer then kept the
+       polar registers out of the whole polar block, and the table pin
+       registers ended a median 39 to 75 um from their pins.
+     - Serious
+     - The fences are built from the swapped netlist, the floorplan stage
+       fails on a fence without registers, and the spread report counts
+       registers by name.
+     - R08 floorplan and placement
+   * - FR-2
+     - The columns were sized before the swap and without the macros' side
+       halos, so the fenced logic ran about 20% denser than the rest.
+     - Moderate
+     - Columns are sized after the swap on white space, at the core's
+       average logic density (48.44 um a column).
+     - R08 floorplan report
+   * - FR-3
+     - The macro grid's M6 at the pin pitch left no signal track over any
+       SRAM, where R07 routed 602 nets over the tables and 218 over the
+       delay pair, and the delay pair would stand as a wall in front of
+       the ``dac_phase`` pins.
+     - Moderate
+     - M6 at four times the pin pitch (3.072 um), at a cost of at most 0.03
+       points of drop in the reviewer's estimate.
+     - R08 grid, R09 routing
+   * - FR-4
+     - On the five mirrored SRAMs an M5 strap sat over the pin column,
+       because the offset counts from the macro's left edge.
+     - Minor
+     - Eight strap pairs from 1 um, which leaves both edges free.
+     - R08 grid, R09 pin access
+   * - FR-5
+     - The M8 and M9 straps stood 0.8 um apart, where the kit's LEF asks
+       for 1 um between long wide wires; sign-off's DRC does not read that
+       rule, but the integrator's tools read the LEF.
+     - Moderate
+     - 2 um straps at a 6 um pitch (1 um spacing).
+     - R09 grid and sign-off DRC
+   * - FR-6
+     - The specification named the north-west corner as the IR hot spot.
+       The reviewer's estimate of the new grid at 1.25 times R07's power
+       less the double-counted SRAM power read 2.14% on VDD and 2.16% on
+       VSS, worst in the south-east and beside the delay pair, with the
+       north-west corner at 0.1 to 0.8%.
+     - Minor
+     - The specification gives the measured hot spot.
+     - R09 sign-off ir and the project's IR map
+   * - FR-7
+     - If the chip's bumps form one 50 um checkerboard, a copy placed
+       150 um above or 250 um beside another sees VDD and VSS swapped.
+     - Minor
+     - The integration notes give the copy spacings that keep the rails.
+     - Integration notes
+   * - FR-8
+     - The ring pins still sat over the north tables, while the control
+       logic now goes to the FIR's east edge.
+     - Minor
+     - Ring pins over the east 40 um of the FIR region, test pins west of
+       them.
+     - R08 pins check
+   * - FR-9
+     - Global placement took 1,753 s on the first fenced attempt, which
+       would take CI further over its 20-minute aim.
+     - Minor
+     - CI places with the same floorplan and fences but without the
+       timing-driven and routability passes (71 s at 4 threads).
+     - CI run time

@@ -498,6 +498,57 @@ The two clocks are asynchronous and are listed below.
      - 10 ns
      - ring node, ring half of the crossing, status
 
+Each tree is held to the budget below, measured on the routed lane with
+extracted parasitics from the clock port to each register clock pin, at the
+slow (SS) and fast (FF) corners. Skew is the spread of the register arrivals.
+The SRAM window is the arrival at the SRAM clock pins less the mean register
+arrival. The port budgets of the interface count from the mean register
+arrival, so the insertion delay is what the top level must balance against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 14 22 22
+
+   * - Clock
+     - Corner
+     - Insertion, max
+     - Skew
+     - SRAM window
+     - Early registers, ahead of the mean
+   * - ``clk_dsp``
+     - SS
+     - 560 ps
+     - 90 ps
+     - -80 to +40 ps
+     - 150 to 350 ps
+   * - ``clk_dsp``
+     - FF
+     - 360 ps
+     - 60 ps
+     - -50 to +30 ps
+     - 90 to 230 ps
+   * - ``clk_ring``
+     - SS
+     - 200 ps
+     - 30 ps
+     - none
+     - none
+   * - ``clk_ring``
+     - FF
+     - 130 ps
+     - 20 ps
+     - none
+     - none
+
+Two registers are clocked early on purpose. ``u_config.start`` and
+``u_reset_dsp.reset`` drive the enable of the data path clock gate, whose
+clock pin sits high in the tree, a whole subtree ahead of the registers. On
+the register tree their paths into the gate's enable and the start clear
+would miss by about 350 ps, so the flow hangs them on a clock buffer of
+their own, beside the gate and fed from the gate's clock net. They launch
+early and capture only short control paths, and they are left out of the
+skew figure.
+
 5.2 Resets
 ----------
 
@@ -616,8 +667,12 @@ larger core than this estimate.
 
 The outline is fixed at RTL freeze from the routed lane of the first full
 pass (run R06), whose standard cells and macros took 16,786 um2 after global
-routing repair, fill and taps left out. At 54% of the core less the keep-out
-this gives the outline below, which the flow builds from the freeze on.
+routing repair, fill and taps left out. The integrator sees the die, so it
+is exactly 3:2 on the placement grid. A core of k pairs of 0.54 um rows with
+the 2.16 um margins gives a die height of 4.32 + 0.54k um, and a width of
+1.5 times that height is 6.48 + 0.81k um, which is a whole number of 54 nm
+sites for any k. At k = 269 the core less the keep-out holds the routed
+area of R06 at 54.0%, and the outline is given below.
 
 .. list-table::
    :header-rows: 1
@@ -629,16 +684,18 @@ this gives the outline below, which the flow builds from the freeze on.
      - 13,415 um2
    * - macros
      - 3,371 um2
-   * - core less keep-out at 54%
-     - 31,085 um2
-   * - core at 3:2
-     - 219.024 x 146.340 um
-   * - die
-     - 223.344 x 150.660 um
+   * - row pairs of the core (k)
+     - 269
+   * - core
+     - 220.050 x 145.260 um
+   * - core less keep-out
+     - 31,064 um2
+   * - die (3:2)
+     - 224.370 x 149.580 um
    * - die area (``die_area_um2``)
-     - 33,649 um2
+     - 33,561 um2
 
-The flow rounds the core to the site width and to whole pairs of rows. The
+The
 keep-out is the north-east 30 x 30 um of the core, and its routing blockages reach the die
 edge. Sign-off's own ``utilisation_pct`` counts the keep-out as core and read
 52.8% on the routed frozen outline (run R07), where the project's layout
@@ -648,8 +705,8 @@ blockages on M1 to M9, and the grid is cut around it.
 8.2 Regions
 -----------
 
-The data flows west to east, and the regions follow it. Their widths add up
-to 167 um of the 170.4 um estimate. The regions are listed below.
+The data flows west to east, and the regions follow it. They are listed
+below with the widths of the frozen 3:2 outline.
 
 .. list-table::
    :header-rows: 1
@@ -659,51 +716,47 @@ to 167 um of the 170.4 um estimate. The regions are listed below.
      - Place
      - Contents
    * - FIR
-     - west, 75 um, full height
+     - west, 72.6 um (0.33 of the core width), full height
      - input registers at the west pins, symbol history, tap bank and adder
-       trees
+       trees, with the control logic at its east edge under the ring pins
    * - polar
-     - centre, 55 um
-     - the eight table SRAMs in four back-to-back pairs (R0 and MY, pins
-       facing a shared channel), two pairs flush with the south edge and two
-       with the north edge, the polar logic in the channels and the band
-       between the rows
-   * - delay and Farrow
-     - south-east, 27 um
-     - the delay SRAM pair flush with the south edge, pins facing a shared
-       channel, Farrow above it
-   * - unwrap and outputs
-     - east strip, 10 um, below the keep-out
-     - unwrap, balance registers and the 128 DAC registers at the east pins,
+     - centre, two columns of 48.4 um
+     - one table SRAM pair in each half column, two pairs flush with the
+       south edge and two with the north edge, each pair with the logic of
+       its two polar lanes
+   * - delay, Farrow and outputs
+     - east, 50.5 um
+     - the delay SRAM pair centred on the VDD bump at (175, 75), Farrow,
+       unwrap, balance registers and the 128 DAC registers at the east pins,
        ``dac_amp`` on the lower half and ``dac_phase`` on the upper
-   * - control
-     - north, between the FIR and the keep-out
-     - ring node, crossing, registers and BIST, under the ring pins
 
-The FIR width is set from its own area and is 0.44 of the core width. On
-the first estimate the FIR and tap bank need 3,340 to 4,300 um2 of cells,
-which at the core's 54% needs 70 um at full height. At 75 um the region is at
-39 to 50%, which leaves the vertical tracks for the tap broadcast (a complex
-tap carries 12 and 14 bits for each of I and Q, 1,196 wires at 23 taps and
-780 at 15). The east strip is 10/172 of the core width.
+Each polar lane's table address register, table read register and CORDIC
+stages sit beside its table, because each of the eight reads must reach its
+register in one cycle with its wire and the address and read data nets
+should not cross the FIR. The flow therefore fences each lane pair's logic
+into its half column during global placement. A cell belongs to a lane when
+every register, macro pin and port in its fan-out is that lane's (synthesis
+is flat, so only registers keep the lane's name). The fences are removed
+after global placement, so repair, clock tree and hold buffers are placed
+freely. A column is as wide as its pair's logic needs at the core's average
+logic density (48% of the white space before growth), and a half column
+holds 1,261 um2 of logic of 1,076 registers and about 8,000 other cells.
+
+The delay SRAMs draw the most current of the macros (5.9 mW each at
+1.0625 GHz), so the pair is centred on a VDD bump. In the first full passes
+it sat in the south-east corner, whose nearest bump is VSS at (175, 25), and
+the static drop there was the worst of the lane.
 
 A channel is two halos wide, and a halo is deep enough to give each live pin
 of the edge 1.2 um2 of floor (its register and about five hold buffers at
 half density), with a minimum of 4 um. A table SRAM has 75 live pins on its
-42 um edge, which needs 2.1 um, so its halo is 4 um and a table row of two
-pairs spans 4 x 8.36 + 2 x 8 = 49.4 um of the 55 um polar width. The table
-rows take 84 um of the 113.6 um height and leave a 29.6 um band between
-them. A delay SRAM has 146 live pins (the write mask is tied) on 33.6 um,
-which needs 5.2 um, so the delay pair spans 2 x 8.36 + 10.4 = 27.1 um. The
-east strip takes the 128 DAC pins over the 83.6 um below the keep-out, at a
-pitch of 0.65 um. The control logic takes the north edge between the FIR and
-the keep-out, beside and between the north table pairs.
-
-The table address and read registers are placed in the pair channels within
-a few microns of the macro pins, because each of the eight reads must reach
-its register in one cycle with its wire. Macros, pins and regions are placed
-by script with objects found by query, and the macro halos and channel widths
-are set from the pin density of each macro edge.
+42 um edge, which needs 2.1 um, so its halo is 4 um and a pair spans
+2 x 8.36 + 8 = 24.7 um. A delay SRAM has 146 live pins (the write mask is
+tied) on 33.6 um, which needs 5.2 um, so the delay pair spans
+2 x 8.36 + 10.4 = 27.1 um. The east edge takes the 128 DAC pins over the
+113 um below the keep-out. Macros, pins and regions are placed by script
+with objects found by query, and the macro halos, channel widths and column
+widths are set from the pin density of each macro edge and the logic area.
 
 9 Clock distribution
 ====================
@@ -749,8 +802,10 @@ square at its centre, and never all the block's straps.
 The grid has M1 and M2 rails on every row, M5, M6 and M7 straps, and an M8
 and M9 mesh that carries power only and is fed at the bumps. M8 and M9 must
 each give at least 30% of the layer to each rail, because at 20% the upper
-mesh alone drops 3.1%. The straps are given below (widths and pitches in um,
-one pitch holding one VDD and one VSS strap).
+mesh alone drops 3.1%. Their straps are 2 um wide, the widest the layers
+allow, with the 1 um spacing that the kit's LEF asks of long wide wires. The
+core grid is given below (widths and pitches in um, one pitch holding one
+VDD and one VSS strap).
 
 .. list-table::
    :header-rows: 1
@@ -777,18 +832,47 @@ one pitch holding one VDD and one VSS strap).
      - 10.80
      - 5.0%
    * - M8
-     - 1.600
-     - 4.80
+     - 2.000
+     - 6.00
      - 33%
    * - M9
-     - 1.600
-     - 4.80
+     - 2.000
+     - 6.00
      - 33%
 
+The SRAM supply pins are M4 stripes across each macro, VDD and VSS
+alternating every 0.384 um. Over a macro the core grid's M5 straps reach
+only one or two stripes of each rail, so every SRAM has a grid of its own,
+given below, with a via at every crossing and joined to the core grid's M8.
+The M5 straps stand at least 1 um from either vertical edge, so the pin
+edge stays free in both orientations, and M6 runs at four times the pin
+pitch to leave tracks for signals that cross the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width
+     - Pitch
+     - Straps over one macro
+   * - M5
+     - 0.120
+     - 0.768
+     - 8 of each rail
+   * - M6
+     - 0.288
+     - 3.072
+     - 11 (delay) or 14 (table) of each rail
+   * - M7
+     - 0.544
+     - 2.176
+     - 3 or 4 of each rail
+
 The M5 to M7 strap pitch over the FIR is set from the power map, as switched
-capacitance per unit area from the workload's activity, and those straps are kept as sparse as the drop
-allows so that the adder trees can still route. Signal routing uses M1 to
-M7 only.
+capacitance per unit area from the workload's activity, and those straps are
+kept as sparse as the drop allows so that the adder trees can still route.
+Signal routing uses M1 to M7 only.
 
 10.3 IR limit
 -------------
@@ -799,6 +883,15 @@ measured workload power is 3% / 1.25 = 2.4%, which is the sign-off limit.
 The lane is one level, so the whole limit belongs to its grid. The power is
 taken over the sustained part of the workload only, from the time that the
 testbench prints as ``FIGURE sustained_start_ns``.
+
+The IR analysis uses the power of sign-off's power analysis at the typical
+corner, with the SRAMs as their Liberty gives them and nothing added. The
+kit's SRAM Liberty charges 1.345 pJ on every edge of each clock pin, and the
+SRAM clocks are never gated, so at 1.0625 GHz a 256x32 draws about 3.0 mW
+and a 128x64 (two clock pins) about 5.9 mW, leakage and pins included. That
+covers the estimates below (3 and 4 mW), so adding them as well would count
+each SRAM twice, as the first full passes did (67.7 of their 137.1 mW were
+SRAM power).
 
 The first estimate is given below.
 
@@ -961,6 +1054,11 @@ selected by ``+test=`` and are listed below.
    * - ``bist``
      - BIST on a stopped lane, done and pass per macro, the rejection of a
        BIST start while running and of run while BIST is busy
+   * - ``bist_fault``
+     - two BISTs in a row with stuck-at faults set in the SRAM models by
+       ``+sram_fault`` (table SRAM 5, word 151, bit 17 at 0, and delay SRAM 1,
+       word 85, bit 40 at 1), each failing exactly those two macros in
+       BIST_PASS (``+bist_pass=1DF``) and passing the other eight
    * - ``stop_start``
      - stop in mid-traffic with code 0 on both buses, restart with a
        cleared data path and the fill

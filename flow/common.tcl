@@ -78,13 +78,14 @@ proc pin_constraints {} {
   set_io_pin_constraint -pin_names [get_ports rst_dsp_n] \
     -region top:[expr {$keepout_x1 - 6}]-[expr {$keepout_x1 - 3}]
 
-  # Ring, its clock and reset over the control strip
+  # Ring, its clock and reset over the east part of the FIR region, where the
+  # control logic sits between the FIR and the polar columns
   set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n}] \
-    -region top:[expr {$fir_end}]-[expr {$keepout_x1 - 8}]
+    -region top:[expr {$fir_end - 40}]-[expr {$fir_end - 2}]
 
-  # Test pins over the FIR
+  # Test pins over the rest of the FIR
   set_io_pin_constraint -pin_names [get_ports {scan_*}] \
-    -region top:[expr {$core_x1 + 4}]-[expr {$fir_end - 4}]
+    -region top:[expr {$core_x1 + 4}]-[expr {$fir_end - 44}]
 }
 
 proc place_io {} {

@@ -60,9 +60,9 @@ export KEEPOUT_SIZE       = 30
 # buffers at the SRAM pins and on shift paths, repair)
 export CELL_GROWTH = 1.15
 
-# Core width (um) fixed at RTL freeze from the routed lane at 54%; it
-# overrides the width derived from the synthesized area
-export CORE_WIDTH ?= 219.0
+# Core height in pairs of rows, fixed from the routed lane at 54%; the width
+# follows from the 3:2 die
+export CORE_ROW_PAIRS ?= 269
 
 # Halo of a macro edge that carries pins: floor area that the logic of one pin
 # needs (register and about five hold buffers at half density), over the edge
@@ -70,8 +70,13 @@ export PIN_FLOOR_AREA = 1.2
 export HALO_MINIMUM   = 4.0
 export HALO_SIDE      = 1.0
 
-# West region that holds the FIR and tap bank, as a share of the core width
-export FIR_SHARE = 0.44
+# West region that holds the FIR, tap bank and control, as a share of the core
+# width; the polar columns follow it
+export FIR_SHARE = 0.33
+
+# Fences that hold each polar lane pair in its column during global placement
+# (run R08 left no room to legalize the hold buffers beside the tables)
+export POLAR_FENCES ?= 0
 
 # ---- Power grid -------------------------------------------------------------
 
@@ -81,6 +86,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn_grid.tcl
 
 export PLACE_DENSITY      = 0.62
 export SETUP_SLACK_MARGIN = 0
+
+# Slew and capacitance margin (%) of the repair at placement
+export PLACE_SLEW_MARGIN = 20
 
 # SLVT cells with this much slack (ps) go back to LVT, down to the share (%)
 export SLVT_SHARE      = 20

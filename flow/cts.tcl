@@ -90,7 +90,29 @@ foreach startpoint [get_fanin -to [get_pins u_path_gate.u_icg/ENA] -flat -startp
   lappend enable_registers [$inst getName]
 }
 puts "Registers on the clock gate's net: [join $enable_registers {, }]"
+
+# On the gate's net itself the two registers' wire loads it past the clock
+# slew limit, so they get a buffer of their own beside the gate, and are
+# moved next to it
 estimate_parasitics -placement
+report_checks -to [get_pins u_path_gate.u_icg/ENA] -format end > $reports/cts.gating.rpt
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] enable_clkbuf]
+set enable_clock  [odb::dbNet_create $block enable_clkbuf_net]
+$enable_clock setSigType CLOCK
+lassign [$path_gate getLocation] gate_x gate_y
+$enable_buffer setLocation $gate_x $gate_y
+$enable_buffer setPlacementStatus PLACED
+[$enable_buffer findITerm A] connect $gate_clock
+[$enable_buffer findITerm Y] connect $enable_clock
+foreach name $enable_registers {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $enable_clock
+  $inst setLocation $gate_x $gate_y
+}
+estimate_parasitics -placement
+report_checks -to [get_pins u_path_gate.u_icg/ENA] -format end >> $reports/cts.gating.rpt
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -216,6 +238,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_placement
 optimize_mirroring
+
+# Hold buffers at the SRAM pins push their neighbours aside in the dense polar
+# columns, so setup is repaired once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+detailed_placement
 check_placement -verbose
 
 # ---- Reports ----------------------------------------------------------------------

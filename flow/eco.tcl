@@ -19,36 +19,48 @@ timing_report eco_before
 report_worst_slack -min > $reports/eco_before.hold.rpt
 report_checks -path_delay min -group_path_count 10 >> $reports/eco_before.hold.rpt
 
+# The final stage fails if its extracted figures come out worse than these
+proc slack_figures {} {
+  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+    [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+set file [open $reports/eco_input.txt w]
+puts $file [slack_figures]
+close $file
+
 # ---- Repair -----------------------------------------------------------------------
 
-# Unchanged cells are locked, so only new and resized cells move in the
-# legalisation that follows
+# Placement and the tree buffer the ports and repair hold with margin, so the
+# ECO meets only the last few misses that the extracted wires show. With
+# none, the routed database passes through unchanged.
+lassign [slack_figures] setup_wns setup_tns hold_wns hold_tns
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}] $slew_misses $cap_misses]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "ECO: nothing to repair"
+  write_db $build/5_eco.odb
+  exit
+}
+
 remove_fillers
-set locked {}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 
 global_route -start_incremental
-
-# Ports that meet logic directly get a buffer of their own, and slews that
-# the extracted wires push over the limit are repaired first
-buffer_ports -inputs -outputs
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+
+# New and resized cells are legalized with their neighbours free to move,
+# within a few microns, so that no new cell lands far from its net
+detailed_placement -max_displacement {10 2}
 check_placement -verbose
 
 # Nets of new, moved and resized cells lose their wires and are routed again

@@ -61,3 +61,23 @@ puts $file [format "worst setup slack %s ps, total %s ps" \
 puts $file [format "worst hold slack %s ps, total %s ps" \
   [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1]]
 close $file
+
+# ---- ECO result ---------------------------------------------------------------------
+
+# The ECO must leave no timing figure worse than the routed database it took
+set file [open $reports/eco_input.txt]
+lassign [gets $file] setup_wns setup_tns hold_wns hold_tns
+close $file
+set names  {"setup WNS" "setup TNS" "hold WNS" "hold TNS"}
+set input  [list $setup_wns $setup_tns $hold_wns $hold_tns]
+set output [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+  [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+set worse {}
+foreach name $names before $input after $output {
+  if {$after < $before - 0.05e-12} {
+    lappend worse [format "%s %.1f ps after the ECO, %.1f ps before" $name [expr {$after * 1e12}] [expr {$before * 1e12}]]
+  }
+}
+if {[llength $worse]} {
+  error "the timing ECO made timing worse: [join $worse {; }]"
+}

@@ -46,17 +46,18 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-if {$::env(CORE_WIDTH) ne ""} {
-  set core_width $::env(CORE_WIDTH)
+# The die is 3:2 exactly: CORE_ROW_PAIRS pairs of rows high, so both core
+# edges are VSS, and as wide as 1.5 times the die height less the margins,
+# which lands on the site grid for any count
+set margin $::env(CORE_MARGIN)
+if {$::env(CORE_ROW_PAIRS) ne ""} {
+  set core_height [expr {$::env(CORE_ROW_PAIRS) * 2 * $row_height}]
+  set core_width  [expr {$::env(CORE_ASPECT) * ($core_height + 2 * $margin) - 2 * $margin}]
 } else {
-  set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+  set core_width  [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+  set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / (2 * $row_height)) * 2 * $row_height}]
 }
-set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
-
-# Width on the site grid, height in whole pairs of rows so both edges are VSS
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set margin      $::env(CORE_MARGIN)
+set core_width [expr {round($core_width / $site_width) * $site_width}]
 
 initialize_floorplan \
   -site $::env(PLACE_SITE) \
@@ -102,6 +103,12 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
 }
+
+# ---- Scan flops ---------------------------------------------------------------
+
+# Flops are swapped ahead of the regions, which are sized and filled from
+# the swapped netlist: the swap recreates every flop
+source $::env(PROJECT_ROOT)/flow/scan_replace.tcl
 
 # ---- Macros -------------------------------------------------------------------
 
@@ -176,34 +183,98 @@ proc place_pair {left right x y width channel} {
   return [expr {$right_x + $width}]
 }
 
-# Regions west to east: FIR, polar, delay and Farrow, unwrap and outputs
-set fir_end    [expr {$core_x1 + $::env(FIR_SHARE) * $core_width}]
-set delay_span [expr {2 * $delay_width + 2 * $delay_halo}]
-set east_strip [expr {$core_width * 10.0 / 172}]
-set delay_x    [expr {$core_x2 - $east_strip - $delay_span - $side_halo}]
+# ---- Regions ------------------------------------------------------------------
 
-# Table rows: two pairs back to back, centred between the FIR and the delay pair
-set table_channel [expr {2 * $table_halo}]
-set row_span      [expr {4 * $table_width + 2 * $table_channel}]
-set table_x       [expr {($fir_end + $delay_x - $row_span) / 2}]
-if {$table_x < $fir_end} {
-  error [format "table rows (%.1f um) do not fit between the FIR and the delay pair" $row_span]
+source $::env(PROJECT_ROOT)/flow/polar_groups.tcl
+
+# West to east: FIR, polar, then delay, Farrow, unwrap and outputs. The polar
+# block holds four columns, a table pair at the core edge of each, and each
+# column is as wide as its two lanes' logic needs at the target utilization.
+set groups [polar_groups]
+if {[dict size $groups] != 8} {
+  error "expected 8 polar lane groups, found [dict size $groups]"
 }
+set pair_logic 0.0
+set polar_logic 0.0
+foreach {first second} {0 1 2 3 4 5 6 7} {
+  set area [instances_area [concat [dict get $groups $first] [dict get $groups [expr {$first + 1}]]]]
+  set pair_logic  [expr {max($pair_logic, $area)}]
+  set polar_logic [expr {$polar_logic + $area}]
+}
+
+# Each column holds its pair's logic at the core's average logic density, on
+# the white space left by its two macros and their side halos
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set logic_area [expr {$logic_area + [instances_area [list $inst]]}]
+  }
+}
+proc halo_area {master halo} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([$master getWidth] / double($dbu) + 2 * $halo) * ([$master getHeight] / double($dbu) + $halo)}]
+}
+set table_floor  [halo_area $table_master $side_halo]
+set delay_floor  [halo_area $delay_master $side_halo]
+set white_space  [expr {$core_width * $core_height - $::env(KEEPOUT_SIZE) ** 2 - 8 * $table_floor - 2 * $delay_floor}]
+set logic_density [expr {$logic_area / $white_space}]
+set half_height   [expr {$core_height / 2}]
+set table_channel [expr {2 * $table_halo}]
+set pair_width    [expr {2 * $table_width + $table_channel}]
+set column_area   [expr {$pair_logic / $logic_density + 2 * $table_floor}]
+set column_width  [expr {max($column_area / $half_height, $pair_width + 2 * $side_halo)}]
+set column_width  [expr {ceil($column_width / $site_width) * $site_width}]
+
+set fir_end    [expr {$core_x1 + $::env(FIR_SHARE) * $core_width}]
+set fir_end    [expr {round($fir_end / $site_width) * $site_width}]
+set polar_end  [expr {$fir_end + 2 * $column_width}]
+set delay_span [expr {2 * $delay_width + 2 * $delay_halo}]
+puts [format "Polar columns %.2f um wide for %.1f um2 of pair logic, polar block %.2f to %.2f um" \
+  $column_width $pair_logic $fir_end $polar_end]
+
 set south_y $core_y1
 # place_macro puts the pins on the 48 nm track grid, which could push a macro
 # flush with the north edge out of the core, so that row starts a track lower
 set north_y [expr {floor(($core_y2 - $table_height) / 0.048) * 0.048}]
 
-set x $table_x
-foreach {left right} [lrange $tables 0 3] {
-  set x [place_pair $left $right $x $south_y $table_width $table_channel]
-}
-set x $table_x
-foreach {left right} [lrange $tables 4 7] {
-  set x [place_pair $left $right $x $north_y $table_width $table_channel]
+set fences {}
+foreach {row y fence_y1 fence_y2} [list 0 $south_y $core_y1 [expr {$core_y1 + $half_height}] \
+                                        1 $north_y [expr {$core_y1 + $half_height}] $core_y2] {
+  foreach column {0 1} {
+    set x1 [expr {$fir_end + $column * $column_width}]
+    set first [expr {4 * $row + 2 * $column}]
+    set left  [lindex $tables $first]
+    set right [lindex $tables [expr {$first + 1}]]
+    place_pair $left $right [expr {$x1 + ($column_width - $pair_width) / 2}] $y $table_width $table_channel
+    lappend fences [list polar_pair_$first [list $x1 $fence_y1 [expr {$x1 + $column_width}] $fence_y2] \
+      [concat [dict get $groups $first] [dict get $groups [expr {$first + 1}]]]]
+  }
 }
 
-place_pair {*}$delays $delay_x $south_y $delay_width [expr {2 * $delay_halo}]
+# The delay pair draws the most current of the macros, so it is centred on
+# the VDD bump nearest the middle of the east block (bumps on a 50 um grid,
+# 25 um from the die origin, VDD where the indices add up to an even number)
+set east_middle_x [expr {($polar_end + $core_x2) / 2}]
+set east_middle_y [expr {($core_y1 + $core_y2) / 2}]
+set best 1e30
+for {set i 0} {25 + 50 * $i < $core_x2} {incr i} {
+  for {set j 0} {25 + 50 * $j < $core_y2} {incr j} {
+    if {($i + $j) % 2} continue
+    set distance [expr {abs(25 + 50 * $i - $east_middle_x) + abs(25 + 50 * $j - $east_middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set bump_x [expr {25 + 50 * $i}]
+      set bump_y [expr {25 + 50 * $j}]
+    }
+  }
+}
+lassign [keepout_box] keepout_x1 keepout_y1
+set delay_height [expr {[$delay_master getHeight] / double($dbu)}]
+set delay_x [expr {min(max($bump_x - $delay_span / 2, $polar_end + $side_halo), $core_x2 - $delay_span - $side_halo)}]
+set delay_y [expr {min(max($bump_y - $delay_height / 2, $core_y1), $keepout_y1 - $delay_height - $side_halo)}]
+set delay_y [expr {$core_y1 + round(($delay_y - $core_y1) / (2 * $row_height)) * 2 * $row_height}]
+puts [format "Delay pair at (%.2f, %.2f) um, VDD bump at (%d, %d) um" $delay_x $delay_y $bump_x $bump_y]
+place_pair {*}$delays $delay_x $delay_y $delay_width [expr {2 * $delay_halo}]
 
 foreach inst [concat $tables $delays] {
   set box [$inst getBBox]
@@ -213,9 +284,11 @@ foreach inst [concat $tables $delays] {
   $inst setPlacementStatus FIRM
 }
 
-# ---- Scan flops ---------------------------------------------------------------
-
-source $::env(PROJECT_ROOT)/flow/scan_replace.tcl
+if {$::env(POLAR_FENCES)} {
+  foreach fence $fences {
+    polar_fence {*}$fence
+  }
+}
 
 # ---- Taps ---------------------------------------------------------------------
 
@@ -240,6 +313,10 @@ puts $file [format "outline    core %.3f x %.3f um, die %.3f x %.3f um" $core_wi
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 puts $file [format "planned    utilization %.1f%% after growth %.2f, target %s%%" $planned $::env(CELL_GROWTH) $::env(TARGET_UTILIZATION)]
 puts $file [format "halos      table %.2f um, delay %.2f um, side %.2f um" $table_halo $delay_halo $side_halo]
+puts $file [format "polar      columns %.2f um wide from x = %.2f um, largest pair %.1f um2 of logic, all lanes %.1f um2" \
+  $column_width $fir_end $pair_logic $polar_logic]
+puts $file [format "density    logic %.1f%% of the white space before growth, in the columns and out of them" [expr {100 * $logic_density}]]
+puts $file [format "delay      pair at (%.2f, %.2f) um on the VDD bump at (%d, %d) um" $delay_x $delay_y $bump_x $bump_y]
 close $file
 
 write_db $build/2_floorplan.odb

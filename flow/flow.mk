@@ -50,13 +50,13 @@ STAGE_COMMON := flow/common.tcl constraints/func.sdc
 $(STAMPS)/synth.hash: $(RTL_FILES) constraints/func.sdc FORCE
 	$(call stamp,synth,Design|Synthesis,$(DONT_USE) $(abspath $(RTL_FILES)))
 
-$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v $(STAGE_COMMON) flow/floorplan.tcl flow/scan_replace.tcl FORCE
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v $(STAGE_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/polar_groups.tcl FORCE
 	$(call stamp,floorplan,Design|Floorplan,$(THREADS))
 
 $(STAMPS)/pdn.hash: $(BUILD)/2_floorplan.odb $(STAGE_COMMON) flow/pdn.tcl flow/pdn_grid.tcl FORCE
 	$(call stamp,pdn,Design|Floorplan|Power grid,$(THREADS))
 
-$(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_global.tcl FORCE
+$(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_global.tcl flow/polar_groups.tcl FORCE
 	$(call stamp,place_global,Design|Floorplan|Placement,$(THREADS))
 
 $(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.tcl FORCE
@@ -146,9 +146,13 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/gds.time
 	cp $(BUILD)/orfs/results/asap7/dpc_lane/base/6_final.gds $@
 
-# The CI's placement: the flow through global placement, then the floorplan check
-place-ci: place-global
-	python3 scripts/check_floorplan.py --build $(BUILD) --database $(BUILD)/4_1_place_global.odb --global-placement
+# The CI's placement: the flow's floorplan and grid, a quick global placement
+# with the same fences and pins, then the floorplan check
+$(BUILD)/4_1_place_ci.odb: $(BUILD)/3_pdn.odb flow/place_ci.tcl flow/polar_groups.tcl
+	$(call stage,place_ci)
+
+place-ci: $(BUILD)/4_1_place_ci.odb
+	python3 scripts/check_floorplan.py --build $(BUILD) --database $(BUILD)/4_1_place_ci.odb --global-placement
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -10,7 +10,11 @@ set block [ord::get_db_block]
 
 # ---- Repair -------------------------------------------------------------------
 
-repair_design
+# Every port meets a buffer of its own, and slews keep room for the routed
+# wire, so the ECO on extracted parasitics has little to add
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 estimate_parasitics -placement
 timing_report repair

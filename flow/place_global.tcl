@@ -14,6 +14,14 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_io
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# ---- Polar fences -----------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/polar_groups.tcl
+polar_spread_report $reports/polar_spread.rpt
+gather_fence_buffers
+remove_polar_fences
+
 estimate_parasitics -placement
 utilization_report global
 timing_report global

@@ -86,9 +86,12 @@ def main():
 
     # ---- Outline ----------------------------------------------------------------
 
-    aspect = core_width / core_height
-    report.check("outline", abs(aspect - float(settings["CORE_ASPECT"])) < 0.02,
-                 f"aspect {aspect:.3f}, wanted {settings['CORE_ASPECT']} (wider than tall)")
+    # The integrator sees the die, which must be 3:2 to the database unit
+    die_width = round((die[2] - die[0]) * unit)
+    die_height = round((die[3] - die[1]) * unit)
+    report.check("outline", die_width * 2 == die_height * 3,
+                 f"die {die_width / unit:.3f} x {die_height / unit:.3f} um, aspect {die_width / die_height:.4f}, "
+                 f"wanted exactly {settings['CORE_ASPECT']}")
 
     # ---- Utilization --------------------------------------------------------------
 
@@ -229,10 +232,19 @@ def main():
     fir_end = core[0] + float(settings["FIR_SHARE"]) * core_width
     table_span = (min((pair[0][0] for pair in table_pairs), default=0), max((pair[1][2] for pair in table_pairs), default=0))
     delay_span = (min((pair[0][0] for pair in delay_pairs), default=0), max((pair[1][2] for pair in delay_pairs), default=0))
-    report.check("macros regions", table_pairs and delay_pairs and fir_end <= table_span[0]
-                 and table_span[1] <= delay_span[0] and all(abs(pair[0][1] - core[1]) < 1e-3 for pair in delay_pairs),
+    # The delay pair must cover a VDD bump: bumps on a 50 um grid 25 um from the
+    # die origin, VDD where the indices add up to an even number
+    delay_box = (delay_span[0], min((pair[0][1] for pair in delay_pairs), default=0),
+                 delay_span[1], max((pair[1][3] for pair in delay_pairs), default=0))
+    vdd_bumps = [(25 + 50 * i, 25 + 50 * j) for i in range(int(die[2] // 50) + 1) for j in range(int(die[3] // 50) + 1)
+                 if (i + j) % 2 == 0 and 25 + 50 * i < die[2] and 25 + 50 * j < die[3]]
+    covered = [bump for bump in vdd_bumps
+               if delay_box[0] <= bump[0] <= delay_box[2] and delay_box[1] <= bump[1] <= delay_box[3]]
+    report.check("macros regions", bool(table_pairs and delay_pairs and fir_end <= table_span[0]
+                 and table_span[1] <= delay_span[0] and covered),
                  f"FIR to {fir_end:.1f} um, tables {table_span[0]:.1f}-{table_span[1]:.1f} um, "
-                 f"delay pair {delay_span[0]:.1f}-{delay_span[1]:.1f} um on the south edge")
+                 f"delay pair ({delay_box[0]:.1f}, {delay_box[1]:.1f})-({delay_box[2]:.1f}, {delay_box[3]:.1f}) um "
+                 f"over the VDD bumps {covered}")
     outside = [inst.getName() for inst in tables + delays
                if not (core[0] - 1e-3 <= microns(inst.getBBox())[0] and microns(inst.getBBox())[2] <= core[2] + 1e-3
                        and core[1] - 1e-3 <= microns(inst.getBBox())[1] and microns(inst.getBBox())[3] <= core[3] + 1e-3)]

@@ -28,6 +28,16 @@ BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 BUMP_PAD = 16.0
 
+# Clock budgets in ps, as given in the dpc_lane specification, section 5.1
+# Clocks. The SRAM window is taken from the register mean, the early window
+# is how far the gate's enable registers arrive ahead of that mean.
+CLOCK_BUDGETS = {
+    ("clk_dsp", "slow"):  {"insertion": 560, "skew": 90, "sram": (-80, 40), "early": (150, 350)},
+    ("clk_dsp", "fast"):  {"insertion": 360, "skew": 60, "sram": (-50, 30), "early": (90, 230)},
+    ("clk_ring", "slow"): {"insertion": 200, "skew": 30},
+    ("clk_ring", "fast"): {"insertion": 130, "skew": 20},
+}
+
 # Flow settings for an openroad session with the platform's libraries
 DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
@@ -140,9 +150,13 @@ def clock_tree(arguments, report):
             text = handle.read()
         if spef and re.search(r"WARNING.*(spef|SPEF)|\.spef line \d+", text):
             raise CannotRun(f"the parasitics do not fit the database, see {log}")
-        lines = read_lines(result, ("CLOCK", "SINKS", "UNTIMED", "PARASITICS", "ANNOTATION"))
+        lines = read_lines(result, ("CLOCK", "SINKS", "UNTIMED", "PARASITICS", "ANNOTATION", "GATE"))
         untimed = [line for line in lines if line[0] == "UNTIMED"]
         parasitics = " ".join(next(line for line in lines if line[0] == "PARASITICS")[1:])
+        gate = next((line for line in lines if line[0] == "GATE"), None)
+        if gate is None:
+            raise CannotRun(f"{result} does not say where the data path clock gate is")
+        gate_net = gate[3] if gate[2] == "net" else None
         unannotated = 0
         if spef:
             counts = [int(line[2]) for line in lines if line[0] == "ANNOTATION" and line[1] == "Found"]
@@ -153,12 +167,13 @@ def clock_tree(arguments, report):
         for clock in CLOCKS:
             head = next((line for line in lines if line[:2] == ["CLOCK", clock]), None)
             sinks = {line[2]: line for line in lines if line[:2] == ["SINKS", clock]}
-            if head is None or "registers" not in sinks or "srams" not in sinks:
+            if head is None or any(kind not in sinks for kind in ("registers", "early", "srams")):
                 raise CannotRun(f"{result} has no arrivals of {clock}")
             fields = dict(zip(head[2::2], head[3::2]))
             registers = sinks["registers"]
             if int(registers[3]) == 0:
                 raise CannotRun(f"no register of {clock} is timed at {corner}")
+            budget = CLOCK_BUDGETS[(clock, corner)]
             origin = float(fields["port_arrival"])
             low, mean, high = (float(value) - origin for value in registers[4:7])
             skew = high - low
@@ -171,35 +186,60 @@ def clock_tree(arguments, report):
                 problems.append(f"{len(untimed)} sinks untimed")
             if unannotated > arguments.unannotated:
                 problems.append(f"{unannotated} drivers lack parasitics")
+
+            # Registers
+            if high > budget["insertion"]:
+                problems.append(f"insertion {high:.1f} ps over {budget['insertion']} ps")
+            if skew > budget["skew"]:
+                problems.append(f"skew {skew:.1f} ps over {budget['skew']} ps")
+            limits = [f"insertion <= {budget['insertion']}", f"skew <= {budget['skew']}"]
             text = (f"registers {registers[3]}: insertion {low:.1f}/{mean:.1f}/{high:.1f} ps (min/mean/max), "
                     f"skew {skew:.1f} ps, {float(registers[10]) - float(registers[9]):.1f} ps between the 1st "
                     f"and 99th percentile")
+
+            # Early registers, ahead of the register mean
+            early = sinks["early"]
+            if int(early[3]) > 0:
+                early_low, early_mean, early_high = (float(value) - origin for value in early[4:7])
+                ahead = (mean - early_high, mean - early_low)
+                text += (f"; early registers {early[3]} from the clock gate's net {gate_net}: "
+                         f"{early_low:.1f}/{early_mean:.1f}/{early_high:.1f} ps, {ahead[0]:.1f} to {ahead[1]:.1f} "
+                         f"ps ahead of the register mean ({early[7]}, {early[8]})")
+                if "early" not in budget:
+                    problems.append(f"{early[3]} early registers without a budget")
+                elif ahead[0] < budget["early"][0] or ahead[1] > budget["early"][1]:
+                    problems.append(f"early registers {ahead[0]:.1f} to {ahead[1]:.1f} ps ahead, outside "
+                                    f"{budget['early'][0]} to {budget['early'][1]} ps")
+            elif "early" in budget:
+                problems.append("no early register found" + (f" on the clock gate's net {gate_net}" if gate_net
+                                                             else f", clock gate {' '.join(gate[1:])}"))
+            if "early" in budget:
+                limits.append(f"early {budget['early'][0]} to {budget['early'][1]} ahead")
+
+            # SRAM clock pins, from the register mean
             sram = sinks["srams"]
-            sram_offset = None
             if int(sram[3]) > 0:
                 sram_low, sram_mean, sram_high = (float(value) - origin for value in sram[4:7])
                 sram_offset = (sram_low - mean, sram_high - mean)
                 text += (f"; SRAM clock pins {sram[3]}: {sram_low:.1f}/{sram_mean:.1f}/{sram_high:.1f} ps, "
                          f"{sram_offset[0]:+.1f} to {sram_offset[1]:+.1f} ps from the register mean, "
                          f"spread with registers {max(high, sram_high) - min(low, sram_low):.1f} ps")
+                if "sram" not in budget:
+                    problems.append(f"{sram[3]} SRAM clock pins without a budget")
+                elif sram_offset[0] < budget["sram"][0] or sram_offset[1] > budget["sram"][1]:
+                    problems.append(f"SRAM clock pins {sram_offset[0]:+.1f} to {sram_offset[1]:+.1f} ps from the "
+                                    f"register mean, outside {budget['sram'][0]:+d} to {budget['sram'][1]:+d} ps")
+            elif "sram" in budget:
+                problems.append("no SRAM clock pin timed")
+            if "sram" in budget:
+                limits.append(f"SRAM {budget['sram'][0]:+d} to {budget['sram'][1]:+d}")
+
             text += (f"; tree {fields['buffers']} buffers in {fields['levels']} levels, root fanout "
                      f"{fields['root_fanout']}; earliest {registers[7]}, latest {registers[8]}; {parasitics}")
-            limits = []
-            if arguments.skew_limit is not None:
-                limits.append(f"skew <= {arguments.skew_limit:g}")
-                if skew > arguments.skew_limit:
-                    problems.append(f"skew {skew:.1f} ps over {arguments.skew_limit:g} ps")
-                if sram_offset and max(abs(value) for value in sram_offset) > arguments.skew_limit:
-                    problems.append(f"SRAM offset over {arguments.skew_limit:g} ps")
-            if arguments.insertion_limit is not None:
-                limits.append(f"insertion <= {arguments.insertion_limit:g}")
-                if high > arguments.insertion_limit:
-                    problems.append(f"insertion {high:.1f} ps over {arguments.insertion_limit:g} ps")
-            limit = ", ".join(limits) or "none set"
             if problems:
                 text = "; ".join(problems) + "; " + text
             report.add(f"clock_tree {corner} {clock}", "FAIL" if problems else "PASS",
-                       f"{skew:.1f} ps skew", limit, text)
+                       f"{skew:.1f} ps skew", ", ".join(limits) + " ps", text)
         print(f"      clock tree {corner:<11} {seconds:.0f} s", flush=True)
 
 
@@ -443,8 +483,6 @@ def main():
                         help="accept a database without signal routing or SPEF (placement estimates)")
     parser.add_argument("--utilisation-tolerance", type=float, default=2.0, help="points either side of the target")
     parser.add_argument("--slvt-limit", type=float, default=25.0, help="percent of standard cells")
-    parser.add_argument("--skew-limit", type=float, help="ps; none is set by the plan")
-    parser.add_argument("--insertion-limit", type=float, help="ps; none is set by the plan")
     parser.add_argument("--unannotated", type=int, default=0,
                         help="drivers allowed without full parasitics in the SPEF")
     parser.add_argument("--ir-limit", type=float, default=3.0, help="percent of the supply per rail")

@@ -6,23 +6,13 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  echo "==== ${name}: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "==== ${name}: passed"
-  else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "==== ${name}: FAILED"
-  fi
-}
+# The placement runs on 8 threads beside the source checks on 4 (the sign-off
+# groups) and 1 (the rest), which keeps a 15-core machine busy without
+# oversubscribing it; each step logs to its own file and is reported in order
+PLACE_THREADS=8
+SIGNOFF_JOBS=4
+LOGS=build/ci/logs
+mkdir -p "${LOGS}"
 
 signoff_verdict() {
   local log="$1"
@@ -31,30 +21,62 @@ signoff_verdict() {
   grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "${log}"
 }
 
-mkdir -p build/ci
+# Start a step in the background; its status lands in LOGS/NAME.status
+start() {
+  local name="$1"
+  shift
+  (
+    begin=$(date +%s)
+    "$@" >"${LOGS}/${name}.log" 2>&1
+    status=$?
+    echo "${status} $(( $(date +%s) - begin ))" >"${LOGS}/${name}.status"
+  ) &
+}
 
-# Reference model
-step model python3 -m pytest -q model/tests
+# ---- Placement chain --------------------------------------------------------------
 
-# Generated test cases are current
-step cases python3 scripts/make_cases.py --check
+placement_chain() {
+  make place-ci BUILD_DIR=build/ci/dpc_lane THREADS=${PLACE_THREADS} || return 1
+  signoff_verdict build/ci/signoff_early.log \
+    signoff run signoff/dpc_lane.toml --early build/ci/dpc_lane/4_1_place_ci.odb --out build/ci/signoff_early
+}
 
-# Sign-off of the sources, the bench, coverage and mutants
-step signoff-bench signoff_verdict build/ci/signoff_bench.log \
-  signoff run signoff/dpc_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_bench
+# ---- Source checks ----------------------------------------------------------------
 
-# No lane output unknown after reset, in Icarus
-step four-state bash tests/four_state/run.sh
+source_chain() {
+  local failed=0
+  python3 -m pytest -q model/tests || failed=1
+  python3 scripts/make_cases.py --check || failed=1
+  bash tests/four_state/run.sh || failed=1
+  return ${failed}
+}
 
-# Flow through global placement, with the floorplan and scan target check
-step place make place-ci THREADS=8
+start place placement_chain
+start signoff-bench signoff_verdict build/ci/signoff_bench.log \
+  signoff run signoff/dpc_lane.toml --only lock,design,bench,coverage,mutants -j ${SIGNOFF_JOBS} --out build/ci/signoff_bench
+start sources source_chain
+wait
 
-# Constraints and taps on the placed database
-step signoff-early signoff_verdict build/ci/signoff_early.log \
-  signoff run signoff/dpc_lane.toml --early build/dpc_lane/4_1_place_global.odb --out build/ci/signoff_early
+# ---- Results ----------------------------------------------------------------------
 
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
+passed=0
+failed=0
+for name in sources signoff-bench place; do
+  echo "==== ${name}"
+  cat "${LOGS}/${name}.log"
+  if [ ! -f "${LOGS}/${name}.status" ]; then
+    echo "==== ${name}: no status written"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r status seconds <"${LOGS}/${name}.status"
+  if [ "${status}" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "==== ${name}: passed in ${seconds} s"
+  else
+    failed=$((failed + 1))
+    echo "==== ${name}: FAILED (status ${status}) in ${seconds} s"
+  fi
 done
 echo "ci: ${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

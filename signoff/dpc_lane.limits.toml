@@ -2,7 +2,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 48,000 placed instances; this is a ceiling of twice that.
+# Planned size. The first estimate was about 48,000 placed instances at 23
+# taps; trial synthesis measured about 92,000 at 15 taps, the fewest allowed,
+# so the planned size is corrected to the measurement, not cut to fit.
 cells = 96000
 
 [limits]
@@ -16,9 +18,12 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 [power]
-# SRAM power for IR analysis (estimates), each accessed every cycle.
-macro_mw.fakeram7_256x32    = 3.0
-macro_mw.fakeregfile_128x64 = 4.0
+# SRAM power for IR analysis (estimates): 3 mW per 256x32 and 4 mW per
+# 128x64, each accessed every cycle. No macro_mw is added, because the kit's
+# Liberty already charges 1.345 pJ on every edge of each SRAM clock pin, and
+# the SRAM clocks are never gated: at 1.0625 GHz that is about 3.0 mW per
+# 256x32 (one clock) and 5.9 mW per 128x64 (two clocks), leakage and pins
+# included, which covers both estimates. macro_mw would count them twice.
 # Peak workload only: the sustained run prints this once the pipeline has
 # filled, so the ring loading before it does not dilute the power.
 from_ns = "sustained_start_ns"
@@ -75,3 +80,10 @@ min    = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 25
+
+# Outline fixed at RTL freeze: 54% utilization of the core less the keep-out
+# gives a die of 33,649 um2 (3:2); the bound allows the sides to be rounded
+# to the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max    = 33700

@@ -17,6 +17,8 @@ module dpc_lane_tb;
   localparam int MAX_CYCLES     = 8192;
   localparam int TRANSFER_SPACE = 12;
   localparam int MAX_REPORTS    = 16;
+  localparam int BIST_CYCLES    = 256 + 4 * 512 + 256 + 2;
+  localparam real RING_NS       = 8.0;
 
   localparam logic [15:0] CONTROL        = 16'h0000;
   localparam logic [15:0] FIR_SHIFT      = 16'h0001;
@@ -1063,10 +1065,56 @@ module dpc_lane_tb;
   // BIST
   // --------------------------------------------------------------------------
 
+  // Reads STATUS back to back until BIST_BUSY reaches a level. The edge then
+  // lies between before_ns, the last read at the old level (or the caller's
+  // bound if the first read already sees the new one), and after_ns.
+  task automatic bracket_busy_edge(input logic level, input int reads, input string what,
+                                   inout real before_ns, output real after_ns);
+    logic [15:0] status;
+    int          count;
+    count = 0;
+    read_status(status);
+    after_ns = $realtime;
+    while (status[BIST_BUSY] !== level && count < reads) begin
+      before_ns = after_ns;
+      read_status(status);
+      after_ns = $realtime;
+      count++;
+    end
+    if (status[BIST_BUSY] !== level) begin
+      fail($sformatf("%s: BIST_BUSY did not reach %0d in %0d reads (STATUS %04h)", what, level,
+                     reads, status));
+    end
+  endtask
+
+  // Both edges of BIST_BUSY pass the same two-flop synchronizer, so the
+  // length seen at STATUS is within one ring cycle of the clk_dsp length.
+  // The window is widened by that cycle and by the read spacing at each edge.
+  task automatic check_bist_length(input real rise_before_ns, input real rise_after_ns,
+                                   input real fall_before_ns, input real fall_after_ns,
+                                   input string what);
+    real expected_ns;
+    real shortest_ns;
+    real longest_ns;
+    expected_ns = real'(BIST_CYCLES) * dsp_period_ns;
+    shortest_ns = fall_before_ns - rise_after_ns - RING_NS;
+    longest_ns  = fall_after_ns - rise_before_ns + RING_NS;
+    $display("%s busy for %0.0f to %0.0f clk_dsp cycles (%0.1f to %0.1f ns), expected %0d",
+             what, shortest_ns / dsp_period_ns, longest_ns / dsp_period_ns, shortest_ns,
+             longest_ns, BIST_CYCLES);
+    if (expected_ns < shortest_ns || expected_ns > longest_ns) begin
+      fail($sformatf("%s busy for %0.1f to %0.1f ns, expected %0d clk_dsp cycles (%0.1f ns)",
+                     what, shortest_ns, longest_ns, BIST_CYCLES, expected_ns));
+    end
+  endtask
+
   task automatic test_bist();
     logic [15:0] value;
     logic [15:0] status;
-    int          reads;
+    real         rise_before_ns;
+    real         rise_after_ns;
+    real         fall_before_ns;
+    real         fall_after_ns;
     watchdog_ns = 80000.0;
 
     // Refused while running
@@ -1083,8 +1131,10 @@ module dpc_lane_tb;
     dac_rule = RULE_ZERO;
 
     // BIST on the stopped lane, with writes refused while it is busy
+    // BIST_BUSY cannot rise before the write frame has passed
     dsp_write(CONTROL, 16'h0002);
-    wait_status(BIST_BUSY, 1'b1, 10, "BIST start");
+    rise_before_ns = $realtime;
+    bracket_busy_edge(1'b1, 10, "BIST start", rise_before_ns, rise_after_ns);
     check_register(CONTROL, 16'h0000, "CONTROL during BIST, bist_start reads 0");
     dsp_write(CONTROL, 16'h0001);
     wait_ring(8);
@@ -1110,14 +1160,15 @@ module dpc_lane_tb;
     ring_read(BIST_PASS, value);
     if (value !== 16'h0000) fail($sformatf("BIST_PASS %04h while busy", value));
 
-    reads = 0;
+    // Length as seen at STATUS. The checks above must leave BIST busy, or
+    // its end could not be bracketed.
     read_status(status);
-    while (!status[BIST_ENDED] && reads < 2000) begin
-      wait_ring(8);
-      read_status(status);
-      reads++;
+    fall_before_ns = $realtime;
+    if (!status[BIST_BUSY]) begin
+      fail($sformatf("STATUS %04h, BIST no longer busy when its end was polled", status));
     end
-    if (!status[BIST_ENDED]) fail("BIST did not end");
+    bracket_busy_edge(1'b0, 200, "BIST end", fall_before_ns, fall_after_ns);
+    check_bist_length(rise_before_ns, rise_after_ns, fall_before_ns, fall_after_ns, "BIST");
     wait_ring(4);
     read_status(status);
     if (status[BIST_BUSY] || !status[BIST_ENDED] || !status[BIST_ALL_PASS] || status[RUN]) begin
@@ -1127,7 +1178,6 @@ module dpc_lane_tb;
     if (value !== {6'h00, ALL_MACROS}) fail($sformatf("BIST_DONE %04h, expected 03FF", value));
     ring_read(BIST_PASS, value);
     if (value !== {6'h00, ALL_MACROS}) fail($sformatf("BIST_PASS %04h, expected 03FF", value));
-    $display("BIST ended after about %0d ring cycles", reads * 12);
 
     // Writes are accepted again once BIST has ended, and results are held
     dsp_write(FIR_SHIFT, 16'h0004);
@@ -1147,11 +1197,55 @@ module dpc_lane_tb;
     if (value !== 16'h0000) fail($sformatf("BIST_PASS %04h after a clk_dsp reset", value));
     check_register(FIR_SHIFT, 16'h0000, "FIR_SHIFT after a clk_dsp reset");
 
-    // A second BIST also passes
+    // A second BIST also passes, and lasts as long
     dsp_write(CONTROL, 16'h0002);
-    wait_status(BIST_ENDED, 1'b1, 400, "second BIST");
+    rise_before_ns = $realtime;
+    bracket_busy_edge(1'b1, 10, "second BIST start", rise_before_ns, rise_after_ns);
+    fall_before_ns = rise_after_ns;
+    bracket_busy_edge(1'b0, 200, "second BIST end", fall_before_ns, fall_after_ns);
+    check_bist_length(rise_before_ns, rise_after_ns, fall_before_ns, fall_after_ns, "second BIST");
     wait_ring(4);
     expect_status(16'h00E7, 16'h00C0, "second BIST");
+  endtask
+
+  // The SRAM models take their faults from +sram_fault, and +bist_pass gives
+  // the BIST_PASS value expected with them. Both BISTs must report it.
+  task automatic test_bist_fault();
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [9:0]  expected;
+    watchdog_ns = 40000.0;
+    expected    = ALL_MACROS;
+    void'($value$plusargs("bist_pass=%h", expected));
+    if (!$test$plusargs("sram_fault=")) fail("bist_fault needs +sram_fault");
+    if (expected === ALL_MACROS) fail("bist_fault needs +bist_pass with at least one failing macro");
+
+    for (int round = 1; round <= 2; round++) begin
+      dsp_write(CONTROL, 16'h0002);
+      wait_status(BIST_BUSY, 1'b1, 10, $sformatf("faulty BIST %0d start", round));
+      ring_read(BIST_DONE, value);
+      if (value !== 16'h0000) fail($sformatf("BIST_DONE %04h while faulty BIST %0d is busy", value, round));
+      ring_read(BIST_PASS, value);
+      if (value !== 16'h0000) fail($sformatf("BIST_PASS %04h while faulty BIST %0d is busy", value, round));
+
+      wait_status(BIST_ENDED, 1'b1, 400, $sformatf("faulty BIST %0d", round));
+      wait_ring(4);
+      read_status(status);
+      if (status[BIST_BUSY] || !status[BIST_ENDED] || status[BIST_ALL_PASS] || status[RUN]) begin
+        fail($sformatf("STATUS %04h after faulty BIST %0d, expected done, not all passed, not busy, stopped",
+                       status, round));
+      end
+      ring_read(BIST_DONE, value);
+      if (value !== {6'h00, ALL_MACROS}) begin
+        fail($sformatf("BIST_DONE %04h after faulty BIST %0d, expected 03FF", value, round));
+      end
+      ring_read(BIST_PASS, value);
+      if (value !== {6'h00, expected}) begin
+        fail($sformatf("BIST_PASS %04h after faulty BIST %0d, expected %04h", value, round,
+                       {6'h00, expected}));
+      end
+      $display("faulty BIST %0d: BIST_PASS %04h", round, value);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1401,6 +1495,7 @@ module dpc_lane_tb;
       "latency":     test_latency();
       "ring":        test_ring();
       "bist":        test_bist();
+      "bist_fault":  test_bist_fault();
       "stop_start":  test_stop_start();
       "gaps":        test_cases("gaps", 1, 120000.0);
       "phase_edges": test_cases("phase_edges", 2, 120000.0);

@@ -110,6 +110,45 @@ proc tree_buffers {clock} {
   return [list $buffers $depth]
 }
 
+# ---- Early registers ----------------------------------------------------------
+
+# The registers that drive the data path gate's enable hang on its clock
+# net, straight or behind a buffer, to launch ahead of the data path. They
+# are reported as their own kind and kept out of the register figures.
+set early {}
+set gate [[ord::get_db_block] findInst u_path_gate.u_icg]
+if {$gate eq "NULL"} {
+  puts $result "GATE u_path_gate.u_icg missing"
+} elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
+  puts $result "GATE u_path_gate.u_icg unconnected"
+} else {
+  set nets [list [[$gate findITerm CLK] getNet]]
+  puts $result "GATE u_path_gate.u_icg net [[lindex $nets 0] getName]"
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $gate || [dict exists $seen [$iterm getId]]} continue
+        dict set seen [$iterm getId] 1
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          dict set early [$iterm getId] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+# ---- Clocks -------------------------------------------------------------------
+
 foreach clock {clk_dsp clk_ring} {
   set propagated [get_property [get_clocks $clock] is_propagated]
   set port_pin [sta::get_port_pin [get_ports $clock]]
@@ -119,6 +158,7 @@ foreach clock {clk_dsp clk_ring} {
   puts $result "CLOCK $clock propagated $propagated port_arrival $port_arrival root_fanout $fanout buffers $buffers levels $depth"
 
   set registers {}
+  set early_registers {}
   set srams {}
   foreach cell [all_registers -clock $clock -cells] {
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
@@ -129,13 +169,17 @@ foreach clock {clk_dsp clk_ring} {
       }
     } else {
       foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin is_register_clock]} {
+        if {![get_property $pin is_register_clock]} continue
+        if {[dict exists $early [[sta::sta_to_db_pin $pin] getId]]} {
+          lappend early_registers $pin
+        } else {
           lappend registers $pin
         }
       }
     }
   }
   summary $clock registers $registers
+  summary $clock early $early_registers
   summary $clock srams $srams
 }
 

@@ -163,8 +163,8 @@ def main():
         (["dac_phase[*]"], "east", east_middle + 0.5, keepout[1] - 1),
         (["clk_dsp"], "north", keepout[0] - 2, keepout[0] - 1),
         (["rst_dsp_n"], "north", keepout[0] - 6, keepout[0] - 3),
-        (["ring_*", "clk_ring", "rst_ring_n"], "north", fir_end, keepout[0] - 8),
-        (["scan_*"], "north", core[0] + 4, fir_end - 4),
+        (["ring_*", "clk_ring", "rst_ring_n"], "north", fir_end - 40, fir_end - 2),
+        (["scan_*"], "north", core[0] + 4, fir_end - 44),
     ]
 
     def side(box):
@@ -232,10 +232,20 @@ def main():
     north = [inst for inst in tables if core[3] - microns(inst.getBBox())[3] < 0.1]
     if len(tables) != 8 or len(delays) != 2:
         macro_faults.append(f"{len(tables)} tables and {len(delays)} delay SRAMs, wanted 8 and 2")
-    if not (len([inst for inst in south if inst in tables]) == 4 and len(north) == 4
-            and all(inst in south for inst in delays)):
-        macro_faults.append(f"{len(south)} macros flush south, {len(north)} tables flush north "
-                            "(wanted 4 tables and 2 delay SRAMs south, 4 tables north)")
+    if not (len([inst for inst in south if inst in tables]) == 4 and len(north) == 4):
+        macro_faults.append(f"{len(south)} tables flush south, {len(north)} tables flush north "
+                            "(wanted 4 and 4)")
+
+    # The delay pair covers a VDD bump: bumps on a 50 um grid 25 um from the
+    # die origin, VDD where the indices add up to an even number
+    if delays:
+        boxes = [microns(inst.getBBox()) for inst in delays]
+        span = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+        covered = [(25 + 50 * i, 25 + 50 * j) for i in range(int(die[2] // 50) + 1) for j in range(int(die[3] // 50) + 1)
+                   if (i + j) % 2 == 0 and span[0] <= 25 + 50 * i <= span[2] and span[1] <= 25 + 50 * j <= span[3]]
+        if not covered:
+            macro_faults.append("the delay pair (%.1f, %.1f)-(%.1f, %.1f) um covers no VDD bump" % span)
     orientations = sorted(f"{inst.getMaster().getName()}:{inst.getOrient()}" for inst in macros)
     summary = {}
     for entry in orientations:
