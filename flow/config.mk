@@ -110,6 +110,13 @@ export HOLD_CELLS        = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67
 # SRAM clock pins are hung on the register tree this much (ps) ahead of the
 # registers' mean arrival
 export SRAM_CLOCK_ADVANCE = 40
+# ---- Routing ------------------------------------------------------------------
+
+# Setup margin (ps) of the repair on global-route parasitics. Extraction of
+# R07 read 38 ps worse than its global route, and the wire estimate accounts
+# for little of it (scripts/rc_correlation.tcl), so the rest is kept as margin.
+export GRT_SETUP_MARGIN = 20
+
 # ---- Timing ECO -------------------------------------------------------------------
 
 # Margins (ps) for the repair on extracted parasitics of the routed lane

@@ -20,7 +20,7 @@ timing_report grt_before_repair
 # ---- Repair -----------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
