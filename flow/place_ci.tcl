@@ -19,5 +19,8 @@ polar_spread_report $reports/polar_spread.rpt
 gather_fence_buffers
 remove_polar_fences
 
+# Legalized, so that the keep-out and core checks read exact cell positions
+detailed_placement
+
 utilization_report global
 write_db $build/4_1_place_ci.odb

@@ -24,7 +24,6 @@ module fakeregfile_128x64 (
   // bit of the macro whose instance path contains NAME. Backslashes, spaces
   // and brackets are dropped from both before the compare, so that one NAME
   // matches the RTL and the escaped names of a flattened netlist.
-  typedef string text_list_t [$];
 
   bit          fault_on;
   logic [6:0]  fault_address;
@@ -35,22 +34,34 @@ module fakeregfile_128x64 (
     string result;
     result = "";
     for (int i = 0; i < text.len(); i++) begin
-      if (!(text[i] inside {"\\", " ", "[", "]"})) result = $sformatf("%s%c", result, text[i]);
+      if (text[i] != "\\" && text[i] != " " && text[i] != "[" && text[i] != "]") result = $sformatf("%s%c", result, text[i]);
     end
     return result;
   endfunction
 
-  function automatic text_list_t split(input string text, input byte separator);
-    text_list_t parts;
-    int         first;
+  // Part INDEX of TEXT cut at SEPARATOR, and the number of parts
+  function automatic string part(input string text, input byte separator, input int index);
+    int first;
+    int found;
     first = 0;
+    found = 0;
     for (int i = 0; i <= text.len(); i++) begin
       if (i == text.len() || text[i] == separator) begin
-        parts.push_back(text.substr(first, i - 1));
+        if (found == index) return text.substr(first, i - 1);
+        found++;
         first = i + 1;
       end
     end
-    return parts;
+    return "";
+  endfunction
+
+  function automatic int parts(input string text, input byte separator);
+    int count;
+    count = 1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == separator) count++;
+    end
+    return count;
   endfunction
 
   function automatic int decimal(input string text);
@@ -70,8 +81,8 @@ module fakeregfile_128x64 (
 
   function automatic void set_fault(input string path);
     string      spec;
-    text_list_t entries;
-    text_list_t fields;
+    string      entry;
+    string      name;
     int         address;
     int         position;
     int         value;
@@ -81,21 +92,21 @@ module fakeregfile_128x64 (
     fault_value   = '0;
     if (!$value$plusargs("sram_fault=%s", spec)) return;
 
-    entries = split(spec, ",");
-    foreach (entries[n]) begin
-      fields = split(entries[n], ":");
-      if (fields.size() != 4 || bare_name(fields[0]) == "") begin
-        $error("sram_fault entry '%s' is not NAME:ADDRESS:BIT:VALUE", entries[n]);
+    for (int n = 0; n < parts(spec, ","); n++) begin
+      entry = part(spec, ",", n);
+      name  = bare_name(part(entry, ":", 0));
+      if (parts(entry, ":") != 4 || name == "") begin
+        $error("sram_fault entry '%s' is not NAME:ADDRESS:BIT:VALUE", entry);
         continue;
       end
-      if (!contains(bare_name(path), bare_name(fields[0]))) continue;
-      address  = decimal(fields[1]);
-      position = decimal(fields[2]);
-      value    = decimal(fields[3]);
+      if (!contains(bare_name(path), name)) continue;
+      address  = decimal(part(entry, ":", 1));
+      position = decimal(part(entry, ":", 2));
+      value    = decimal(part(entry, ":", 3));
       if (address < 0 || address > 127 || position < 0 || position > 63 || value < 0 || value > 1) begin
-        $error("sram_fault entry '%s' is out of range for %s", entries[n], path);
+        $error("sram_fault entry '%s' is out of range for %s", entry, path);
       end else if (fault_on) begin
-        $error("sram_fault entry '%s' is a second fault in %s", entries[n], path);
+        $error("sram_fault entry '%s' is a second fault in %s", entry, path);
       end else begin
         fault_on      = 1'b1;
         fault_address = 7'(address);
@@ -106,7 +117,15 @@ module fakeregfile_128x64 (
     end
   endfunction
 
-  initial set_fault($sformatf("%m"));
+  // Only runs that name a fault parse it, which also keeps Icarus, whose
+  // string queues crash at run time, out of the parser
+  initial begin
+    fault_on      = 1'b0;
+    fault_address = '0;
+    fault_mask    = '0;
+    fault_value   = '0;
+    if ($test$plusargs("sram_fault=")) set_fault($sformatf("%m"));
+  end
 
   function automatic logic [63:0] cell_word(input logic [6:0] address);
     if (fault_on && address == fault_address) return (mem[address] & ~fault_mask) | fault_value;
