@@ -54,7 +54,7 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 27 minutes on 15 cores): model tests, generated cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command (10 minutes on 15 cores at 62c358b): side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` on 4 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `scripts/signoff.sh`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; it takes about two hours and runs outside CI |
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, and the IR map at 1.25 times the workload power on the final database |
