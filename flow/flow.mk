@@ -156,3 +156,33 @@ place-ci: $(BUILD)/4_1_place_ci.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---- Hand-off views -------------------------------------------------------------
+
+# As stage, for a script that runs once for each mode or corner: the log takes
+# the name given, and the settings ahead of the command reach the session
+define view_stage
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) >$(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(2).time
+endef
+
+VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/views_check.tcl
+
+.PHONY: views
+views: $(BUILD)/views/MANIFEST.txt
+
+# A build made at another path or thread count reads as out of date to the
+# stamps, so make would run its flow again. For such a build, make -o on its
+# 6_final.odb and 6_final.gds takes the final files as they stand.
+$(BUILD)/views/MANIFEST.txt: $(BUILD)/final/6_final.odb $(BUILD)/final/6_final.gds \
+		$(STAGE_COMMON) constraints/shift.sdc $(VIEW_SCRIPTS)
+	rm -rf $(BUILD)/views
+	$(call view_stage,views_sdc,views_sdc_func,VIEW_MODE=func)
+	$(call view_stage,views_sdc,views_sdc_shift,VIEW_MODE=shift)
+	$(call view_stage,views_model,views_model_ss,VIEW_CORNER=slow)
+	$(call view_stage,views_model,views_model_ff,VIEW_CORNER=fast)
+	$(call stage,views)
+	$(call stage,views_check)
