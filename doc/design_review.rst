@@ -437,3 +437,99 @@ them. Its findings are listed below.
      - CI places with the same floorplan and fences but without the
        timing-driven and routability passes (71 s at 4 threads).
      - CI run time
+
+6 Closure findings
+==================
+
+Reading the records, pictures and scripts of R07 gave the findings below.
+Each is fixed at its cause, and the runs that cover them are recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - Static drop 5.72% on VDD and 3.99% on VSS (limit 2.4%) at the delay
+       SRAM. Split by segment, the VDD drop was 2.97% in the M8 and M9
+       mesh (the SRAM 63 um from the nearest VDD bump), 1.85% in the M5 to
+       M7 straps (one M5 strap of each rail over the SRAM), 0.59% at the
+       SRAM pins and 0.29% in the via stacks. R07 also counted the SRAM
+       power twice.
+     - Serious
+     - A grid over each SRAM's pins (M5 to M7 at every crossing), the delay
+       pair centred on a VDD bump, M8 and M9 at 2 um straps, and the SRAM
+       power taken from the Liberty alone.
+     - ``scripts/ir_segments.py`` on R07, sign-off ir and the project's
+       IR map on R09
+   * - CR-2
+     - Setup fell from -4.5 ps at global route to -42.1 ps extracted and
+       -88.2 ps after the ECO, whose slew buffer on the ``fir_shift`` net
+       was placed with every other cell locked.
+     - Serious
+     - Ports buffered and slews repaired with a 20% margin at placement;
+       a 20 ps setup margin at global route for the loss that
+       ``scripts/rc_correlation.tcl`` does not trace to the wire estimate
+       (it measured about 30 ps at the 95th percentile, from clock-net
+       capacitance and the detailed route's extra vias); the ECO legalizes
+       with its neighbours free, passes a clean database through, and the
+       final stage fails when the ECO leaves WNS or TNS worse.
+     - R09 stage reports and sign-off slack
+   * - CR-3
+     - Clock slew 112 ps at TT (limit 60 ps) at the two enable registers
+       that hang on the data path gate's clock net.
+     - Moderate
+     - A clock buffer of their own beside the gate. The gating check read
+       +43.3 ps before and +8.6 ps after, both before repair (R08).
+     - R08 tree stage, R09 sign-off clocks
+   * - CR-4
+     - The polar logic spread up to 100 um from its tables, round the FIR.
+     - Moderate
+     - Fences for each lane pair beside its table (R08) kept the lanes in
+       place and halved the long address nets, but cost about 100 ps at
+       every legalization beside the tables. They are off, and the tables
+       stand in two columns east of the FIR.
+     - R08, open
+   * - CR-5
+     - The die was 1.482:1.
+     - Minor
+     - 269 row pairs give a die of exactly 3:2 on the site grid.
+     - Floorplan check, R09 sign-off die area
+   * - CR-6
+     - BIST could never be seen to fail a table SRAM, and mutants 24, 98
+       and 99 survived.
+     - Moderate
+     - SRAM models take a stuck bit by plusarg; run ``bist_fault`` faults
+       table SRAM 5 and delay SRAM 1 and expects exactly those two to
+       fail (twelve runs is the bench's limit, so one run covers both
+       compare paths); ``bist`` checks the 2,562-cycle length. Mutants 24
+       and 99 are caught. Mutant 98 only turns lane 0's chip enable on in
+       the two idle cycles at the end of BIST, reading word 0, which no
+       compare and no output uses; it changes no port output.
+     - Sign-off mutants
+   * - CR-7
+     - CI took 27 minutes against the 20-minute aim.
+     - Minor
+     - The source checks, the sign-off bench groups (4 jobs) and the
+       placement (8 threads) run side by side, and CI places with a quick
+       global placement of the same floorplan.
+     - CI run time
+   * - CR-8
+     - ``make signoff`` had never run whole from a clean checkout.
+     - Moderate
+     - Run R09 is that run.
+     - R09
+   * - CR-9
+     - The clk_dsp insertion was 459 ps on a 941 ps period, and the skew
+       figure of 296 ps was the two early registers.
+     - Minor
+     - Insertion, skew, SRAM window and early-register budgets per tree
+       and corner in the specification, held by the project's clock-tree
+       check with the early registers reported apart (R07: 50.8 ps skew
+       at SS without them).
+     - ``scripts/check_layout.py`` on R09

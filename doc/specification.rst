@@ -722,8 +722,7 @@ below with the widths of the frozen 3:2 outline.
    * - polar
      - centre, two columns of 48.4 um
      - one table SRAM pair in each half column, two pairs flush with the
-       south edge and two with the north edge, each pair with the logic of
-       its two polar lanes
+       south edge and two with the north edge, and the polar logic
    * - delay, Farrow and outputs
      - east, 50.5 um
      - the delay SRAM pair centred on the VDD bump at (175, 75), Farrow,
@@ -731,16 +730,19 @@ below with the widths of the frozen 3:2 outline.
        ``dac_amp`` on the lower half and ``dac_phase`` on the upper
 
 Each polar lane's table address register, table read register and CORDIC
-stages sit beside its table, because each of the eight reads must reach its
-register in one cycle with its wire and the address and read data nets
-should not cross the FIR. The flow therefore fences each lane pair's logic
-into its half column during global placement. A cell belongs to a lane when
-every register, macro pin and port in its fan-out is that lane's (synthesis
-is flat, so only registers keep the lane's name). The fences are removed
-after global placement, so repair, clock tree and hold buffers are placed
-freely. A column is as wide as its pair's logic needs at the core's average
+stages should sit beside its table, because each of the eight reads must
+reach its register in one cycle with its wire and the address and read data
+nets should not cross the FIR. The flow can fence each lane pair's logic
+into its half column during global placement (``POLAR_FENCES``). A cell
+belongs to a lane when every register, macro pin and port in its fan-out is
+that lane's, since synthesis is flat and only registers keep the lane's
+name. A column is as wide as its pair's logic needs at the core's average
 logic density (48% of the white space before growth), and a half column
-holds 1,261 um2 of logic of 1,076 registers and about 8,000 other cells.
+holds 1,261 um2 of logic of 1,076 registers and about 8,000 other cells. The
+fences kept each lane beside its table in run R08, but left no room beside
+the tables to legalize the clock tree's hold buffers, and cost the CORDIC
+paths about 100 ps at every legalization. They are therefore off, and the
+polar logic is placed freely.
 
 The delay SRAMs draw the most current of the macros (5.9 mW each at
 1.0625 GHz), so the pair is centred on a VDD bump. In the first full passes

@@ -117,7 +117,36 @@ data path clock gate read +43.3 ps with the two enable registers on the
 gate's net and +8.6 ps once they hung on their own buffer beside the gate,
 both before repair.
 
-4 Decision
+4 Without fences
+================
+
+The same floorplan and grid were then placed without fences, in a build of
+its own, through global routing (commit 5ea4ae1 with ``POLAR_FENCES`` at 0
+and the global route repair at a margin of 0). It was not routed; run R09
+repeats it from a clean checkout.
+
+.. list-table:: Without fences, stage by stage
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Note
+   * - detailed placement
+     - +8.9 ps
+     - not timed
+     - legalization 0.2 um on average, HPWL +5%
+   * - clock tree and repair
+     - +10.2 ps
+     - not read
+     - 1,895 hold buffers, gating check +194.2 ps on the gate's net and
+       +63.0 ps on the new buffer, before repair
+   * - global route and repair
+     - +0.1 ps
+     - +8.0 ps
+     - no overflow, M2 39.2% and M3 30.7% of capacity, utilization 54.2%
+
+5 Decision
 ==========
 
 The fences were not routed. The next run keeps the outline, the macro and

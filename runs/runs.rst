@@ -130,3 +130,23 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - 0
      - 13,393
      - r07_frozen_outline.rst
+   * - R08
+     - f4419e8, 5ea4ae1 (fences on)
+     - clock tree
+     - -107.3
+     - -2,487
+     - +6.4
+     - not run
+     - not run
+     - 13,552
+     - r08_polar_fences.rst
+   * - R08
+     - f4419e8, 5ea4ae1 (fences off)
+     - global route
+     - +0.1
+     - 0.0
+     - +8.0
+     - 0
+     - not run
+     - 13,466
+     - r08_polar_fences.rst
