@@ -85,7 +85,45 @@ global_route -end_incremental
 
 # ---- Routing ----------------------------------------------------------------------
 
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# next to cells that legalization moved. The nets of that pin's instance lose
+# their wires and the route runs again, up to five times; the pin is read
+# from the stage's log, since the error carries only its code.
+proc unrouted_instance_nets {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name for DRT-1231"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set log_file [file join $::env(LOG_DIR) eco.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco.drc.rpt -verbose 1} message]} break
+  if {$attempt == 5 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set handle [open $log_file]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins]} {
+    error "ECO: DRT-1231 without a pin in $log_file"
+  }
+  set pin [lindex $pins end]
+  regsub {/[^/]+$} $pin {} instance
+  puts "ECO: no access point at $pin, routing the nets of $instance again"
+  unrouted_instance_nets $instance
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
