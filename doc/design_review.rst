@@ -465,8 +465,8 @@ Each is fixed at its cause, and the runs that cover them are recorded in
      - A grid over each SRAM's pins (M5 to M7 at every crossing), the delay
        pair centred on a VDD bump, M8 and M9 at 2 um straps, and the SRAM
        power taken from the Liberty alone.
-     - ``scripts/ir_segments.py`` on R07, sign-off ir and the project's
-       IR map on R09
+     - ``scripts/ir_segments.py`` on R07; R09 sign-off ir passed at 1.97%
+       on VDD and 2.06% on VSS at 105.6 mW
    * - CR-2
      - Setup fell from -4.5 ps at global route to -42.1 ps extracted and
        -88.2 ps after the ECO, whose slew buffer on the ``fir_shift`` net
@@ -479,14 +479,15 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        capacitance and the detailed route's extra vias); the ECO legalizes
        with its neighbours free, passes a clean database through, and the
        final stage fails when the ECO leaves WNS or TNS worse.
-     - R09 stage reports and sign-off slack
+     - R09: extracted setup -14.8 ps (R07 -42.1 ps), the ECO stopped on
+       DRT-1231 in its route and now retries; open
    * - CR-3
      - Clock slew 112 ps at TT (limit 60 ps) at the two enable registers
        that hang on the data path gate's clock net.
      - Moderate
      - A clock buffer of their own beside the gate. The gating check read
        +43.3 ps before and +8.6 ps after, both before repair (R08).
-     - R08 tree stage, R09 sign-off clocks
+     - R08 tree stage; R09 sign-off clocks passed, clock slew 47.1 ps
    * - CR-4
      - The polar logic spread up to 100 um from its tables, round the FIR.
      - Moderate
@@ -499,7 +500,7 @@ Each is fixed at its cause, and the runs that cover them are recorded in
      - The die was 1.482:1.
      - Minor
      - 269 row pairs give a die of exactly 3:2 on the site grid.
-     - Floorplan check, R09 sign-off die area
+     - Floorplan check; R09 sign-off, die area 33,561 um2
    * - CR-6
      - BIST could never be seen to fail a table SRAM, and mutants 24, 98
        and 99 survived.
@@ -511,19 +512,20 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        and 99 are caught. Mutant 98 only turns lane 0's chip enable on in
        the two idle cycles at the end of BIST, reading word 0, which no
        compare and no output uses; it changes no port output.
-     - Sign-off mutants
+     - R09 sign-off mutants, 30 of 30 and 19 of 20
    * - CR-7
      - CI took 27 minutes against the 20-minute aim.
      - Minor
      - The source checks, the sign-off bench groups (4 jobs) and the
        placement (8 threads) run side by side, and CI places with a quick
        global placement of the same floorplan.
-     - CI run time
+     - CI on a clean clone at 62c358b, 10 minutes
    * - CR-8
      - ``make signoff`` had never run whole from a clean checkout.
      - Moderate
-     - Run R09 is that run.
-     - R09
+     - Run R09 is that run. Its ECO stopped in detailed routing, and the
+       sign-off ran by hand on the routed lane without it.
+     - R09, open
    * - CR-9
      - The clk_dsp insertion was 459 ps on a 941 ps period, and the skew
        figure of 296 ps was the two early registers.

@@ -914,10 +914,12 @@ The first estimate is given below.
    * - current on each VDD bump (resistive sheet)
      - 26 to 43 mA
 
-The critical point is the north-west corner, under the FIR and the control
-strip, 83 and 94 um from the two nearest VDD bumps at (75, 75) and
-(25, 25). The east strip is closer
-to a bump and carries less current.
+The plan named the north-west corner, under the FIR and the control strip,
+as the critical point. On the routed lane the worst drop lies on the east
+side instead: run R09 read 1.97% on VDD at an output buffer on the east
+edge (222.0, 44.6 um) and 2.06% on VSS beside the delay SRAM pair
+(190.1, 90.2 um), at 105.6 mW, because the SRAMs' current enters the grid at
+their own pins.
 
 11 Timing
 =========

@@ -150,3 +150,13 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - not run
      - 13,466
      - r08_polar_fences.rst
+   * - R09
+     - f4419e8, 4143470 (clean checkout)
+     - routed without ECO, sign-off
+     - -14.8
+     - -66.6
+     - -7.0
+     - 0
+     - 0
+     - 13,467
+     - r09_clean_signoff.rst

@@ -7,42 +7,52 @@ the phase with a one-cycle accumulator, aligns the amplitude in two 128x64 delay
 filter, and drives a 64-bit amplitude DAC bus and a 64-bit phase DAC bus. A 16-bit register ring at
 125 MHz loads it. The block is hardened once and placed eight times.
 
-![layout](runs/r07_final.png)
+![layout](runs/r09_final.png)
 
-The picture is the routed lane of run R07 on the frozen outline, coloured by unit: FIR blue, polar green, unwrap orange,
-delay line and Farrow magenta, control red, SRAMs dark grey, the keep-out outlined at the north-east.
+The picture is the routed lane of run R09 on the 3:2 outline, coloured by unit: FIR blue, polar green,
+unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey, the keep-out outlined at the
+north-east.
 
 ## Status
 
-The lane is not signed off. The whole flow runs from RTL to GDS. The first whole sign-off run (R06,
-trial outline) failed on setup and hold by about 11 ps, on slew and unbuffered ports, on the scan
-ports' budgets and on IR drop. The second (R07, frozen outline, with the timing ECO) passed 23
-checks and missed three: setup by 88 ps on one configuration net, clock slew at two registers and
-IR drop. Every open item is listed in `signoff/pending` with its figure.
+The lane is not signed off. Run R09 ran `make signoff` from a clean checkout of commit 4143470
+(record in `runs/r09_clean_signoff.rst`). Its timing ECO stopped in detailed routing on a pin
+without an access point, so the final lane is the routed lane without the ECO, and sign-off gave
+SIGNOFF OPEN: 25 checks passed, and two are open, each listed in `signoff/pending`:
 
-The RTL is frozen at commit f4419e8. The outline is fixed at a core of 219.024 x 146.340 um and a
-die of 223.344 x 150.660 um (`die_area_um2` 33,649), sized for 54% utilization of the core less the
-keep-out from the routed lane of R06. Later RTL changes need a reason from a report, a review or a
-failing test.
+- slack: setup -14.8 ps at SS on 8 endpoints of one configuration net, and hold -7.0 ps at FF on
+  15 delay SRAM write data endpoints;
+- electrical: slew over the limit at 6 pins, and 6 scan ports without a buffer.
 
-The table below gives the specification's targets against the measured results.
+Static IR drop (1.97% on VDD, 2.06% on VSS), clock slew, DRC, LVS, gate-level simulation and
+mutants pass. The ECO now reroutes the nets of a pin without an access point and runs again
+(a75950c), which has not been run yet.
 
-| target | limit | measured | run, commit |
+The RTL is frozen at commit f4419e8. The outline is a core of 220.050 x 145.260 um and a die of
+224.370 x 149.580 um, exactly 3:2 (`die_area_um2` 33,561), sized for 54% utilization of the core
+less the keep-out. Later RTL changes need a reason from a report, a review or a failing test.
+
+The table below gives the specification's targets against the measured results of R09.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8 samples a cycle | 8.000 (`bench_samples_per_cycle`) | R07 sign-off |
-| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R07 sign-off |
-| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | -88.2 ps (36 endpoints, one configuration net) | R07 sign-off |
-| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | +2.9 ps | R07 sign-off |
-| utilization, core less keep-out | 54% (routed) | 54.3% | R07, `scripts/check_layout.py` |
-| SLVT share | at most 25% of cells | 8.3% | R07, `scripts/check_layout.py` |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 used, no signal above M7 | R07 sign-off routing |
-| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R07, `scripts/check_layout.py` |
-| static IR drop at 1.25 times peak | 3% per rail (2.4% at the workload power) | 5.72% on VDD at 137.1 mW | R07 sign-off |
-| clock slew at TT | at most 60 ps | 112 ps at two registers | R07 sign-off |
-| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R07, `scripts/scan_shift.py` |
-| no control output unknown after reset | none | none | `tests/four_state/run.sh` |
-| coverage | 90% of lines and branches | 99.5% and 98.8% | R07 sign-off |
-| placed instances | about 48,000 planned | 90,296 counted by sign-off (95,494 with taps and tree cells) | R07 |
+| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R09 sign-off |
+| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R09 sign-off |
+| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | -14.8 ps (8 endpoints) | R09 sign-off |
+| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | -7.0 ps (15 endpoints) | R09 sign-off |
+| utilization, core less keep-out | 54% (routed) | 54.2% | R09, `scripts/check_layout.py` |
+| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R09 sign-off |
+| SLVT share | at most 25% of cells | 8.3% | R09, `scripts/check_layout.py` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R09 sign-off routing |
+| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R09, `scripts/check_layout.py` |
+| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.97% VDD, 2.06% VSS at 105.6 mW | R09 sign-off |
+| static IR drop at 1.25 times the workload power | 3% per rail | 2.11% VDD, 2.40% VSS at 132.0 mW (`runs/r09_ir_map.png`) | R09, `scripts/check_layout.py` |
+| clock tree budget | specification, section 5.1 | clk_dsp skew 54.0 ps at SS without the two early registers, insertion at most 510.7 ps | R09, `scripts/check_layout.py` |
+| clock slew at TT | at most 60 ps | passes | R09 sign-off clocks |
+| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R09, `scripts/scan_shift.py` |
+| no control output unknown after reset | none | none | R09, `tests/four_state/run.sh` |
+| coverage | 90% of lines and branches | 100% and 99.6% | R09 sign-off |
+| power at TT, workload | none set | 105.6 mW (`power_mw`) | R09 sign-off |
 
 ## Tools
 
