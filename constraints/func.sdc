@@ -106,6 +106,21 @@ set_input_delay {*}$ring_outside 0 [get_ports rst_ring_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
+# ---- Quasi-static configuration -----------------------------------------------
+
+# The FIR shift, slope limit, delay settings and taps are written only while
+# the data path clock (clk_path) is stopped, and never in the cycle before a
+# start pulse. Their paths into the registers on clk_path therefore get two
+# cycles, with hold checked at the launch edge as usual. An assertion in
+# dpc_config fails any simulation in which such a write meets run or start.
+set config_registers [get_cells {u_config.fir_shift* u_config.slope_limit* u_config.delay_cycles*
+                                 u_config.delay_samples* u_config.delay_fraction* u_tap_bank.g_tap*.value_*
+                                 u_tap_bank.g_tap*.triple_*}]
+set path_data_pins   [get_pins {u_input.*/D u_fir.*/D u_polar.*/D u_unwrap.*/D u_delay_line.*/D
+                                u_farrow.*/D}]
+set_multicycle_path -setup 2 -from $config_registers -to $path_data_pins
+set_multicycle_path -hold  1 -from $config_registers -to $path_data_pins
+
 # ---- Crossings between clk_dsp and clk_ring -----------------------------------
 
 # The handshake holds address and data stable until the synchronized acknowledge

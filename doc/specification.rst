@@ -970,7 +970,8 @@ registered at edge 19, about 400 ps at SS.
 ---------------
 
 The timing exceptions are listed below, each with its reason. They are the
-same in both modes.
+same in both modes, except the configuration paths, which only the
+functional mode has, because a shift at 10 ns needs no exception.
 
 .. list-table::
    :header-rows: 1
@@ -990,6 +991,13 @@ same in both modes.
    * - ``rst_ring_n``
      - ``set_max_delay`` 8 ns, hold false
      - The input feeds only the first stage of its synchronizer.
+   * - Configuration registers (FIR shift, slope limit, delay settings,
+       taps) to the D pins of the registers on ``clk_path``
+     - ``set_multicycle_path`` 2, hold at the launch edge
+     - These registers are written only while ``clk_path`` is stopped and
+       never in the cycle before a start pulse, so a changed value is not
+       captured at the next edge. An assertion in the configuration unit
+       fails every simulation in which such a write meets run or start.
 
 The SRAM arcs are derated by 10% in place of the 5% OCV, because their views
 are typical only.

@@ -12,6 +12,43 @@ set block [ord::get_db_block]
 
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 
+# ---- Scan port buffers ------------------------------------------------------------
+
+# Ports are buffered at placement, ahead of the stitch that connects the scan
+# ports, so each scan port that meets logic directly gets its buffer here
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core_box    [$block getCoreArea]
+set scan_port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  set net    [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+
+  set name   [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  set inner  [odb::dbNet_create $block ${name}_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_port_buffers
+}
+puts "Scan ports buffered after stitching: $scan_port_buffers"
+
 # ---- SRAM clock pins --------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocks them well

@@ -422,4 +422,20 @@ module dpc_config #(
   assign status_bist_done = bist_done;
   assign status_bist_pass = bist_pass;
 
+  // --------------------------------------------------------------------------
+  // Quasi-static configuration
+  // --------------------------------------------------------------------------
+
+  // The functional constraints give the paths from these registers into the
+  // data path two cycles. A write strobed in one cycle lands at the next edge,
+  // so that cycle and the next must have run and start low.
+  always_ff @(posedge clk_dsp) begin
+    if (!reset_dsp) begin
+      assert (!((accepted && (select_fir_shift || select_slope_limit || select_delay_cycles
+                              || select_delay_samples || select_delay_fraction) || tap_write)
+                && (run || start || (accepted && select_control && request_data[0]))))
+        else $error("configuration written while the data path runs or starts");
+    end
+  end
+
 endmodule
