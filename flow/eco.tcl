@@ -86,9 +86,10 @@ global_route -end_incremental
 # ---- Routing ----------------------------------------------------------------------
 
 # The router can stop on a pin that it finds no access point for (DRT-1231),
-# next to cells that legalization moved. The nets of that pin's instance lose
-# their wires and the route runs again, up to five times; the pin is read
-# from the stage's log, since the error carries only its code.
+# next to cells that legalization moved. The first time, the nets of that
+# pin's instance lose their wires; the second time, every signal net does,
+# and the whole lane is routed again from its guides. The pin is read from
+# the stage's log, since the error carries only its code.
 proc unrouted_instance_nets {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -106,10 +107,21 @@ proc unrouted_instance_nets {name} {
   }
 }
 
+proc unrouted_signal_nets {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set log_file [file join $::env(LOG_DIR) eco.log]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/eco.drc.rpt -verbose 1} message]} break
-  if {$attempt == 5 || ![string match *DRT-1231* $message]} {
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set handle [open $log_file]
@@ -120,8 +132,12 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set pin [lindex $pins end]
   regsub {/[^/]+$} $pin {} instance
-  puts "ECO: no access point at $pin, routing the nets of $instance again"
-  unrouted_instance_nets $instance
+  if {$attempt == 1} {
+    puts "ECO: no access point at $pin, routing the nets of $instance again"
+    unrouted_instance_nets $instance
+  } else {
+    puts "ECO: no access point at $pin again, [unrouted_signal_nets] signal nets routed again from their guides"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
