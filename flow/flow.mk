@@ -186,3 +186,32 @@ $(BUILD)/views/MANIFEST.txt: $(BUILD)/final/6_final.odb $(BUILD)/final/6_final.g
 	$(call view_stage,views_model,views_model_ff,VIEW_CORNER=fast)
 	$(call stage,views)
 	$(call stage,views_check)
+
+# ---- Integration trial ------------------------------------------------------------
+
+# Eight copies from the hand-off views in a generated top, with the pin edges,
+# the rails at the bumps and the ring hops checked by OpenROAD, one corner a
+# session. PIN_EDGES (pairs of pin pattern and edge) goes ahead of the planned
+# edges, so a wrong pair shows the edge check failing.
+VIEWS       ?= $(BUILD)/views
+INTEGRATION := $(BUILD)/integration
+
+define integration_corner
+	@start=$$(date +%s); \
+	INTEGRATION_CORNER=$(1) INTEGRATION_VIEWS=$(abspath $(VIEWS)) INTEGRATION_DIR=$(INTEGRATION) \
+	INTEGRATION_PIN_EDGES="$(PIN_EDGES)" \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/integration_trial.tcl \
+	  LOG_DIR=$(INTEGRATION) RUN_LOG_NAME_STEM=integration_$(2) >/dev/null 2>&1 \
+	  || { tail -40 $(INTEGRATION)/integration_$(2).log; exit 1; }; \
+	echo "integration_$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: integration-trial
+integration-trial:
+	rm -rf $(INTEGRATION)
+	mkdir -p $(INTEGRATION)
+	python3 scripts/integration_top.py --lef $(VIEWS)/dpc_lane.lef \
+	  --liberty $(VIEWS)/dpc_lane_ss.lib $(VIEWS)/dpc_lane_ff.lib --output $(INTEGRATION)
+	$(call integration_corner,slow,ss)
+	$(call integration_corner,fast,ff)
+	@sed -n '/^Ring hops/,/^$$/p' $(INTEGRATION)/integration_ss.rpt $(INTEGRATION)/integration_ff.rpt
