@@ -479,8 +479,12 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        capacitance and the detailed route's extra vias); the ECO legalizes
        with its neighbours free, passes a clean database through, and the
        final stage fails when the ECO leaves WNS or TNS worse.
-     - R09: extracted setup -14.8 ps (R07 -42.1 ps), the ECO stopped on
-       DRT-1231 in its route and now retries; open
+     - R09: extracted setup -14.8 ps (R07 -42.1 ps), all of it on the
+       ``fir_shift`` fan-out. The configuration registers then got two-cycle
+       paths into the data path with an assertion in ``dpc_config``
+       (f69f6be). R10: extracted setup +19.6 ps and hold -8.7 ps before the
+       ECO, +19.7 ps and +0.07 ps at sign-off; the ECO's route left 277
+       router markers on clock nets it moved (open)
    * - CR-3
      - Clock slew 112 ps at TT (limit 60 ps) at the two enable registers
        that hang on the data path gate's clock net.
@@ -494,8 +498,12 @@ Each is fixed at its cause, and the runs that cover them are recorded in
      - Fences for each lane pair beside its table (R08) kept the lanes in
        place and halved the long address nets, but cost about 100 ps at
        every legalization beside the tables. They are off, and the tables
-       stand in two columns east of the FIR.
-     - R08, open
+       stand in two columns east of the FIR. Anchoring the address and
+       entry registers at the table pins during global placement (R11)
+       brought every table net under 5 um and setup after legalization to
+       +33.0 ps (baseline +8.1 ps); a table order matched to the lanes did
+       not help. The anchors are off until a run through the tree.
+     - R08, R11, open
    * - CR-5
      - The die was 1.482:1.
      - Minor
@@ -523,9 +531,11 @@ Each is fixed at its cause, and the runs that cover them are recorded in
    * - CR-8
      - ``make signoff`` had never run whole from a clean checkout.
      - Moderate
-     - Run R09 is that run. Its ECO stopped in detailed routing, and the
-       sign-off ran by hand on the routed lane without it.
-     - R09, open
+     - Run R09 ran to its ECO, which stopped in detailed routing. Run R10
+       ran whole from a clean checkout, with its ECO script fast-forwarded
+       before that stage.
+     - R10: SIGNOFF FAIL on stale pending rows and the clocks port skew;
+       open
    * - CR-9
      - The clk_dsp insertion was 459 ps on a 941 ps period, and the skew
        figure of 296 ps was the two early registers.

@@ -78,6 +78,11 @@ export FIR_SHARE = 0.33
 # (run R08 left no room to legalize the hold buffers beside the tables)
 export POLAR_FENCES ?= 0
 
+# Lane whose table takes each slot, south pairs west to east, then north
+# (empty for lanes 0 to 7). The unfenced placements leave the lanes in the
+# order 3 2 0 1 south and 5 4 6 7 north, whatever their tables.
+export TABLE_LANE_ORDER ?=
+
 # ---- Power grid -------------------------------------------------------------
 
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn_grid.tcl
@@ -86,6 +91,10 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn_grid.tcl
 
 export PLACE_DENSITY      = 0.62
 export SETUP_SLACK_MARGIN = 0
+
+# Address and entry registers held at their table pins during global
+# placement (run R09 left the read registers up to 94 um from their pins)
+export POLAR_ANCHORS ?= 0
 
 # Slew and capacitance margin (%) of the repair at placement
 export PLACE_SLEW_MARGIN = 20

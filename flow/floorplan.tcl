@@ -132,6 +132,18 @@ if {[llength $tables] != 8 || [llength $delays] != 2} {
   error "expected 8 $::env(TABLE_MACRO) and 2 $::env(DELAY_MACRO), found [llength $tables] and [llength $delays]"
 }
 
+# Lane whose table takes each slot, south pairs west to east, then north
+set slot_lanes {0 1 2 3 4 5 6 7}
+if {[info exists ::env(TABLE_LANE_ORDER)] && $::env(TABLE_LANE_ORDER) ne ""} {
+  set slot_lanes $::env(TABLE_LANE_ORDER)
+  if {[lsort -integer $slot_lanes] ne {0 1 2 3 4 5 6 7}} {
+    error "TABLE_LANE_ORDER '$slot_lanes' is not an order of lanes 0 to 7"
+  }
+  if {$::env(POLAR_FENCES)} {
+    error "TABLE_LANE_ORDER keeps the fences' lane pairs apart, so it runs without POLAR_FENCES"
+  }
+}
+
 # Depth in front of a macro's pin edge: its live pins (tied ones left out) each
 # need PIN_FLOOR_AREA of floor, spread along the edge
 proc pin_halo {instances} {
@@ -243,8 +255,8 @@ foreach {row y fence_y1 fence_y2} [list 0 $south_y $core_y1 [expr {$core_y1 + $h
   foreach column {0 1} {
     set x1 [expr {$fir_end + $column * $column_width}]
     set first [expr {4 * $row + 2 * $column}]
-    set left  [lindex $tables $first]
-    set right [lindex $tables [expr {$first + 1}]]
+    set left  [lindex $tables [lindex $slot_lanes $first]]
+    set right [lindex $tables [lindex $slot_lanes [expr {$first + 1}]]]
     place_pair $left $right [expr {$x1 + ($column_width - $pair_width) / 2}] $y $table_width $table_channel
     lappend fences [list polar_pair_$first [list $x1 $fence_y1 [expr {$x1 + $column_width}] $fence_y2] \
       [concat [dict get $groups $first] [dict get $groups [expr {$first + 1}]]]]
@@ -315,6 +327,7 @@ puts $file [format "planned    utilization %.1f%% after growth %.2f, target %s%%
 puts $file [format "halos      table %.2f um, delay %.2f um, side %.2f um" $table_halo $delay_halo $side_halo]
 puts $file [format "polar      columns %.2f um wide from x = %.2f um, largest pair %.1f um2 of logic, all lanes %.1f um2" \
   $column_width $fir_end $pair_logic $polar_logic]
+puts $file "tables     lanes [join $slot_lanes {, }] in the slots, south pairs west to east, then north"
 puts $file [format "density    logic %.1f%% of the white space before growth, in the columns and out of them" [expr {100 * $logic_density}]]
 puts $file [format "delay      pair at (%.2f, %.2f) um on the VDD bump at (%d, %d) um" $delay_x $delay_y $bump_x $bump_y]
 close $file

@@ -160,3 +160,23 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - 0
      - 13,467
      - r09_clean_signoff.rst
+   * - R10
+     - f69f6be, 1c76030 from the ECO (clean checkout)
+     - release run, routed with ECO, sign-off
+     - +19.7
+     - 0
+     - +0.07
+     - 0
+     - 277 router markers after the ECO
+     - 13,294
+     - r10_release.rst
+   * - R11
+     - f69f6be with the anchor and table-order switches
+     - placement trials (three), not routed
+     - +33.0 (anchors), +8.1 (baseline)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r11_polar_anchors.rst

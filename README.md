@@ -7,52 +7,59 @@ the phase with a one-cycle accumulator, aligns the amplitude in two 128x64 delay
 filter, and drives a 64-bit amplitude DAC bus and a 64-bit phase DAC bus. A 16-bit register ring at
 125 MHz loads it. The block is hardened once and placed eight times.
 
-![layout](runs/r09_final.png)
+![layout](runs/r10_final.png)
 
-The picture is the routed lane of run R09 on the 3:2 outline, coloured by unit: FIR blue, polar green,
+The picture is the routed lane of run R10 on the 3:2 outline, coloured by unit: FIR blue, polar green,
 unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey, the keep-out outlined at the
 north-east.
 
 ## Status
 
-The lane is not signed off. Run R09 ran `make signoff` from a clean checkout of commit 4143470
-(record in `runs/r09_clean_signoff.rst`). Its timing ECO stopped in detailed routing on a pin
-without an access point, so the final lane is the routed lane without the ECO, and sign-off gave
-SIGNOFF OPEN: 25 checks passed, and two are open, each listed in `signoff/pending`:
+Release 1.0 is run R10, `make signoff` from a clean checkout of f69f6be, fast-forwarded before its ECO
+stage to 1c76030, which changes only the ECO script (record in `runs/r10_release.rst`). **The lane is not
+signed off.** `signoff run --release` on R10's results fails, and the items below are open:
 
-- slack: setup -14.8 ps at SS on 8 endpoints of one configuration net, and hold -7.0 ps at FF on
-  15 delay SRAM write data endpoints;
-- electrical: slew over the limit at 6 pins, and 6 scan ports without a buffer.
+- clocks (in `signoff/pending`): port skew at SS of 54.7 ps against 47.05 ps at 23 of the 166 clk_dsp
+  port registers, the DAC phase registers at the east edge, whose leaves come 55 ps after the register
+  mean; TT and FF pass;
+- the ECO's detailed route ended with 277 router markers, 235 of them between re-routed clock nets,
+  which carry the tree's double-spacing rule, and the rails; the sign-off's routing and DRC checks
+  passed, but the markers were not compared with the deck one by one;
+- the polar lanes still spread round the FIR (design review CR-4): anchors at the table pins shortened
+  every table net below 5 um at placement (R11) and are off by default until a run through the tree;
+- the hand-off views of R10 and the integration trial on them (the trial passed on an earlier set).
 
-Static IR drop (1.97% on VDD, 2.06% on VSS), clock slew, DRC, LVS, gate-level simulation and
-mutants pass. The ECO now reroutes the nets of a pin without an access point and runs again
-(a75950c), which has not been run yet.
+Setup (+19.7 ps at SS), hold (+0.07 ps at FF), slew, clock slew, static IR (1.95% VDD, 2.01% VSS), DRC,
+LVS, gate-level simulation, equivalence, mutants and coverage pass, as do all the project's checks.
+R10's own run of `scripts/signoff.sh` read SIGNOFF FAIL, because the pending list of its commit still
+held R09's rows for slack and electrical, which passed; the list now holds the clocks row alone.
 
-The RTL is frozen at commit f4419e8. The outline is a core of 220.050 x 145.260 um and a die of
-224.370 x 149.580 um, exactly 3:2 (`die_area_um2` 33,561), sized for 54% utilization of the core
-less the keep-out. Later RTL changes need a reason from a report, a review or a failing test.
+The outline is a core of 220.050 x 145.260 um and a die of 224.370 x 149.580 um, exactly 3:2
+(`die_area_um2` 33,561), sized for 54% utilization of the core less the keep-out. The RTL changed after
+its freeze at f4419e8 only by the configuration assertion of f69f6be, which synthesis ignores.
 
-The table below gives the specification's targets against the measured results of R09.
+The table below gives the specification's targets against the measured results of R10.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R09 sign-off |
-| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R09 sign-off |
-| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | -14.8 ps (8 endpoints) | R09 sign-off |
-| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | -7.0 ps (15 endpoints) | R09 sign-off |
-| utilization, core less keep-out | 54% (routed) | 54.2% | R09, `scripts/check_layout.py` |
-| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R09 sign-off |
-| SLVT share | at most 25% of cells | 8.3% | R09, `scripts/check_layout.py` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R09 sign-off routing |
-| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R09, `scripts/check_layout.py` |
-| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.97% VDD, 2.06% VSS at 105.6 mW | R09 sign-off |
-| static IR drop at 1.25 times the workload power | 3% per rail | 2.11% VDD, 2.40% VSS at 132.0 mW (`runs/r09_ir_map.png`) | R09, `scripts/check_layout.py` |
-| clock tree budget | specification, section 5.1 | clk_dsp skew 54.0 ps at SS without the two early registers, insertion at most 510.7 ps | R09, `scripts/check_layout.py` |
-| clock slew at TT | at most 60 ps | passes | R09 sign-off clocks |
-| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R09, `scripts/scan_shift.py` |
-| no control output unknown after reset | none | none | R09, `tests/four_state/run.sh` |
-| coverage | 90% of lines and branches | 100% and 99.6% | R09 sign-off |
-| power at TT, workload | none set | 105.6 mW (`power_mw`) | R09 sign-off |
+| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R10 sign-off |
+| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R10 sign-off |
+| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +19.7 ps | R10 sign-off |
+| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | +0.07 ps | R10 sign-off |
+| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 54.7 ps at SS, 41.1 ps at TT, 35.8 ps at FF | R10 sign-off, open |
+| utilization, core less keep-out | 54% (routed) | 54.18% | R10, `scripts/check_layout.py` |
+| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R10 sign-off |
+| SLVT share | at most 25% of cells | 8.25% | R10, `scripts/check_layout.py` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R10 sign-off routing |
+| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R10, `scripts/check_layout.py` |
+| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.95% VDD, 2.01% VSS at 105.6 mW | R10 sign-off |
+| static IR drop at 1.25 times the workload power | 3% per rail | 2.11% VDD, 2.33% VSS at 132.0 mW (`runs/r10_ir_map.png`) | R10, `scripts/check_layout.py` |
+| clock tree budget | specification, section 5.1 | clk_dsp skew 73.7 ps at SS and 49.1 ps at FF without the two early registers | R10, `scripts/check_layout.py` |
+| clock slew at TT | at most 60 ps | 42.6 ps | R10 sign-off clocks |
+| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R10, `scripts/scan_shift.py` |
+| no control output unknown after reset | none | none | R10, `tests/four_state/run.sh` |
+| coverage | 90% of lines and branches | passes | R10 sign-off |
+| power at TT, workload | none set | 105.6 mW (`power_mw`), by unit in the specification, section 10.4 | R10 sign-off, `scripts/power_map.py` |
 
 ## Tools
 
@@ -68,6 +75,8 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `scripts/signoff.sh`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; it takes about two hours and runs outside CI |
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, and the IR map at 1.25 times the workload power on the final database |
+| `make views`, `make integration-trial` | the hand-off views from the final database (LEF, Liberty at SS and FF, netlists, SPEF, SDC, database, GDS) into `build/dpc_lane/views`, and eight lanes from those views in a generated top with pin edges, rails and ring hops checked |
+| `python3 scripts/power_map.py` | power by unit, density and switched capacitance map from the sign-off's power analysis |
 | `python3 -m pytest model/tests` | reference model tests, including the table cell sweep against the angle bound |
 | `python3 tests/unit/<unit>/run_*.py` | unit benches of the RTL against the model (fir, polar, unwrap, delay), and `tests/unit/control/run.sh` |
 
