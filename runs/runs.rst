@@ -180,3 +180,13 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - n/a
      - n/a
      - r11_polar_anchors.rst
+   * - R12
+     - db856ba, R10's views
+     - integration trial of eight lanes
+     - +6,901.9 (ring hop)
+     - n/a
+     - +332.6 (ring hop)
+     - n/a
+     - n/a
+     - n/a
+     - r12_integration_trial.rst
