@@ -143,14 +143,20 @@ budget of section 5.1, early registers 258.8 ps ahead, IR map at 1.25 times
 4 Release verdict
 =================
 
-``signoff run signoff/dpc_lane.toml --release`` ran on R10's results at
-83c1e9b. Its verdict is given in the README. With the clocks check open it
-cannot pass.
+``signoff run signoff/dpc_lane.toml --release -j 8`` ran on R10's results
+at 83c1e9b::
+
+  SIGNOFF FAIL dpc_lane (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars take no pending row, so the port skew fails it. Every
+other check passed, including lock, slack, electrical, drc, lvs, gatesim
+and the record of the 20 figures.
 
 5 Not run
 =========
 
 * The ECO with clock cells held in place, and a tree that balances the DAC
   registers with the port budget's mean, were not run.
-* CI was not run on a clean clone at the landing commit.
+* CI ran on a clean clone of db856ba with an empty HOME and passed its three
+  steps (placement 599 s).
 * The router's 277 markers were not compared with the kit's deck.

@@ -17,7 +17,8 @@ north-east.
 
 Release 1.0 is run R10, `make signoff` from a clean checkout of f69f6be, fast-forwarded before its ECO
 stage to 1c76030, which changes only the ECO script (record in `runs/r10_release.rst`). **The lane is not
-signed off.** `signoff run --release` on R10's results fails, and the items below are open:
+signed off.** `signoff run --release` on R10's results gave SIGNOFF FAIL with 28 checks passed and
+clocks failed, and the items below are open:
 
 - clocks (in `signoff/pending`): port skew at SS of 54.7 ps against 47.05 ps at 23 of the 166 clk_dsp
   port registers, the DAC phase registers at the east edge, whose leaves come 55 ps after the register
@@ -27,10 +28,12 @@ signed off.** `signoff run --release` on R10's results fails, and the items belo
   passed, but the markers were not compared with the deck one by one;
 - the polar lanes still spread round the FIR (design review CR-4): anchors at the table pins shortened
   every table net below 5 um at placement (R11) and are off by default until a run through the tree;
-- the hand-off views of R10 and the integration trial on them (the trial passed on an earlier set).
 
 Setup (+19.7 ps at SS), hold (+0.07 ps at FF), slew, clock slew, static IR (1.95% VDD, 2.01% VSS), DRC,
 LVS, gate-level simulation, equivalence, mutants and coverage pass, as do all the project's checks.
+`make views` built the hand-off views from R10's final database, and eight copies from those views
+linked in a generated top with every pin on its planned edge and the ring hops met at SS and FF (R12,
+`runs/r12_integration_trial.rst`; each link needs a repeater at the top for slew).
 R10's own run of `scripts/signoff.sh` read SIGNOFF FAIL, because the pending list of its commit still
 held R09's rows for slack and electrical, which passed; the list now holds the clocks row alone.
 
