@@ -119,6 +119,15 @@ export HOLD_CELLS        = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67
 # SRAM clock pins are hung on the register tree this much (ps) ahead of the
 # registers' mean arrival
 export SRAM_CLOCK_ADVANCE = 40
+
+# A subtree whose port registers arrive later than this (ps) after the
+# registers' mean is tapped off its delay chain earlier (the sign-off holds
+# them within 47 ps of the mean at each corner). The placement estimate read
+# the DAC registers 14 ps nearer the mean than R10's sign-off at SS (40.7
+# against 54.7 ps), so that offset is added to every estimate.
+export CTS_PORT_SKEW_TARGET = 15
+export CTS_PORT_SKEW_OFFSET = 14
+
 # ---- Routing ------------------------------------------------------------------
 
 # Setup margin (ps) of the repair on global-route parasitics. Extraction of

@@ -90,21 +90,25 @@ constraints_with_tree
 
 # Nets of the free clk_dsp tree, from the port through buffers and inverters,
 # stopping at the clock gate, so that an SRAM clock stays ungated as in the RTL
-set free_nets {}
-set queue [list [[$block findBTerm clk_dsp] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  lappend free_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
-    set output [[$iterm getInst] findITerm Y]
-    if {[$output getNet] ne "NULL"} {
-      lappend queue [$output getNet]
+proc free_tree_nets {} {
+  set free_nets {}
+  set queue [list [[[ord::get_db_block] findBTerm clk_dsp] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend free_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
     }
   }
+  return $free_nets
 }
+set free_nets [free_tree_nets]
 puts "free clk_dsp tree nets: [llength $free_nets]"
 
 # ---- Data path clock gate ----------------------------------------------------------
@@ -160,6 +164,7 @@ foreach pin [all_registers -clock clk_dsp -clock_pins] {
 }
 set register_mean [mean $arrivals]
 puts [format "clk_dsp register clock pins: %d, mean arrival %.1f ps" [llength $arrivals] $register_mean]
+
 
 # Free nets ranked by how near their arrival, with a buffer and the wire to
 # the pin, comes to the target
@@ -256,6 +261,158 @@ foreach sink $sram_sinks {
   incr position
 }
 global_connect
+
+# ---- Port registers at the register mean -------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers, and the
+# sign-off holds the registers on port paths within 5% of the period of it
+# (47 ps). The tree builder balances the free register subtree against the
+# gated one with a chain of delay buffers, about 26 ps a stage, and R10 came
+# out with the DAC output registers 37 to 55 ps after the mean at SS. Each
+# subtree that holds a late port register is therefore tapped off its delay
+# chain at the net that brings the port registers nearest the mean, chosen by
+# measurement with the SRAM clock buffers in place, and the chain buffers
+# left without a load are removed.
+source $::env(PROJECT_ROOT)/flow/port_registers.tcl
+
+set dsp_registers [dict create]
+foreach cell [all_registers -clock clk_dsp -cells] {
+  dict set dsp_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set dsp_port_registers {}
+foreach name [port_registers] {
+  if {[dict exists $dsp_registers $name]} {
+    lappend dsp_port_registers [$block findInst $name]
+  }
+}
+
+proc clock_arrival {inst} {
+  return [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# The largest distance of a port register from the register mean, in ps,
+# with the offset by which the placement estimate reads these registers early
+proc port_register_spread {registers} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk_dsp -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set centre [mean $arrivals]
+  set worst 0.0
+  foreach inst $registers {
+    set offset [expr {[clock_arrival $inst] - $centre + $::env(CTS_PORT_SKEW_OFFSET)}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# The input net of a clock buffer or inverter
+proc clock_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A chain net has one sink and a buffer as its driver
+proc chain_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] == 2}]
+}
+
+estimate_parasitics -placement
+set port_skew_before [port_register_spread $dsp_port_registers]
+puts [format "clk_dsp port registers: %d, farthest from the mean %+.1f ps with the estimate's offset" \
+  [llength $dsp_port_registers] $port_skew_before]
+
+set tapped {}
+foreach register $dsp_port_registers {
+  set mean_now [mean [lmap pin [all_registers -clock clk_dsp -clock_pins] {get_property $pin arrival_max_rise}]]
+  if {[clock_arrival $register] - $mean_now + $::env(CTS_PORT_SKEW_OFFSET) < $::env(CTS_PORT_SKEW_TARGET)} continue
+
+  # Up from the register to the first buffer that a delay chain feeds
+  set net [[$register findITerm CLK] getNet]
+  set root NULL
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
+    set input [clock_input_net $inst]
+    if {$input eq "NULL"} break
+    if {[chain_net $input]} {
+      set root $inst
+      break
+    }
+    set net $input
+  }
+  if {$root eq "NULL" || [$root getName] in $tapped} continue
+  lappend tapped [$root getName]
+
+  # Candidate taps: the chain above the root, then the net that feeds it
+  set candidates {}
+  set net [clock_input_net $root]
+  while {$net ne "NULL"} {
+    lappend candidates $net
+    if {![chain_net $net]} break
+    set net [clock_input_net [[$net getFirstOutput] getInst]]
+  }
+  set input [$root findITerm A]
+  set best_net    [lindex $candidates 0]
+  set best_spread 1e30
+  foreach candidate $candidates {
+    $input disconnect
+    $input connect $candidate
+    estimate_parasitics -placement
+    set spread [port_register_spread $dsp_port_registers]
+    puts [format "  %s from %s: farthest port register %+.1f ps" [$root getName] [$candidate getName] $spread]
+    if {abs($spread) < abs($best_spread)} {
+      set best_spread $spread
+      set best_net $candidate
+    } elseif {$spread < 0} {
+      # Each earlier tap moves the registers earlier still
+      break
+    }
+  }
+  $input disconnect
+  $input connect $best_net
+  puts [format "Subtree of %s tapped from %s: farthest port register %+.1f ps" \
+    [$root getName] [$best_net getName] $best_spread]
+}
+
+# Chain buffers left without a load
+set removed_buffers 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    set again 1
+  }
+}
+estimate_parasitics -placement
+set port_skew_after [port_register_spread $dsp_port_registers]
+puts [format "Port registers tapped: %d subtrees, %d chain buffers removed, farthest from the mean %+.1f ps (before %+.1f ps)" \
+  [llength $tapped] $removed_buffers $port_skew_after $port_skew_before]
+set file [open $reports/cts.port_skew.rpt w]
+puts $file [format "clk_dsp port registers %d\nfarthest from the register mean before the tap %+.1f ps\nafter the tap %+.1f ps\nsubtrees tapped %d (%s)\nchain buffers removed %d" \
+  [llength $dsp_port_registers] $port_skew_before $port_skew_after [llength $tapped] [join $tapped {, }] $removed_buffers]
+close $file
+
 
 # ---- Repair with the tree ---------------------------------------------------------
 

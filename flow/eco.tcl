@@ -59,8 +59,38 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 
 # New and resized cells are legalized with their neighbours free to move,
-# within a few microns, so that no new cell lands far from its net
+# within a few microns, so that no new cell lands far from its net. Clock
+# cells (registers, clock gates, clock buffers and inverters) that the repair
+# left as they were stay locked: R10's ECO moved some, and their clock nets,
+# routed again with the double-spacing rule, left 235 router markers against
+# the rails.
+proc clock_cell {inst} {
+  if {[[$inst getMaster] isSequential] || [$inst findITerm CLK] ne "NULL"} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[clock_cell $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] clock cells locked for legalization"
 detailed_placement -max_displacement {10 2}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, moved and resized cells lose their wires and are routed again

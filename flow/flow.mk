@@ -62,7 +62,7 @@ $(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_globa
 $(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.tcl FORCE
 	$(call stamp,place,Design|Floorplan|Placement,$(THREADS))
 
-$(STAMPS)/cts.hash: $(BUILD)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl FORCE
+$(STAMPS)/cts.hash: $(BUILD)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/port_registers.tcl FORCE
 	$(call stamp,cts,Design|Floorplan|Placement|Clock tree,$(THREADS))
 
 $(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl FORCE
