@@ -502,8 +502,12 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        entry registers at the table pins during global placement (R11)
        brought every table net under 5 um and setup after legalization to
        +33.0 ps (baseline +8.1 ps); a table order matched to the lanes did
-       not help. The anchors are off until a run through the tree.
-     - R08, R11, open
+       not help. Taken through the tree and global route (R14), the
+       anchors kept every table net under 5.2 um but ended at +20.1 ps
+       against +20.4 ps without them, with 4.8% more wire and 716 more
+       cells, so they stay off. After three attempts the slices still do
+       not sit beside their tables as a whole; listed with R14's figures.
+     - R08, R11, R14; listed miss
    * - CR-5
      - The die was 1.482:1.
      - Minor

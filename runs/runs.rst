@@ -190,3 +190,13 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - n/a
      - n/a
      - r12_integration_trial.rst
+   * - R14
+     - 800577c, ``POLAR_ANCHORS=1``
+     - global route (anchors trial beside R13)
+     - +20.1
+     - 0.0
+     - +8.1
+     - 0
+     - not run
+     - 13,567
+     - r14_anchors_grt.rst
