@@ -549,6 +549,21 @@ their own, beside the gate and fed from the gate's clock net. They launch
 early and capture only short control paths, and they are left out of the
 skew figure.
 
+The registers on port paths (the input registers, the DAC registers and the
+first stage of the ``clk_dsp`` reset synchronizer) are held within 5% of the
+period (47 ps) of the register mean at every corner, since the port budgets
+of section 11.2 count from that mean. The tree builder balances the free
+register subtree, which holds the DAC registers, against the gated data
+path subtree with a chain of delay buffers of about 26 ps each, and in
+run R10 it left the DAC registers up to 55 ps after the mean at SS. The
+flow therefore taps that subtree off its delay chain at the buffer that
+brings the port registers nearest the mean. The choice is measured on the
+placement estimate, to which 14 ps is added, the amount by which that
+estimate read the DAC registers early against R10's sign-off. In R13 the
+free subtree also carried the clock buffers of six of the twelve SRAM clock
+pins (the low delay SRAM and tables 0, 1, 6 and 7), so those SRAMs move
+earlier with it.
+
 5.2 Resets
 ----------
 
