@@ -116,10 +116,13 @@ global_route -end_incremental
 # ---- Routing ----------------------------------------------------------------------
 
 # The router can stop on a pin that it finds no access point for (DRT-1231),
-# next to cells that legalization moved. The first time, the nets of that
-# pin's instance lose their wires; the second time, every signal net does,
-# and the whole lane is routed again from its guides. The pin is read from
-# the stage's log, since the error carries only its code.
+# on nets that the ECO did not touch. Each time, the nets of every instance
+# that the stage's log names in such an error so far lose their wires, and
+# the route runs again; the third stop is an error. R13 stopped on two pins
+# at once, and routing only the nets of the last one again stopped once
+# more on the other; routing every signal net again from its guides then
+# ended with 548 violations and setup 18.6 ps worse, so that is not done.
+# The pins are read from the log, since the error carries only its code.
 proc unrouted_instance_nets {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -129,18 +132,10 @@ proc unrouted_instance_nets {name} {
   if {$inst eq "NULL"} {
     error "ECO: no instance $name for DRT-1231"
   }
+  set removed 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-proc unrouted_signal_nets {} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
     }
@@ -155,19 +150,22 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   set handle [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $handle]]
   close $handle
-  if {![llength $pins]} {
+  set instances {}
+  foreach {match pin} $pins {
+    regsub {/[^/]+$} $pin {} instance
+    lappend instances $instance
+  }
+  set instances [lsort -unique $instances]
+  if {![llength $instances]} {
     error "ECO: DRT-1231 without a pin in $log_file"
   }
-  set pin [lindex $pins end]
-  regsub {/[^/]+$} $pin {} instance
-  if {$attempt == 1} {
-    puts "ECO: no access point at $pin, routing the nets of $instance again"
-    unrouted_instance_nets $instance
-  } else {
-    puts "ECO: no access point at $pin again, [unrouted_signal_nets] signal nets routed again from their guides"
+  set removed 0
+  foreach instance $instances {
+    incr removed [unrouted_instance_nets $instance]
   }
+  puts "ECO: no access point at pins of [llength $instances] instances ([join $instances {, }]), $removed of their wires removed and routed again"
 }
 
 filler_placement $::env(FILL_CELLS)
