@@ -484,7 +484,14 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        paths into the data path with an assertion in ``dpc_config``
        (f69f6be). R10: extracted setup +19.6 ps and hold -8.7 ps before the
        ECO, +19.7 ps and +0.07 ps at sign-off; the ECO's route left 277
-       router markers on clock nets it moved (open)
+       router markers on clock nets it moved. R13 locks clock cells in the
+       ECO: extracted setup +19.8 ps before it; its route stopped twice on
+       DRT-1231 at untouched flops, and the fallback (every net from the
+       guides) ended at +1.2 ps, which the final stage's guard stopped.
+       The ECO now routes again the nets of every flop named (6cdcd66):
+       R13 at sign-off +20.0 ps and +2.2 ps, with 274 router markers on
+       clock nets that the ECO's route routes again (not on moved cells,
+       since none moved); listed open
    * - CR-3
      - Clock slew 112 ps at TT (limit 60 ps) at the two enable registers
        that hang on the data path gate's clock net.
@@ -538,8 +545,12 @@ Each is fixed at its cause, and the runs that cover them are recorded in
      - Run R09 ran to its ECO, which stopped in detailed routing. Run R10
        ran whole from a clean checkout, with its ECO script fast-forwarded
        before that stage.
-     - R10: SIGNOFF FAIL on stale pending rows and the clocks port skew;
-       open
+     - R10: SIGNOFF FAIL on stale pending rows and the clocks port skew.
+       R13, from a clean checkout of 800577c: every stage to the ECO,
+       which the final stage's guard stopped; after the ECO fix (6cdcd66) the
+       same build reran the ECO, final, GDS and sign-off: SIGNOFF PASS, 28
+       passed, every project check passing. Not a single uninterrupted
+       run from a clean checkout; open on that count
    * - CR-9
      - The clk_dsp insertion was 459 ps on a 941 ps period, and the skew
        figure of 296 ps was the two early registers.
@@ -547,5 +558,7 @@ Each is fixed at its cause, and the runs that cover them are recorded in
      - Insertion, skew, SRAM window and early-register budgets per tree
        and corner in the specification, held by the project's clock-tree
        check with the early registers reported apart (R07: 50.8 ps skew
-       at SS without them).
-     - ``scripts/check_layout.py`` on R09
+       at SS without them). The registers on port paths are tapped to
+       the register mean at the tree stage (800577c).
+     - ``scripts/check_layout.py`` on R09; R13: skew 79.6 ps at SS and
+       50.4 ps at FF, port skew 12.0 ps at SS (limit 47.05 ps)

@@ -190,6 +190,16 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - n/a
      - n/a
      - r12_integration_trial.rst
+   * - R13
+     - 800577c, ECO from 6cdcd66
+     - release, sign-off (SIGNOFF PASS)
+     - +20.0
+     - 0.0
+     - +2.2
+     - 0
+     - 274 router markers; sign-off drc passed
+     - 13,251 (sign-off)
+     - r13_release.rst
    * - R14
      - 800577c, ``POLAR_ANCHORS=1``
      - global route (anchors trial beside R13)

@@ -7,62 +7,64 @@ the phase with a one-cycle accumulator, aligns the amplitude in two 128x64 delay
 filter, and drives a 64-bit amplitude DAC bus and a 64-bit phase DAC bus. A 16-bit register ring at
 125 MHz loads it. The block is hardened once and placed eight times.
 
-![layout](runs/r10_final.png)
+![layout](runs/r13_final.png)
 
-The picture is the routed lane of run R10 on the 3:2 outline, coloured by unit: FIR blue, polar green,
+The picture is the routed lane of run R13 on the 3:2 outline, coloured by unit: FIR blue, polar green,
 unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey, the keep-out outlined at the
 north-east.
 
 ## Status
 
-Release 1.0 is run R10, `make signoff` from a clean checkout of f69f6be, fast-forwarded before its ECO
-stage to 1c76030, which changes only the ECO script (record in `runs/r10_release.rst`). **The lane is not
-signed off.** `signoff run --release` on R10's results gave SIGNOFF FAIL with 28 checks passed and
-clocks failed, and the items below are open:
+Release 1.1 is run R13 (`runs/r13_release.rst`): `make signoff` from a clean checkout of 800577c to
+the ECO, then, after the ECO script was fixed at 6cdcd66 (it changes only `flow/eco.tcl`), `make signoff`
+again in the same build, which reran the ECO, the final stage, the GDS and the sign-off. **The lane is
+signed off:** `scripts/signoff.sh` gave SIGNOFF PASS with 28 checks passed and every project check
+passing, and `signoff run --release` on R13's results gave SIGNOFF PASS with 29 checks passed. `signoff/pending` holds no
+row. The hand-off views were built from R13's final database, and eight copies from them linked in a
+generated top with every rail on its bumps, every pin on its planned edge and the ring hops met at SS
+(+6,928.1 ps) and FF (+332.3 ps) (`runs/r13_release.rst`, section 4).
 
-- clocks (in `signoff/pending`): port skew at SS of 54.7 ps against 47.05 ps at 23 of the 166 clk_dsp
-  port registers, the DAC phase registers at the east edge, whose leaves come 55 ps after the register
-  mean; TT and FF pass;
-- the ECO's detailed route ended with 277 router markers, 235 of them between re-routed clock nets,
-  which carry the tree's double-spacing rule, and the rails; the sign-off's routing and DRC checks
-  passed, but the markers were not compared with the deck one by one;
-- the polar lanes still spread round the FIR (design review CR-4): anchors at the table pins shortened
-  every table net below 5 um at placement (R11) and are off by default until a run through the tree;
+What stays open or thin:
 
-Setup (+19.7 ps at SS), hold (+0.07 ps at FF), slew, clock slew, static IR (1.95% VDD, 2.01% VSS), DRC,
-LVS, gate-level simulation, equivalence, mutants and coverage pass, as do all the project's checks.
-`make views` built the hand-off views from R10's final database, and eight copies from those views
-linked in a generated top with every pin on its planned edge and the ring hops met at SS and FF (R12,
-`runs/r12_integration_trial.rst`; each link needs a repeater at the top for slew).
-R10's own run of `scripts/signoff.sh` read SIGNOFF FAIL, because the pending list of its commit still
-held R09's rows for slack and electrical, which passed; the list now holds the clocks row alone.
+- the ECO's route ended with 274 router markers, most between the rails and clock nets that carry the
+  tree's double-spacing rule; the sign-off's routing and DRC checks passed, but the markers were not
+  compared with the deck one by one, and the ECO stops twice on DRT-1231 at two FIR flops that it does
+  not touch, which costs about 40 minutes;
+- clock slew at TT is 58.5 ps against 60 ps, at a handshake register on the subtree that the tree stage
+  taps earlier for the port registers;
+- hold before the ECO misses by 10.4 ps at the delay SRAM `u_ram_high`, so the ECO is still needed;
+- the polar lanes still spread round the FIR (design review CR-4): anchors at the table pins keep every
+  table net under 5.2 um but gained no slack through global route (R14), and stay off.
+
+Release 1.0 was run R10 (`runs/r10_release.rst`), which failed only the clk_dsp port skew at SS
+(54.7 ps against 47.05 ps).
 
 The outline is a core of 220.050 x 145.260 um and a die of 224.370 x 149.580 um, exactly 3:2
 (`die_area_um2` 33,561), sized for 54% utilization of the core less the keep-out. The RTL changed after
 its freeze at f4419e8 only by the configuration assertion of f69f6be, which synthesis ignores.
 
-The table below gives the specification's targets against the measured results of R10.
+The table below gives the specification's targets against the measured results of R13.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R10 sign-off |
-| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R10 sign-off |
-| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +19.7 ps | R10 sign-off |
-| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | +0.07 ps | R10 sign-off |
-| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 54.7 ps at SS, 41.1 ps at TT, 35.8 ps at FF | R10 sign-off, open |
-| utilization, core less keep-out | 54% (routed) | 54.18% | R10, `scripts/check_layout.py` |
-| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R10 sign-off |
-| SLVT share | at most 25% of cells | 8.25% | R10, `scripts/check_layout.py` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R10 sign-off routing |
-| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R10, `scripts/check_layout.py` |
-| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.95% VDD, 2.01% VSS at 105.6 mW | R10 sign-off |
-| static IR drop at 1.25 times the workload power | 3% per rail | 2.11% VDD, 2.33% VSS at 132.0 mW (`runs/r10_ir_map.png`) | R10, `scripts/check_layout.py` |
-| clock tree budget | specification, section 5.1 | clk_dsp skew 73.7 ps at SS and 49.1 ps at FF without the two early registers | R10, `scripts/check_layout.py` |
-| clock slew at TT | at most 60 ps | 42.6 ps | R10 sign-off clocks |
-| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R10, `scripts/scan_shift.py` |
-| no control output unknown after reset | none | none | R10, `tests/four_state/run.sh` |
-| coverage | 90% of lines and branches | passes | R10 sign-off |
-| power at TT, workload | none set | 105.6 mW (`power_mw`), by unit in the specification, section 10.4 | R10 sign-off, `scripts/power_map.py` |
+| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R13 sign-off |
+| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R13 sign-off |
+| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +20.0 ps | R13 sign-off |
+| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | +2.2 ps | R13 sign-off |
+| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 12.0 ps at SS, 9.7 ps at TT, 6.6 ps at FF | R13 sign-off |
+| utilization, core less keep-out | 54% (routed) | 54.04% | R13, `scripts/check_layout.py` |
+| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R13 sign-off |
+| SLVT share | at most 25% of cells | 8.31% | R13, `scripts/check_layout.py` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R13 sign-off routing |
+| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R13, `scripts/check_layout.py` |
+| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.93% VDD, 2.00% VSS at 105.4 mW | R13 sign-off |
+| static IR drop at 1.25 times the workload power | 3% per rail | 2.09% VDD, 2.31% VSS at 132.0 mW (`runs/r13_ir_map.png`) | R13, `scripts/check_layout.py` |
+| clock tree budget | specification, section 5.1 | clk_dsp skew 79.6 ps at SS and 50.4 ps at FF without the two early registers | R13, `scripts/check_layout.py` |
+| clock slew at TT | at most 60 ps | 58.5 ps | R13 sign-off clocks |
+| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R13, `scripts/scan_shift.py` |
+| no control output unknown after reset | none | none | R13, `tests/four_state/run.sh` |
+| coverage | 90% of lines and branches | passes | R13 sign-off |
+| power at TT, workload | none set | 105.4 mW (`power_mw`); by unit in the specification, section 10.4, from R10 (105.6 mW) | R13 sign-off; R10, `scripts/power_map.py` |
 
 ## Tools
 
