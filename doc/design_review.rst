@@ -491,7 +491,8 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        The ECO now routes again the nets of every flop named (6cdcd66):
        R13 at sign-off +20.0 ps and +2.2 ps, with 274 router markers on
        clock nets that the ECO's route routes again (not on moved cells,
-       since none moved); listed open
+       since none moved). R15 repeats R13 in one run, with the same
+       figures and markers; the markers are listed open
    * - CR-3
      - Clock slew 112 ps at TT (limit 60 ps) at the two enable registers
        that hang on the data path gate's clock net.
@@ -549,8 +550,11 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        R13, from a clean checkout of 800577c: every stage to the ECO,
        which the final stage's guard stopped; after the ECO fix (6cdcd66) the
        same build reran the ECO, final, GDS and sign-off: SIGNOFF PASS, 28
-       passed, every project check passing. Not a single uninterrupted
-       run from a clean checkout; open on that count
+       passed, every project check passing, but not one uninterrupted run.
+       R15: one uninterrupted ``make signoff`` from a clean checkout of
+       e4dc72c with ``build/`` empty, 3 h 32 min: SIGNOFF PASS, 28 passed,
+       every project check passing; ``--release``: SIGNOFF PASS, 29
+       passed. Closed
    * - CR-9
      - The clk_dsp insertion was 459 ps on a 941 ps period, and the skew
        figure of 296 ps was the two early registers.
@@ -560,5 +564,5 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        check with the early registers reported apart (R07: 50.8 ps skew
        at SS without them). The registers on port paths are tapped to
        the register mean at the tree stage (800577c).
-     - ``scripts/check_layout.py`` on R09; R13: skew 79.6 ps at SS and
-       50.4 ps at FF, port skew 12.0 ps at SS (limit 47.05 ps)
+     - ``scripts/check_layout.py`` on R09; R13 and R15: skew 79.6 ps at SS
+       and 50.4 ps at FF, port skew 12.0 ps at SS (limit 47.05 ps)

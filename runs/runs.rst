@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is one run of the flow or of a trial that decided something. Timing is the worst setup
 slack at the SS corner with 5% OCV and 28 ps uncertainty, with ideal clocks before the clock tree
@@ -210,3 +210,13 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - not run
      - 13,567
      - r14_anchors_grt.rst
+   * - R15
+     - e4dc72c
+     - release, one ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - +20.0
+     - 0.0
+     - +2.2
+     - 0
+     - 274 router markers; sign-off drc passed
+     - 13,251 (sign-off)
+     - r15_release.rst
