@@ -492,7 +492,8 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        R13 at sign-off +20.0 ps and +2.2 ps, with 274 router markers on
        clock nets that the ECO's route routes again (not on moved cells,
        since none moved). R15 repeats R13 in one run, with the same
-       figures and markers; the markers are listed open
+       figures and markers; seven draws of the deck passed on windows
+       holding 257 of the 274 markers, and the other 17 are listed open
    * - CR-3
      - Clock slew 112 ps at TT (limit 60 ps) at the two enable registers
        that hang on the data path gate's clock net.

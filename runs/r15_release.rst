@@ -134,15 +134,35 @@ R13: rails on their bumps at every copy, all 200 pins on their planned
 edges, ring hops +6,928.1 ps at SS and +332.3 ps at FF over 307.0 um
 links, with 846.3 ps of slew at SS on each link.
 
-4 Not run, and thin
+4 Router markers against the deck
+=================================
+
+The ECO's route ended with 274 markers: 261 metal spacing (88 on M1, 173 on
+M2), mostly rails against clock nets that carry the tree's double-spacing
+rule, 7 shorts on M2 between signal nets, 3 end-of-line keep-out on M2, 2
+cut spacing on V5 and 1 end-of-line spacing on M2. The sign-off's ``lvs``
+traces the whole GDS and found no short, and its ``drc`` runs the deck on
+69 of the die's 345 windows of 10 um.
+
+Six more draws of the deck, ``signoff run signoff/dpc_lane.toml --only drc
+--seed N -j 4`` for N = 1 to 6, each with its own ``--out``, ran on R15's
+GDS from 02:00 to 02:31 UTC; each passed (3 of 3 items, 659 to 688 s). With
+the release verdict's draw they checked 249 distinct windows. The windows'
+places were read from the clipped GDS of each window, as the box common to
+its layers 21/0, 25/0 and 35/0, and each marker was placed by the centre of
+its box. 257 of the 274 markers lie in a checked window, all 7 shorts among
+them; no draw found a marker in a rule that it judges (each left aside
+66,419 to 79,267 markers in the 15 to 17 rules that stock blocks break too,
+as the sign-off's note says). The 17 markers that
+no draw reached are 15 metal spacing and the 2 cut spacing markers on V5
+(at (153.42, 112.43) and (172.81, 71.66) um). The counting was done once
+by hand for this record; it is not a project check.
+
+5 Not run, and thin
 ===================
 
-* The 274 markers of the ECO's route (261 metal spacing, mostly rails
-  against clock nets that carry the tree's double-spacing rule, 7 shorts on
-  M2 between signal nets, 3 end-of-line keep-out, 2 cut spacing, 1
-  end-of-line spacing) were not compared with the kit's deck one by one.
-  The sign-off's ``routing``, ``drc`` and ``lvs`` checks passed; its
-  ``drc`` ran the deck on 69 of the die's 345 windows.
+* 17 of the ECO's 274 router markers lie in windows that no draw of the
+  deck checked (section 4).
 * The clock slew at TT is 58.5 ps against 60 ps, and hold before the ECO
   misses by 10.4 ps at ``u_ram_high``; neither was changed, so that R15
   runs the commit of R13's release.

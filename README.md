@@ -30,9 +30,11 @@ and the IR map of R13 show R15's layout.
 What stays open or thin:
 
 - the ECO's route ended with 274 router markers, most between the rails and clock nets that carry the
-  tree's double-spacing rule; the sign-off's routing and DRC checks passed, but the markers were not
-  compared with the deck one by one, and the ECO's first route stops on DRT-1231 at two FIR flops that
-  it does not touch, which costs about 35 minutes;
+  tree's double-spacing rule; the sign-off's routing, DRC and LVS checks passed, and seven draws of the
+  deck (the release's and `--seed` 1 to 6) passed on windows that hold 257 of the markers, while 17,
+  two of them cut spacing on V5, lie where no draw checked (`runs/r15_release.rst`, section 4);
+- the ECO's first route stops on DRT-1231 at two FIR flops that it does not touch, which costs about
+  35 minutes;
 - clock slew at TT is 58.5 ps against 60 ps, at a handshake register on the subtree that the tree stage
   taps earlier for the port registers;
 - hold before the ECO misses by 10.4 ps at the delay SRAM `u_ram_high`, so the ECO is still needed;
