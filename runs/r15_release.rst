@@ -152,7 +152,7 @@ places were read from the clipped GDS of each window, as the box common to
 its layers 21/0, 25/0 and 35/0, and each marker was placed by the centre of
 its box. 257 of the 274 markers lie in a checked window, all 7 shorts among
 them; no draw found a marker in a rule that it judges (each left aside
-66,419 to 79,267 markers in the 15 to 17 rules that stock blocks break too,
+66,419 to 80,535 markers in the 15 to 17 rules that stock blocks break too,
 as the sign-off's note says). The 17 markers that
 no draw reached are 15 metal spacing and the 2 cut spacing markers on V5
 (at (153.42, 112.43) and (172.81, 71.66) um). The counting was done once
