@@ -1251,6 +1251,13 @@ period, 913 ps remain after the uncertainty, and about 850 ps once the OCV
 derate of the clock paths and the logic is taken, for clock-to-output,
 logic, wire and setup.
 
+The lane keeps at least 6 ps of hold slack at FF in its own sign-off, in
+both modes, on top of the 8 ps uncertainty. Eight copies are placed
+unchanged in the top, and flat timing of a top on this kit can read hold
+inside a block 4 to 6 ps worse than the block's own sign-off (different
+clock-pin drive and loads, and a SPEF read per copy). The integration trial
+times the eight copies flat to show the margin covers it.
+
 11.2 Port windows
 -----------------
 

@@ -112,13 +112,22 @@ export CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
 
-# Hold margin (ps) beyond the 8 ps uncertainty, for timing at the top level
-export HOLD_SLACK_MARGIN = 8
+# Hold margin (ps) beyond the 8 ps uncertainty at the tree and global route:
+# the lane's own 6 ps at sign-off and what extraction takes from the
+# estimates (up to 6 ps on paths inside the gated data path)
+export HOLD_SLACK_MARGIN = 14
 export HOLD_CELLS        = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
 
+# Hold uncertainty (ps) at the clk_dsp sinks off the data path gate during
+# hold repair: the 8 ps of the constraints and 16 ps, by which extraction
+# reads these sinks late against the gated data path
+export UNGATED_HOLD_UNCERTAINTY = 24
+
 # SRAM clock pins are hung on the register tree this much (ps) ahead of the
-# registers' mean arrival
+# registers' mean arrival, choosing among the nets measured in this many
+# rounds
 export SRAM_CLOCK_ADVANCE = 40
+export SRAM_CLOCK_ROUNDS  = 8
 
 # A subtree whose port registers arrive later than this (ps) after the
 # registers' mean is tapped off its delay chain earlier (the sign-off holds
@@ -137,7 +146,12 @@ export GRT_SETUP_MARGIN = 20
 
 # ---- Timing ECO -------------------------------------------------------------------
 
+# Hold slack (ps) that the lane keeps at FF in its own sign-off, for flat
+# timing at the top. The ECO passes the routed lane through unchanged only
+# with extracted hold at or above it.
+export HOLD_SIGNOFF_MARGIN = 6
+
 # Margins (ps) for the repair on extracted parasitics of the routed lane
-export ECO_HOLD_MARGIN  = 4
+export ECO_HOLD_MARGIN  = 8
 export ECO_SETUP_MARGIN = 2
 export ECO_SLEW_MARGIN  = 10

@@ -166,35 +166,8 @@ set register_mean [mean $arrivals]
 puts [format "clk_dsp register clock pins: %d, mean arrival %.1f ps" [llength $arrivals] $register_mean]
 
 
-# Free nets ranked by how near their arrival, with a buffer and the wire to
-# the pin, comes to the target
-proc ranked_sources {nets target pin_x pin_y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set ranked {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set arrival 0.0
-      set location [[lindex [$net getBTerms] 0] getBBox]
-      set x [$location xMin]
-      set y [$location yMin]
-    } else {
-      set arrival [get_property [sta::find_pin [[$driver getInst] getName]/Y] arrival_max_rise]
-      lassign [[$driver getInst] getLocation] x y
-    }
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    # About 25 ps a buffer and 0.3 ps/um of wire at this load
-    lappend ranked [list [expr {abs($target - ($arrival + 25 + 0.3 * $distance))}] $net]
-  }
-  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
-}
-
-# Each SRAM gets a clock buffer beside its pin, fed from the free net that
-# brings the pin nearest its target, a little ahead of the register mean: the
-# macro inputs need about 50 ps of hold, and its read data starts late anyway.
-# The model ranks the sources, and the best six of each pin are measured, a
-# round for all pins at a time.
-set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
+# The SRAM clock pins are hung a little ahead of the register mean: the
+# macro inputs need about 50 ps of hold, and its read data starts late anyway
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set dbu         [$block getDbUnitsPerMicron]
 set sram_sinks  {}
@@ -220,8 +193,7 @@ foreach entry $sram_clock_pins {
   [$buffer findITerm Y] connect $output
   $iterm disconnect
   $iterm connect $output
-  set candidates [lrange [ranked_sources $free_nets $sram_target $pin_x $pin_y] 0 5]
-  lappend sram_sinks [list [$inst getName]/$pin_name $buffer $candidates]
+  lappend sram_sinks [list [$inst getName]/$pin_name $buffer $pin_x $pin_y]
   incr index
 }
 
@@ -233,32 +205,107 @@ proc connect_source {buffer net} {
   $input connect $net
 }
 
-set best_errors [lrepeat [llength $sram_sinks] 1e30]
-set best_nets   [lrepeat [llength $sram_sinks] ""]
-foreach round {0 1 2 3 4 5} {
-  foreach sink $sram_sinks {
-    lassign $sink pin buffer candidates
-    connect_source $buffer [lindex $candidates $round]
-  }
-  estimate_parasitics -placement
-  set position 0
-  foreach sink $sram_sinks {
-    lassign $sink pin buffer candidates
-    set error [expr {[get_property [sta::find_pin $pin] arrival_max_rise] - $sram_target}]
-    if {abs($error) < abs([lindex $best_errors $position])} {
-      lset best_errors $position $error
-      lset best_nets $position [lindex $candidates $round]
+# Each SRAM clock buffer is fed from the free net that brings its pin nearest
+# the target. A model ranks the nets (about 25 ps a buffer and 0.3 ps/um of
+# wire), and each round measures one more net for every pin at once. From
+# the second round on, each pin's model is corrected by the mean error of
+# the nets measured for it, since a fixed model can miss by tens of ps.
+proc hang_sram_clocks {sinks nets target rounds} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets [lmap net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sram_clkbuf_* [[$driver getInst] getName]]} continue
+    set net
+  }]
+
+  set sources {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      lappend sources [list $net 0.0 [$box xMin] [$box yMin]]
+    } else {
+      set arrival [get_property [sta::find_pin [[$driver getInst] getName]/Y] arrival_max_rise]
+      lappend sources [list $net $arrival {*}[[$driver getInst] getLocation]]
     }
+  }
+
+  set models {}
+  foreach sink $sinks {
+    lassign $sink pin buffer pin_x pin_y
+    set model [dict create]
+    foreach source $sources {
+      lassign $source net arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      dict set model $net [expr {$arrival + 25 + 0.3 * $distance}]
+    }
+    lappend models $model
+  }
+
+  set measured [lrepeat [llength $sinks] [dict create]]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set position 0
+    foreach sink $sinks model $models {
+      set tried [lindex $measured $position]
+      set correction 0.0
+      if {[dict size $tried]} {
+        set residuals [dict values [dict map {net arrival} $tried {expr {$arrival - [dict get $model $net]}}]]
+        set correction [expr {[tcl::mathop::+ {*}$residuals] / [llength $residuals]}]
+      }
+      set choice ""
+      set best 1e30
+      dict for {net estimate} $model {
+        if {[dict exists $tried $net]} continue
+        set error [expr {abs($estimate + $correction - $target)}]
+        if {$error < $best} {
+          set best $error
+          set choice $net
+        }
+      }
+      if {$choice ne ""} {
+        connect_source [lindex $sink 1] $choice
+      }
+      incr position
+    }
+
+    estimate_parasitics -placement
+    set position 0
+    foreach sink $sinks {
+      set tried [lindex $measured $position]
+      set net [[[lindex $sink 1] findITerm A] getNet]
+      dict set tried $net [get_property [sta::find_pin [lindex $sink 0]] arrival_max_rise]
+      lset measured $position $tried
+      incr position
+    }
+  }
+
+  set result {}
+  set position 0
+  foreach sink $sinks {
+    set choice ""
+    set best 1e30
+    dict for {net arrival} [lindex $measured $position] {
+      if {abs($arrival - $target) < abs($best)} {
+        set best [expr {$arrival - $target}]
+        set choice $net
+      }
+    }
+    connect_source [lindex $sink 1] $choice
+    lappend result [list [lindex $sink 0] [$choice getName] $best]
     incr position
   }
+  estimate_parasitics -placement
+  return $result
 }
-set position 0
-foreach sink $sram_sinks {
-  lassign $sink pin buffer candidates
-  connect_source $buffer [lindex $best_nets $position]
-  puts [format "%s: buffer from %s, %+.1f ps from its target" $pin \
-    [[lindex $best_nets $position] getName] [lindex $best_errors $position]]
-  incr position
+
+proc clock_register_mean {} {
+  return [mean [lmap pin [all_registers -clock clk_dsp -clock_pins] {get_property $pin arrival_max_rise}]]
+}
+
+set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
+foreach entry [hang_sram_clocks $sram_sinks $free_nets $sram_target $::env(SRAM_CLOCK_ROUNDS)] {
+  lassign $entry pin net error
+  puts [format "%s: buffer from %s, %+.1f ps from its target" $pin $net $error]
 }
 global_connect
 
@@ -387,6 +434,22 @@ foreach register $dsp_port_registers {
     [$root getName] [$best_net getName] $best_spread]
 }
 
+# The tap moves the free register subtree, and with it the register mean,
+# so the SRAM clock pins are hung again for the new mean before the chain
+# buffers without a load go. R13's delay SRAM came out 33 ps after its
+# target with the choice made ahead of the tap.
+set register_mean [clock_register_mean]
+set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
+set sram_lines [list [format "register mean %.1f ps at SS (placement estimate), SRAM target %.1f ps" $register_mean $sram_target]]
+foreach entry [hang_sram_clocks $sram_sinks [free_tree_nets] $sram_target $::env(SRAM_CLOCK_ROUNDS)] {
+  lassign $entry pin net error
+  lappend sram_lines [format "%-45s from %-28s %+6.1f ps from its target" $pin $net $error]
+}
+puts [join $sram_lines \n]
+set file [open $reports/cts.sram_clock.rpt w]
+puts $file [join $sram_lines \n]
+close $file
+
 # Chain buffers left without a load
 set removed_buffers 0
 set again 1
@@ -426,6 +489,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 
 # Hold buffers may use the delay cells, which the platform's list bars
+source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
+set ungated_sinks [ungated_clock_sinks]
+puts "Ungated clk_dsp sinks with $::env(UNGATED_HOLD_UNCERTAINTY) ps of hold uncertainty: [llength $ungated_sinks]"
+set_clock_uncertainty -hold $::env(UNGATED_HOLD_UNCERTAINTY) $ungated_sinks
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
@@ -442,6 +509,8 @@ check_placement -verbose
 
 # ---- Reports ----------------------------------------------------------------------
 
+unset_clock_uncertainty -hold $ungated_sinks
+report_checks -path_delay min -to [get_cells -of_objects [get_nets sram_clkbuf_*_net]] -group_path_count 24 -format end > $reports/cts.sram_hold.rpt
 estimate_parasitics -placement
 set summary [utilization_report cts]
 timing_report cts

@@ -32,13 +32,14 @@ close $file
 
 # Placement and the tree buffer the ports and repair hold with margin, so the
 # ECO meets only the last few misses that the extracted wires show. With
-# none, the routed database passes through unchanged.
+# none, and hold at or above the lane's sign-off margin, the routed database
+# passes through unchanged.
 lassign [slack_figures] setup_wns setup_tns hold_wns hold_tns
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 puts [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
   [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}] $slew_misses $cap_misses]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+if {$setup_wns >= 0 && $hold_wns >= $::env(HOLD_SIGNOFF_MARGIN) * 1e-12 && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO: nothing to repair"
   write_db $build/5_eco.odb
   exit
@@ -145,6 +146,7 @@ proc unrouted_instance_nets {name} {
 
 set log_file [file join $::env(LOG_DIR) eco.log]
 for {set attempt 1} {1} {incr attempt} {
+  file delete $reports/eco.drc.rpt
   if {![catch {detailed_route -output_drc $reports/eco.drc.rpt -verbose 1} message]} break
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
@@ -166,6 +168,13 @@ for {set attempt 1} {1} {incr attempt} {
     incr removed [unrouted_instance_nets $instance]
   }
   puts "ECO: no access point at pins of [llength $instances] instances ([join $instances {, }]), $removed of their wires removed and routed again"
+}
+
+# The routed lane is handed over only without router markers
+source $::env(PROJECT_ROOT)/flow/router_markers.tcl
+set markers [router_markers $reports/eco.drc.rpt]
+if {$markers} {
+  error "ECO: the route leaves $markers markers"
 }
 
 filler_placement $::env(FILL_CELLS)

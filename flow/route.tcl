@@ -11,10 +11,17 @@ set_thread_count $::env(NUM_CORES)
 
 # ---- Detailed route ---------------------------------------------------------------
 
+file delete $reports/route.drc.rpt
 detailed_route \
   -output_drc $reports/route.drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
+
+source $::env(PROJECT_ROOT)/flow/router_markers.tcl
+set markers [router_markers $reports/route.drc.rpt]
+if {$markers} {
+  error "route: the router leaves $markers markers"
+}
 
 check_antennas -report_file $reports/route.antenna.rpt
 
