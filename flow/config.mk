@@ -123,6 +123,11 @@ export HOLD_CELLS        = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67
 # reads these sinks late against the gated data path
 export UNGATED_HOLD_UNCERTAINTY = 24
 
+# Hold uncertainty (ps) at the registers that the clk_dsp input ports reach,
+# where not ungated: sign-off read the port paths 14 ps worse than global
+# route
+export PORT_HOLD_UNCERTAINTY = 18
+
 # SRAM clock pins are hung on the register tree this much (ps) ahead of the
 # registers' mean arrival, choosing among the nets measured in this many
 # rounds

@@ -491,7 +491,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 # Hold buffers may use the delay cells, which the platform's list bars
 source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
 set ungated_sinks [ungated_clock_sinks]
-puts "Ungated clk_dsp sinks with $::env(UNGATED_HOLD_UNCERTAINTY) ps of hold uncertainty: [llength $ungated_sinks]"
+set port_sinks [port_clock_sinks]
+puts "Ungated clk_dsp sinks with $::env(UNGATED_HOLD_UNCERTAINTY) ps of hold uncertainty: [llength $ungated_sinks], registers after the input ports with $::env(PORT_HOLD_UNCERTAINTY) ps: [llength $port_sinks]"
+set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_sinks
 set_clock_uncertainty -hold $::env(UNGATED_HOLD_UNCERTAINTY) $ungated_sinks
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
@@ -509,7 +511,7 @@ check_placement -verbose
 
 # ---- Reports ----------------------------------------------------------------------
 
-unset_clock_uncertainty -hold $ungated_sinks
+unset_clock_uncertainty -hold [concat $ungated_sinks $port_sinks]
 report_checks -path_delay min -to [get_cells -of_objects [get_nets sram_clkbuf_*_net]] -group_path_count 24 -format end > $reports/cts.sram_hold.rpt
 estimate_parasitics -placement
 set summary [utilization_report cts]

@@ -25,6 +25,8 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 # As at the tree, the ungated clk_dsp sinks carry more hold uncertainty
 source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
 set ungated_sinks [ungated_clock_sinks]
+set port_sinks [port_clock_sinks]
+set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_sinks
 set_clock_uncertainty -hold $::env(UNGATED_HOLD_UNCERTAINTY) $ungated_sinks
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
@@ -38,7 +40,7 @@ check_placement -verbose
 # ---- Reports ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-unset_clock_uncertainty -hold $ungated_sinks
+unset_clock_uncertainty -hold [concat $ungated_sinks $port_sinks]
 report_checks -path_delay min -to [get_cells -of_objects [get_nets sram_clkbuf_*_net]] -group_path_count 24 -format end > $reports/grt.sram_hold.rpt
 set summary [utilization_report grt]
 timing_report grt

@@ -40,3 +40,24 @@ proc ungated_clock_sinks {} {
   }
   return $ungated
 }
+
+# The clk_dsp input ports lost up to 14 ps of hold from global route to the
+# sign-off (R16, scan_in[2]: 18.7 ps at global route, 4.4 ps at sign-off),
+# partly in which register stands at the mean arrival. The input delays keep
+# the constraints' reference, and the registers that the ports reach carry
+# more hold uncertainty instead.
+proc port_clock_sinks {} {
+  set ports [get_ports {frm_data[*] frm_valid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set sinks {}
+  foreach register [get_fanout -from $ports -flat -endpoints_only -only_cells] {
+    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {![llength $clock_pin]} {
+      error "hold margins: [get_full_name $register] is reached from an input port and has no CLK pin"
+    }
+    lappend sinks [get_full_name $clock_pin]
+  }
+  if {[llength [lsort -unique $sinks]] < 20} {
+    error "hold margins: the clk_dsp input ports reach [llength [lsort -unique $sinks]] registers"
+  }
+  return [get_pins [lsort -unique $sinks]]
+}
