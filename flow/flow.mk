@@ -215,3 +215,38 @@ integration-trial:
 	$(call integration_corner,slow,ss)
 	$(call integration_corner,fast,ff)
 	@sed -n '/^Ring hops/,/^$$/p' $(INTEGRATION)/integration_ss.rpt $(INTEGRATION)/integration_ff.rpt
+
+# ---- Flat integration trial -----------------------------------------------------
+
+# The trial's copies timed flat in sta, each with the lane's final netlist and
+# SPEF, one corner a session. No flow stage is a prerequisite, so the final
+# files are taken as they stand. FLAT_REDUCE reduces each net as its SPEF is
+# read, which gives the same slacks at about 0.9 GB a copy instead of 1.25 GB.
+FLAT_NETLIST ?= $(BUILD)/final/6_final.v
+FLAT_SPEF    ?= $(BUILD)/final/6_final.spef
+FLAT_LANES   ?= 8
+FLAT_REDUCE  ?= 1
+FLAT_THREADS ?= 4
+FLAT         := $(BUILD)/integration_flat
+
+define integration_flat_corner
+	@start=$$(date +%s); \
+	FLAT_CORNER=$(1) FLAT_DIR=$(FLAT) FLAT_LANES=$(FLAT_LANES) FLAT_REDUCE=$(FLAT_REDUCE) \
+	FLAT_NETLIST=$(abspath $(FLAT_NETLIST)) FLAT_SPEF=$(abspath $(FLAT_SPEF)) \
+	/usr/bin/time -f %M -o $(FLAT)/integration_flat_$(2).peak \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/integration_flat.tcl OPENROAD_EXE=$$(command -v sta) \
+	  NUM_CORES=$(FLAT_THREADS) LOG_DIR=$(FLAT) RUN_LOG_NAME_STEM=integration_flat_$(2) >/dev/null 2>&1 \
+	  || { tail -40 $(FLAT)/integration_flat_$(2).log; exit 1; }; \
+	echo "integration_flat_$(2): $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(FLAT)/integration_flat_$(2).peak) / 1024 )) MB"
+endef
+
+.PHONY: integration-flat
+integration-flat:
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+	python3 scripts/integration_top.py --lef $(VIEWS)/dpc_lane.lef \
+	  --liberty $(VIEWS)/dpc_lane_ss.lib $(VIEWS)/dpc_lane_ff.lib --output $(FLAT) \
+	  --lanes $(FLAT_LANES) --wires $(FLAT)/dpc_integration_top.wires
+	$(call integration_flat_corner,slow,ss)
+	$(call integration_flat_corner,fast,ff)
+	@sed -n '/^Copies/,/^Design/p' $(FLAT)/integration_flat_ss.rpt $(FLAT)/integration_flat_ff.rpt
