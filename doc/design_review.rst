@@ -567,3 +567,86 @@ Each is fixed at its cause, and the runs that cover them are recorded in
        the register mean at the tree stage (800577c).
      - ``scripts/check_layout.py`` on R09; R13 and R15: skew 79.6 ps at SS
        and 50.4 ps at FF, port skew 12.0 ps at SS (limit 47.05 ps)
+
+7 Release findings
+==================
+
+Reading the records and reports of R13 and R15 gave the findings below.
+The runs that cover them are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The routed database carried the ECO's router markers (274 in R15:
+       261 spacing on M1 and M2 against clock nets with the
+       double-spacing rule, 7 shorts on M2, 3 end-of-line keep-out, 2 cut
+       spacing on V5, 1 end-of-line), 17 of them where no draw of the
+       deck looked. The ECO ran only because hold missed by 10.4 ps at
+       the delay SRAM ``u_ram_high`` after extraction: its clock buffer
+       hung on ``delaynet_7_clk_dsp``, chosen ahead of the port-register
+       tap, 33 ps after its target.
+     - Serious
+     - The tree stage hangs the SRAM clock pins again after the tap and
+       picks their nets by measurement. Ungated ``clk_dsp`` sinks (SRAM
+       clock pins included) carry 24 ps of hold uncertainty and the
+       registers after the input ports 18 ps during hold repair at the
+       tree and at global route, for what extraction takes from them.
+       The ECO passes the lane through unchanged at 6 ps of hold or
+       more, and the route and the ECO fail on any router marker.
+     - R16: SRAM clock pins within 7.6 ps of their target, extracted hold
+       at the SRAM inputs +19.4 ps or more, the ECO passed the lane
+       through, 0 markers. R17 (release 1.3): 0 router markers, extracted
+       setup +18.4 ps and hold +10.7 ps, ECO passed the lane through
+   * - RV-2
+     - Hold at FF was +2.2 ps after the ECO, and flat timing of a top on
+       this kit can read a block's hold 4 to 6 ps worse than its own
+       sign-off, so eight copies dropping in unchanged was not shown.
+     - Moderate
+     - The lane keeps 6 ps of hold at FF in its own sign-off (dpc_lane
+       specification, section 11.1), with a hold margin of 14 ps at the
+       tree and global route. ``make integration-flat`` times eight
+       copies flat, each with the lane's final netlist and its own SPEF,
+       one corner a session.
+     - R16: +4.4 ps at an input port, which led to the port margin of
+       8052079. R17: +10.7 ps at sign-off; eight copies flat +10.7 ps
+       hold and +18.4 ps setup inside every copy
+   * - RV-3
+     - Clock slew at TT was 58.5 ps against 60 ps, at
+       ``u_handshake.result_fetch_value[14]`` on the tapped subtree.
+     - Moderate
+     - R15's database was no longer at hand, so its slow stage was not
+       read. In R13 and R15 six SRAM clock buffers hung on nets inside
+       the tapped subtree; the SRAM buffers now hang on chain nets and on
+       the subtree's root net, and that path reads 26.5 ps at SS in R16's
+       extracted timing.
+     - R16: 42.7 ps at TT (``u_tap_bank.g_tap[1].triple_q[5]``), port
+       skew 12.0 ps at SS. R17: 43.0 ps at TT
+       (``u_tap_bank.g_tap[3].triple_i[6]``), port skew 11.3 ps at SS
+   * - RV-4
+     - The worst setup paths (R15: +20.0 ps) end at
+       FIR stage-1 registers and start at SDFHx1 scan flops with heavy
+       loads. ``SDF*`` is on the flow's don't-use list, and the stages
+       lift it only until their first hold repair puts the whole list
+       back, so the setup repairs after it cannot size a scan flop.
+     - Minor
+     - Recorded, to be fixed by the next change that needs setup margin:
+       keep the scan twins (SDFHx2 to SDFHx4) usable after each hold
+       repair, as ``read_constraints`` does.
+     - R16: +14.0 ps at SS, from ``u_input.data_reg[0]`` to a FIR
+       stage-1 register. R17: +18.4 ps from ``u_input.data_reg[0]`` and
+       +19.8 ps from ``u_fir.history_single[12]`` (SDFHx1, 17.8 fF at
+       227 ps, 157 ps from clock to output)
+   * - RV-5
+     - The ECO took 4,440 s of R15's 3 h 32 min, 35 minutes of it in a
+       first route that stopped on DRT-1231 at two FIR flops.
+     - Minor
+     - With RV-1 the ECO passes the lane through without routing.
+     - R16: ECO 81 s, detailed route 3,069 s. R17: ECO 95 s against R15's
+       4,440 s, whole run 2 h 17 min against 3 h 32 min

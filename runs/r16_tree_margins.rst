@@ -181,6 +181,31 @@ record, section 1), and in R16 the SRAM buffers hang on chain nets and on
 the subtree's root net only, which is the one change on that path. That
 this removed the slow stage is likely but was not shown.
 
+``make integration-flat`` timed eight copies of R16's final netlist, each
+with R16's SPEF, in a top generated from an older build's abstract (the
+pin names are the same, the outline 223.344 x 150.660 um), which gives the hops a
+length of 303.1 um. Every copy read the same as the lane alone::
+
+  integration_flat_ss: 503 s, peak 7280 MB
+  Design worst setup slack 14.0 ps
+  Design worst hold slack 5.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Hold at FF
+   * - inside each copy
+     - +14.0 ps
+     - +10.8 ps
+   * - ring hops
+     - +6,856.5 ps
+     - +315.8 ps
+   * - top input ports
+     - +264.1 ps
+     - +5.7 ps (``scan_in[2]``)
+
 5 Not run
 =========
 

@@ -220,3 +220,23 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - 274 router markers; sign-off drc passed
      - 13,251 (sign-off)
      - r15_release.rst
+   * - R16
+     - 6e039ed, R15's placement
+     - final, sign-off slack and clocks only
+     - +14.0
+     - 0.0
+     - +4.4
+     - 0
+     - 0 router markers
+     - 13,595 (final)
+     - r16_tree_margins.rst
+   * - R17
+     - 8052079
+     - release, one ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - +18.4
+     - 0.0
+     - +10.7
+     - 0
+     - 0 router markers; sign-off drc passed
+     - 13,431 (sign-off)
+     - r17_release.rst

@@ -7,69 +7,74 @@ the phase with a one-cycle accumulator, aligns the amplitude in two 128x64 delay
 filter, and drives a 64-bit amplitude DAC bus and a 64-bit phase DAC bus. A 16-bit register ring at
 125 MHz loads it. The block is hardened once and placed eight times.
 
-![layout](runs/r13_final.png)
+![layout](runs/r17_final.png)
 
-The picture is the routed lane of run R13, whose layout R15 repeats, on the 3:2 outline, coloured by
-unit: FIR blue, polar green, unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey,
-the keep-out outlined at the north-east.
+The picture is the routed lane of run R17 on the 3:2 outline, coloured by unit: FIR blue, polar green,
+unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey, buffers and other cells
+grey, the keep-out outlined at the north-east.
 
 ## Status
 
-Release 1.2 is run R15 (`runs/r15_release.rst`): one uninterrupted `make signoff` from a clean
-checkout of e4dc72c with `build/` empty, 3 h 32 min on 8 threads. **The lane is signed off:**
+Release 1.3 is run R17 (`runs/r17_release.rst`): one uninterrupted `make signoff` from a clean
+checkout of 8052079 with `build/` empty, 2 h 17 min on 8 threads. **The lane is signed off:**
 `scripts/signoff.sh` gave SIGNOFF PASS with 28 checks passed and every project check passing, and
-`signoff run --release` on R15's results gave SIGNOFF PASS with 29 checks passed. `signoff/pending`
-holds no row. The hand-off views were built from R15's final database, and eight copies from them
-linked in a generated top with every rail on its bumps, every pin on its planned edge and the ring
-hops met at SS (+6,928.1 ps) and FF (+332.3 ps) (`runs/r15_release.rst`, section 3).
+`signoff run --release` on R17's results gave SIGNOFF PASS with 29 checks passed. `signoff/pending` holds no row. The routed
+database that is handed over carries no router marker: the detailed route ended with none, and
+extracted timing met setup and hold at both corners (+18.4 ps, +10.7 ps), so the ECO passed it
+through unchanged. Hold at FF is +10.7 ps against the lane's own margin of 6 ps (specification,
+section 11.1). Eight copies timed flat, each with its own SPEF, read the same as the lane alone:
+setup +18.4 ps and hold +10.7 ps inside every copy (`doc/integration.rst`, section 1.2). The hand-off
+views were built from R17's final database, and eight copies from them linked in a generated top with
+every rail on its bumps, every pin on its planned edge and the ring hops met at SS (+6,901.8 ps) and
+FF (+331.6 ps).
 
-R15 repeats release 1.1, run R13 (`runs/r13_release.rst`), whose ECO was fixed between two parts of
-its run: every stage report, the final netlist and the GDS's contents are the same, so the picture
-and the IR map of R13 show R15's layout.
+Run R16 (`runs/r16_tree_margins.rst`) took R15's placement through the new tree, route and ECO and
+set the hold margins of the release.
 
 What stays open or thin:
 
-- the ECO's route ended with 274 router markers, most between the rails and clock nets that carry the
-  tree's double-spacing rule; the sign-off's routing, DRC and LVS checks passed, and seven draws of the
-  deck (the release's and `--seed` 1 to 6) passed on windows that hold 257 of the markers, while 17,
-  two of them cut spacing on V5, lie where no draw checked (`runs/r15_release.rst`, section 4);
-- the ECO's first route stops on DRT-1231 at two FIR flops that it does not touch, which costs about
-  35 minutes;
-- clock slew at TT is 58.5 ps against 60 ps, at a handshake register on the subtree that the tree stage
-  taps earlier for the port registers;
-- hold before the ECO misses by 10.4 ps at the delay SRAM `u_ram_high`, so the ECO is still needed;
+- setup at SS is +18.4 ps; the worst paths start at SDFHx1 scan flops that the setup repairs after
+  each hold repair may not size (design review RV-4);
+- the deck's DRC ran on its release draw of windows only; no seeded draw was run on R17's GDS;
+- the flat trial gives every copy's clock pin an ideal edge, so the skew that the top's own tree puts
+  between copies is not in its figures, and the 6 ps hold margin is kept for it;
+- the tree stage adds 3,891 hold buffers (R15: 1,353) for the margins, and utilization rose from
+  54.04% to 54.62%;
 - the polar lanes still spread round the FIR (design review CR-4): anchors at the table pins keep every
   table net under 5.2 um but gained no slack through global route (R14), and stay off.
 
-Release 1.1 was run R13, and release 1.0 was run R10 (`runs/r10_release.rst`), which failed only the
-clk_dsp port skew at SS (54.7 ps against 47.05 ps).
+Release 1.2 was run R15 (`runs/r15_release.rst`), whose ECO left 274 router markers in the routed
+database, release 1.1 was run R13, and release 1.0 was run R10 (`runs/r10_release.rst`), which failed
+only the clk_dsp port skew at SS (54.7 ps against 47.05 ps).
 
 The outline is a core of 220.050 x 145.260 um and a die of 224.370 x 149.580 um, exactly 3:2
 (`die_area_um2` 33,561), sized for 54% utilization of the core less the keep-out. The RTL changed after
 its freeze at f4419e8 only by the configuration assertion of f69f6be, which synthesis ignores.
 
-The table below gives the specification's targets against the measured results of R15.
+The table below gives the specification's targets against the measured results of R17.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R15 sign-off |
-| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R15 sign-off |
-| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +20.0 ps | R15 sign-off |
-| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0 | +2.2 ps | R15 sign-off |
-| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 12.0 ps at SS, 9.7 ps at TT, 6.6 ps at FF | R15 sign-off |
-| utilization, core less keep-out | 54% (routed) | 54.04% | R15, `scripts/check_layout.py` |
-| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R15 sign-off |
-| SLVT share | at most 25% of cells | 8.31% | R15, `scripts/check_layout.py` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R15 sign-off routing |
-| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R15, `scripts/check_layout.py` |
-| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.93% VDD, 2.00% VSS at 105.4 mW | R15 sign-off |
-| static IR drop at 1.25 times the workload power | 3% per rail | 2.09% VDD, 2.31% VSS at 132.0 mW (`runs/r13_ir_map.png`, the same layout) | R15, `scripts/check_layout.py` |
-| clock tree budget | specification, section 5.1 | clk_dsp skew 79.6 ps at SS and 50.4 ps at FF without the two early registers | R15, `scripts/check_layout.py` |
-| clock slew at TT | at most 60 ps | 58.5 ps | R15 sign-off clocks |
-| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R15, `scripts/scan_shift.py` |
-| no control output unknown after reset | none | none | R15, `tests/four_state/run.sh` |
-| coverage | 90% of lines and branches | passes | R15 sign-off |
-| power at TT, workload | none set | 105.4 mW (`power_mw`); by unit in the specification, section 10.4, from R10 (105.6 mW) | R15 sign-off; R10, `scripts/power_map.py` |
+| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R17 sign-off |
+| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R17 sign-off |
+| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +18.4 ps | R17 sign-off |
+| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0, and the lane's margin of 6 ps (specification, section 11.1) | +10.7 ps | R17 sign-off |
+| hold and setup inside each of eight copies timed flat | slack >= 0 | setup +18.4 ps, hold +10.7 ps at every copy; hops +6,852.5 ps and +314.1 ps | R17, `make integration-flat` |
+| router markers in the routed database | none | 0 | R17 detailed route, ECO passed through |
+| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 11.3 ps at SS, 9.2 ps at TT, 6.4 ps at FF | R17 sign-off |
+| utilization, core less keep-out | 54% (routed) | 54.62% | R17, `scripts/check_layout.py` |
+| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R17 sign-off |
+| SLVT share | at most 25% of cells | 8.10% | R17, `scripts/check_layout.py` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R17 sign-off routing |
+| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R17, `scripts/check_layout.py` |
+| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.96% VDD, 2.03% VSS at 105.9 mW | R17 sign-off |
+| static IR drop at 1.25 times the workload power | 3% per rail | 2.11% VDD, 2.36% VSS at 132.0 mW (`runs/r17_ir_map.png`) | R17, `scripts/check_layout.py` |
+| clock tree budget | specification, section 5.1 | clk_dsp skew 62.6 ps at SS and 39.9 ps at FF without the two early registers | R17, `scripts/check_layout.py` |
+| clock slew at TT | at most 60 ps | 43.0 ps | R17 sign-off clocks |
+| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R17, `scripts/scan_shift.py` |
+| no control output unknown after reset | none | none | R17, `tests/four_state/run.sh` |
+| coverage | 90% of lines and branches | passes | R17 sign-off |
+| power at TT, workload | none set | 105.9 mW (`power_mw`); by unit in the specification, section 10.4, from R10 (105.6 mW) | R17 sign-off; R10, `scripts/power_map.py` |
 
 ## Tools
 
@@ -83,9 +88,10 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 |---|---|
 | `make ci` | the test command (10 minutes on 15 cores at 62c358b): side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` on 4 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS, then `scripts/signoff.sh`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; it took 3 h 32 min in R15 on 8 threads and runs outside CI |
+| `make signoff` | the whole flow to GDS, then `scripts/signoff.sh`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; it took 2 h 17 min in R17 on 8 threads and runs outside CI |
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, and the IR map at 1.25 times the workload power on the final database |
 | `make views`, `make integration-trial` | the hand-off views from the final database (LEF, Liberty at SS and FF, netlists, SPEF, SDC, database, GDS) into `build/dpc_lane/views`, and eight lanes from those views in a generated top with pin edges, rails and ring hops checked |
+| `make integration-flat` | eight copies of the final netlist, each with the final SPEF, timed flat in sta one corner a session (SS setup, FF hold); it fails on negative slack inside a copy, on a ring hop or at a port; `FLAT_LANES=1` times one copy |
 | `python3 scripts/power_map.py` | power by unit, density and switched capacitance map from the sign-off's power analysis |
 | `python3 -m pytest model/tests` | reference model tests, including the table cell sweep against the angle bound |
 | `python3 tests/unit/<unit>/run_*.py` | unit benches of the RTL against the model (fir, polar, unwrap, delay), and `tests/unit/control/run.sh` |
