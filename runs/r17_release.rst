@@ -186,7 +186,26 @@ an ideal edge, and the copies' SPEFs are the lane's own. The input ports
 read 1.2 ps better flat, where the clock pin has no driving cell. The hold
 margin of 6 ps therefore stays for what the top's own clock tree adds.
 
-4 Not run
+4 Checks seen to fail
+=====================
+
+Each new check of the flow was run once on a bad input:
+
+* ``router_markers`` (route and ECO): a missing report and a report with
+  text but no marker type each stop with an error; an empty report counts
+  0 markers and one with two markers counts 2.
+* ``hold_margins.tcl`` on a global-route database of 8052079 from R15's
+  placement, made beside R17: with the path gate's output taken off its
+  net, the ungated sinks stop with a Tcl error (``invalid command name
+  "NULL"``), a failure without a message of its own; with the framer and
+  scan inputs taken off their nets, the port registers stop with "the
+  clk_dsp input ports reach 0 registers".
+* ``make integration-flat`` on an older routed lane: a SPEF without 50 of
+  its nets, a netlist whose module was renamed, a SPEF in the wrong
+  resistance unit (negative slack) and a session without the hold
+  uncertainty each fail it.
+
+5 Not run
 =========
 
 * The deck's DRC ran on the release draw of its windows only; no seeded
