@@ -6,6 +6,7 @@
 all: place
 
 include flow/flow.mk
+include eco/phase_invert/eco.mk
 
 # ---- Checks -------------------------------------------------------------------
 
@@ -15,12 +16,16 @@ ci test:
 
 # ---- Sign-off -------------------------------------------------------------------
 
-# The whole lane from a clean checkout to GDS, the sign-off command and the
-# project's own checks; it runs outside CI, and every step runs even when an
-# earlier one fails, so the summary lists each miss
-SIGNOFF_OUT ?= build/signoff/dpc_lane
-
+# Release 1.3 from a clean checkout to GDS, then the phase drive inversion ECO
+# made on its final database, each with the sign-off command and the
+# project's own checks. It runs outside CI, and every step runs even when an
+# earlier one fails, so the summary lists each miss.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds THREADS=$(THREADS)
-	bash scripts/signoff.sh $(SIGNOFF_OUT)
+	base=0; eco=0; \
+	bash scripts/signoff.sh dpc_lane || base=1; \
+	{ $(MAKE) phase-invert-synth phase-invert THREADS=$(THREADS) && bash scripts/signoff.sh dpc_lane_phase_invert; } || eco=1; \
+	echo "make signoff: dpc_lane $$([ $$base -eq 0 ] && echo passed || echo FAILED)," \
+	  "dpc_lane_phase_invert $$([ $$eco -eq 0 ] && echo passed || echo FAILED)"; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]

@@ -172,8 +172,9 @@ Byte k of ``dac_amp`` is the unsigned amplitude code of sample k, and byte k
 of ``dac_phase`` its phase code in units of 2^-7 turn (two turns full scale).
 Both buses carry code 0 in every byte while the run bit is 0, while BIST is
 busy, while the ``clk_dsp`` domain is in reset, and for the fill cycles after
-a start. The values and the fill are given in the dpc_lane specification,
-sections 3 and 7.
+a start. In release 1.4 the phase codes can be inverted by OUTPUT_CONTROL
+(section 5.3), and the forced code 0 is never inverted. The values and the
+fill are given in the dpc_lane specification, sections 3 and 7.
 
 4 Control ring
 ==============
@@ -319,6 +320,10 @@ below. Unused bits read 0 and are ignored on write.
      - DELAY_FRACTION
      - [7:0]
      - mu, fraction of a sample in units of 1/256
+   * - 0x0006
+     - OUTPUT_CONTROL
+     - [0] phase_invert
+     - inverts the phase codes, release 1.4 only (section 5.3)
    * - 0x0008
      - TABLE_ADDR
      - [7:0]
@@ -448,6 +453,62 @@ address in this range returns 0. The STATUS bits are given below.
      - none
      - read 0
 
+5.3 Output control
+------------------
+
+The register OUTPUT_CONTROL exists in release 1.4, which adds it to release
+1.3 as the phase drive inversion ECO. Release 1.3 does not have it, and a
+write to 0x0006 is accepted there with no effect and a fetch returns 0, as at
+any unlisted address. The register is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 10 40
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x0006
+     - OUTPUT_CONTROL
+     - [0] phase_invert
+     - 0
+     - 1 inverts the phase code of every sample on ``dac_phase``
+
+The bit serves lanes whose phase modulator is driven through an inverting
+driver. With phase_invert at 1, byte k of ``dac_phase`` carries 255 - c in
+place of the phase code c of sample k. This is the ones' complement of the
+8-bit code, which mirrors the code about mid-scale. It differs from the
+negated code by one code, a constant phase offset of no optical consequence.
+The bytes of ``dac_phase`` are given below for each value of the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - phase_invert
+     - Byte k, unforced cycle
+     - Byte k, forced cycle
+   * - 0
+     - c, as in release 1.3
+     - 0
+   * - 1
+     - 255 - c
+     - 0
+
+The forcing of section 3 is unchanged and applies whatever phase_invert
+holds. ``dac_amp``, the latency, the throughput and the ports are the same
+at either value, and with phase_invert at 0 the lane behaves as release 1.3.
+
+OUTPUT_CONTROL is written and read like the other data-path configuration
+registers, through the transfer of section 6, by a split read and by a
+broadcast write. Bits 15:1 read 0 and are ignored on write. A write while
+run = 1 or BIST is busy is rejected (section 6.2), sets STATUS.rejected and
+leaves phase_invert unchanged. The register is cleared by the ``clk_dsp``
+reset (``rst_dsp_n`` through its synchronizer) and keeps its value through a
+``clk_ring`` reset.
+
 6 Transfers to clk_dsp
 ======================
 
@@ -489,6 +550,8 @@ changes nothing.
    * - FIR_SHIFT, SLOPE_LIMIT, DELAY_CYCLES, DELAY_SAMPLES,
        DELAY_FRACTION, TABLE_ADDR, TABLE_DATA_LO, TABLE_DATA_HI, TAP_I,
        TAP_Q
+     - run = 1 or BIST busy
+   * - OUTPUT_CONTROL (release 1.4)
      - run = 1 or BIST busy
    * - SLOPE_LIMIT
      - value above 256
@@ -587,7 +650,7 @@ section 6.2. The writes that are accepted in these states are given below.
      - accepted, no start pulse, the data path runs on
    * - CONTROL = 0 while BIST is busy
      - accepted, no effect, BIST runs on
-   * - unlisted ``clk_dsp`` address
+   * - unlisted ``clk_dsp`` address, 0x0006 included in release 1.3 only
      - accepted, no effect
    * - ``clk_ring`` register
      - acts at once in every state
@@ -657,9 +720,10 @@ The outcome of each reset is given below.
      - Outcome
    * - ``rst_dsp_n`` alone
      - Every ``clk_dsp`` register is cleared (run 0, taps 0, TABLE_ADDR 0,
-       Dc, Ds and mu 0, FIR_SHIFT 0, SLOPE_LIMIT 0, BIST idle and its results
-       cleared) and ack drops. The data path is cleared, ``frm_*`` are
-       ignored and both buses carry code 0. The tables keep their contents.
+       Dc, Ds and mu 0, FIR_SHIFT 0, SLOPE_LIMIT 0, phase_invert 0 in
+       release 1.4, BIST idle and its results cleared) and ack drops. The
+       data path is cleared, ``frm_*`` are ignored and both buses carry
+       code 0. The tables keep their contents.
        The ``clk_dsp`` half serves no request until 2 cycles after the reset
        and until it has seen req low, and STATUS.dsp_reset is 1 until then.
        On the synchronized dsp_reset the ring half drops req and sets lost

@@ -429,7 +429,8 @@ is (x0 + 128) >> 8 saturated to 255, the 16-bit code rounded half up.
 ``dpc_output`` loads ``dac_amp`` and ``dac_phase`` at edge 23 from amp_code
 and phase_code, or loads code 0 on both buses while run is 0, during a
 ``clk_dsp`` reset and during the fill (section 7). Run is 0 while BIST is
-busy, because run = 1 is rejected then.
+busy, because run = 1 is rejected then. In release 1.4 the phase code can be
+inverted ahead of the forcing (section 14).
 
 4 Memories
 ==========
@@ -613,8 +614,10 @@ and data are held stable while the request is high.
 delivers them to the data path: run, fir_shift, slope_limit, delay_cycles
 (Dc), delay_samples (Ds) and delay_fraction (mu), the tap writes (tap_write,
 tap_index, tap_is_q, tap_data) and the table loads (table_write, table_addr,
-table_data). Everything but run is static while the lane runs, because a
-write to it is rejected while run is 1 or BIST is busy.
+table_data). In release 1.4 it also holds OUTPUT_CONTROL and delivers
+phase_invert to ``dpc_output`` (section 14). Everything but run is static
+while the lane runs, because a write to it is rejected while run is 1 or
+BIST is busy.
 
 7 Start and fill
 ================
@@ -1474,3 +1477,80 @@ The reference model is the Python package ``model``, run with
      - rounding of the 8-bit code, exactness at mu = 0, the 6 LSB error
        against the Lagrange value, ramps and parabolas, saturation, the
        register widths and whole-cycle and whole-sample delays
+
+14 Phase drive inversion
+========================
+
+14.1 Function
+-------------
+
+On some lanes of the chip the phase modulator is driven through an inverting
+driver. For these lanes release 1.4 adds the ``clk_dsp`` register
+OUTPUT_CONTROL (0x0006, bit 0 phase_invert, reset value 0) to the lane of
+release 1.3, by the phase drive inversion ECO. Release 1.3 does not have the
+register.
+
+With phase_invert at 1, each phase code c leaves on ``dac_phase`` as
+255 - c, in every byte and every cycle that is not forced. This is the ones'
+complement of the 8-bit code, the code mirrored about mid-scale. It differs
+from the negated code by one code (2^-7 turn), a constant phase offset of no
+optical consequence. The amplitude codes, the latency of 23 cycles, the
+throughput and the ports are unchanged, and with phase_invert at 0 the lane
+is exactly release 1.3.
+
+The forcing of section 3.7 is unchanged, so both buses carry code 0 while
+run is 0 (which covers BIST), during a ``clk_dsp`` reset and during the
+fill, whatever phase_invert holds. A lane that runs with ``frm_valid`` low
+from its start keeps its phase codes at 0, so with phase_invert at 1 it
+drives 255 in every phase byte once the fill has ended.
+
+The register is written, fetched and rejected like the other configuration
+registers. Its map, reset and rejection are given in the dpc_lane
+interface, sections 5.3 and 6.2.
+
+14.2 Logic
+----------
+
+The RTL change touches ``dpc_config`` and ``dpc_output`` and joins them by
+one net in ``dpc_lane``. The additions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Addition
+   * - ``dpc_config``
+     - decode of address 0x0006 (select_output_control)
+   * - ``dpc_config``
+     - clock gate ``u_gate_output_control``, enabled by the ``clk_dsp``
+       reset or an accepted write of 0x0006, test enable on ``scan_en``
+   * - ``dpc_config``
+     - flop phase_invert on that gated clock, synchronous reset to 0,
+       loaded from bit 0 of the request data, and the output port
+       phase_invert
+   * - ``dpc_config``
+     - fetch of 0x0006, phase_invert in bit 0 and 0 in bits 15:1
+   * - ``dpc_config``
+     - 0x0006 added to the addresses whose writes are rejected unless the
+       lane is stopped and idle
+   * - ``dpc_lane``
+     - net phase_invert from ``u_config`` to ``u_output``
+   * - ``dpc_output``
+     - input phase_invert and the XOR of the 64 phase bits with it
+       (phase_drive) ahead of the forcing
+
+The flop and its gate follow the other configuration registers, so the
+synchronized ``clk_dsp`` reset clears the flop, an accepted write loads it
+and a ``clk_ring`` reset does not reach it. Like every flop of the lane it
+is a scan flop, and it lies in a ``clk_dsp`` chain (section 12).
+
+A write of 0x0006 is rejected while run, the start pulse, BIST busy or the
+BIST start pulse is 1, the same test that guards FIR_SHIFT, SLOPE_LIMIT,
+the delay settings, the table registers and the taps. The bit therefore
+changes only while the DAC registers are forced.
+
+In ``dpc_output`` the XOR lies ahead of the multiplexer that forces code 0,
+so a forced cycle still loads code 0 on both buses. It adds no register, so
+the latency stays 23 cycles, and the fill counter and the amplitude path are
+unchanged.

@@ -6,11 +6,12 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The placement runs on 8 threads beside the source checks on 4 (the sign-off
-# groups) and 1 (the rest), which keeps a 15-core machine busy without
-# oversubscribing it; each step logs to its own file and is reported in order
+# The placement runs on 8 threads beside the release's and the ECO's
+# sign-off groups on 3 each and the source checks on 1, which keeps a 15-core
+# machine busy without oversubscribing it; each step logs to its own file and
+# is reported in order
 PLACE_THREADS=8
-SIGNOFF_JOBS=4
+SIGNOFF_JOBS=3
 LOGS=build/ci/logs
 mkdir -p "${LOGS}"
 
@@ -51,17 +52,34 @@ source_chain() {
   return ${failed}
 }
 
+# ---- Phase drive inversion ECO -----------------------------------------------------
+
+# The patched copy's bench, model, cases and four-state check, beside the
+# release's
+eco_chain() {
+  local failed=0
+  make phase-invert-src || return 1
+  signoff_verdict build/ci/signoff_eco_bench.log \
+    signoff run signoff/dpc_lane_phase_invert.toml --only lock,design,bench,coverage,mutants \
+    -j ${SIGNOFF_JOBS} --out build/ci/signoff_eco_bench || failed=1
+  python3 -m pytest -q build/phase_invert/src/model/tests || failed=1
+  python3 build/phase_invert/src/scripts/make_cases.py --check || failed=1
+  bash build/phase_invert/src/tests/four_state/run.sh --build build/ci/four_state_eco || failed=1
+  return ${failed}
+}
+
 start place placement_chain
 start signoff-bench signoff_verdict build/ci/signoff_bench.log \
   signoff run signoff/dpc_lane.toml --only lock,design,bench,coverage,mutants -j ${SIGNOFF_JOBS} --out build/ci/signoff_bench
 start sources source_chain
+start eco eco_chain
 wait
 
 # ---- Results ----------------------------------------------------------------------
 
 passed=0
 failed=0
-for name in sources signoff-bench place; do
+for name in sources signoff-bench eco place; do
   echo "==== ${name}"
   cat "${LOGS}/${name}.log"
   if [ ! -f "${LOGS}/${name}.status" ]; then

@@ -5,35 +5,49 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-out="${1:-build/signoff/dpc_lane}"
-final=build/dpc_lane/final
-mkdir -p build/checks
+
+# The released lane, or the phase drive inversion ECO made on it
+name="${1:-dpc_lane}"
+case "${name}" in
+  dpc_lane)
+    final=build/dpc_lane/final
+    four_state=tests/four_state/run.sh ;;
+  dpc_lane_phase_invert)
+    final=build/phase_invert/final
+    four_state=build/phase_invert/src/tests/four_state/run.sh ;;
+  *)
+    echo "signoff.sh: unknown design ${name} (dpc_lane or dpc_lane_phase_invert)"
+    exit 2 ;;
+esac
+out="${2:-build/signoff/${name}}"
+checks="build/checks/${name}"
+mkdir -p "${checks}"
 
 passed=0
 failed=0
 failures=()
 
 step() {
-  local name="$1"
+  local step_name="$1"
   shift
-  echo "==== ${name}: $*"
-  if "$@" 2>&1 | tee "build/checks/${name}.log"; then
+  echo "==== ${step_name}: $*"
+  if "$@" 2>&1 | tee "${checks}/${step_name}.log"; then
     passed=$((passed + 1))
-    echo "==== ${name}: passed"
+    echo "==== ${step_name}: passed"
   else
     failed=$((failed + 1))
-    failures+=("${name}")
-    echo "==== ${name}: FAILED"
+    failures+=("${step_name}")
+    echo "==== ${step_name}: FAILED"
   fi
 }
 
 # SIGNOFF OPEN passes here: every miss then stands in signoff/pending
 signoff_verdict() {
-  signoff run signoff/dpc_lane.toml -j 8 --record --out "${out}" | tee build/checks/signoff_run.log
-  grep -qE '^SIGNOFF (PASS|OPEN)' build/checks/signoff_run.log
+  signoff run "signoff/${name}.toml" -j 8 --record --out "${out}" | tee "${checks}/signoff_run.log"
+  grep -qE '^SIGNOFF (PASS|OPEN)' "${checks}/signoff_run.log"
 }
 
-# Feed points follow the routed grid
+# Feed points follow the routed grid, which the ECO keeps
 step sources python3 scripts/bump_sources.py --database "${final}/6_final.odb" \
   --output signoff/dpc_lane.sources.toml --check
 
@@ -41,13 +55,13 @@ step sources python3 scripts/bump_sources.py --database "${final}/6_final.odb" \
 step signoff signoff_verdict
 
 # Own checks
-step scan_shift python3 scripts/scan_shift.py --netlist "${final}/6_final.v"
-step four_state bash tests/four_state/run.sh
+step scan_shift python3 scripts/scan_shift.py --netlist "${final}/6_final.v" --build "build/scan_shift/${name}"
+step four_state bash "${four_state}" --build "build/four_state/${name}"
 step layout python3 scripts/check_layout.py --database "${final}/6_final.odb" \
-  --spef "${final}/6_final.spef" --power "${out}/power/instances.tsv"
+  --spef "${final}/6_final.spef" --power "${out}/power/instances.tsv" --out "${checks}/check_layout"
 
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
+for step_name in "${failures[@]}"; do
+  echo "failed: ${step_name}"
 done
-echo "signoff: ${passed} passed, ${failed} failed"
+echo "signoff ${name}: ${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]
