@@ -650,3 +650,29 @@ The runs that cover them are recorded in ``runs/``.
      - With RV-1 the ECO passes the lane through without routing.
      - R16: ECO 81 s, detailed route 3,069 s. R17: ECO 95 s against R15's
        4,440 s, whole run 2 h 17 min against 3 h 32 min
+   * - RV-6
+     - The blanket hold margins of R17 (14 ps on every path, 24 ps at the
+       1,033 ungated ``clk_dsp`` sinks, 18 ps at the 31 port registers)
+       raised the hold buffers from 1,353 (R15) to 3,891, the cell area by
+       180 um2 and the power by 0.5 mW, and cost 1.6 ps of setup.
+     - Moderate
+     - Recorded for the next power or area change, which can set the
+       margins by path from extracted timing. Release 1.3 is frozen, so
+       the flow is not changed for it.
+     - R17 record, section 1
+   * - RV-7
+     - ``flow/hold_margins.tcl`` stops with ``invalid command name
+       "NULL"`` when the path gate's output has no net, not with a
+       message of its own.
+     - Minor
+     - Recorded; the flow is frozen at release 1.3.
+     - R17 record, section 4 (the guard seen to fail)
+   * - RV-8
+     - The sign-off reads input-port hold about 3 ps worse than the flow's
+       own extracted timing (R17: +11.5 ps at ``scan_in[5]`` against
+       +12.7 ps in flat timing and the flow), probably because
+       ``at_mean_arrival`` picks another reference register there. The
+       cause is not shown.
+     - Minor
+     - Recorded; the 6 ps hold margin covers it.
+     - R17 record, sections 2 and 3

@@ -116,5 +116,25 @@ report_worst_slack -min > $reports/eco_grt.hold.rpt
 report_checks -path_delay min -group_path_count 10 >> $reports/eco_grt.hold.rpt
 report_checks -path_delay max -through [get_nets u_config.phase_invert] > $reports/eco_grt.phase_invert.rpt
 
-puts "eco: [llength [added_cells]] cells added"
+# The route holds every other net as it is, so it takes the nets that meet
+# new cells by name, and the database as DEF
+set nets {}
+foreach inst [added_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+}
+set nets [lsort -unique $nets]
+set file [open $eco/eco_nets.txt w]
+puts $file [join $nets \n]
+close $file
+set file [open $eco/eco_cells.txt w]
+puts $file [join [lmap inst [added_cells] {$inst getName}] \n]
+close $file
+puts "eco: [llength [added_cells]] cells added, [llength $nets] nets to route"
+
 write_db $eco/eco_4_grt.odb
+write_def $eco/eco_4_grt.def
