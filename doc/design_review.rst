@@ -676,3 +676,81 @@ The runs that cover them are recorded in ``runs/``.
      - Minor
      - Recorded; the 6 ps hold margin covers it.
      - R17 record, sections 2 and 3
+
+8 Phase drive inversion ECO
+===========================
+
+The plan of the phase drive inversion (specification, section 14) was
+reviewed before the change was made. The findings and their fixes are given
+below. The ECO's runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - Rebuilding the cone of ``u_output.dac_phase[5]`` as an XOR and a
+       forcing gate sweeps the release's gate that combines phase_code[5]
+       with the forcing, and the frozen placement fails on every removed or
+       moved start cell. Repair that upsizes a release driver among locked
+       neighbours moves it too.
+     - Serious
+     - Each XOR goes ahead of the existing forcing gate, so no release cell
+       is removed. Repair is limited to new nets and cells (the release's
+       cells and nets are don't-touch), and the goals hold cells removed,
+       resized and moved at zero.
+     - The ECO sign-off's frozen check (run, not N/A) and its
+       cells_removed, cells_resized and cells_moved figures
+   * - EC-2
+     - In release 1.3 a write to 0x0006 is accepted with no effect. If
+       ``u_handshake.result_rejected`` keeps its cone, a write of 1 while
+       run = 1 is acknowledged as accepted and dropped, and equivalence
+       fails at that register.
+     - Moderate
+     - The rejected flag's cone (0x0006 added to the addresses rejected
+       unless the lane is stopped and idle) is part of the ECO. The
+       register keeps its cone and gains an OR term.
+     - Equivalence against the patched netlist, and the ring and bist runs
+       of the bench, which write OUTPUT_CONTROL while running and during
+       BIST and check the rejected flag and the bit
+   * - EC-3
+     - Next to the DAC registers there are only ``clk_path`` leaves,
+       stopped while run = 0, which is exactly when the register may be
+       written, so a flop there would acknowledge the write and never load
+       it. The other leaves there feed the DAC port registers, whose clock
+       must not change.
+     - Moderate
+     - The flop and its clock gate sit in the control strip, the gate on
+       the clock net of the nearest configuration gate on the ungated
+       branch, and only the static phase_invert net runs east. The chain
+       for the flop is chosen by length.
+     - The ring run (write and read back while stopped), gate-level
+       simulation of the ECO netlist, the scan shift of the ECO netlist and
+       the frozen clock-tree check with the two added sinks listed
+   * - EC-4
+     - The detailed router moves neighbouring wires and clock trunks
+       whatever their wire type, so a bound on rerouted nets taken from
+       synthesis alone can fail, and the frozen clock tree does not keep
+       wires, so it does not protect the DAC port skew of 11.3 ps.
+     - Moderate
+     - The ECO route holds every net that meets no new cell as special
+       wiring. Held signal nets that cross a new cell are routed again;
+       clock nets stay held. The nets_rerouted bound is set from the trial
+       route, and the port skew at SS, TT and FF is the gate.
+     - The trial routes (the stock incremental route still had 841
+       violations after an hour and was stopped) and the ECO sign-off's
+       nets_rerouted figure and port skew items
+   * - EC-5
+     - Replacing up to 70 forcing gates adds 64 replacements besides the 64
+       XORs, at least 134 cells, and an XNOR folded into the flop's D
+       inverter drives 255 on a stopped lane with the bit set.
+     - Minor
+     - XOR ahead of the forcing gate: 85 cells added by the cones and the
+       buffers east, none removed.
+     - The cells_added goal, and the bist, stop_start and resets runs with
+       the bit set while stopped, in the fill, in BIST and in reset

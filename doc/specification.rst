@@ -1554,3 +1554,126 @@ In ``dpc_output`` the XOR lies ahead of the multiplexer that forces code 0,
 so a forced cycle still loads code 0 on both buses. It adds no register, so
 the latency stays 23 cycles, and the fill counter and the amplitude path are
 unchanged.
+
+14.3 ECO method
+---------------
+
+Release 1.3's RTL, bench, model, cases, constraints and flow stay as they
+are, so ``make`` still rebuilds its final database. The change is held in
+``eco/phase_invert``: a patch of the RTL, a patch of the bench, model and
+cases, and the ECO script. ``make phase-invert-src`` applies both patches to
+a copy under ``build/phase_invert/src``, ``make phase-invert-synth``
+synthesizes the patched RTL with the release's synthesis settings (the
+reference netlist for equivalence), and ``make phase-invert`` runs the ECO
+script on release 1.3's final database. Each step writes a database, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Action
+   * - 1 Cones
+     - The scan flop ``u_config.phase_invert`` (the patched netlist's
+       name) and its clock gate, on the clock net of the nearest
+       configuration gate, which is on the ungated branch of ``clk_dsp``.
+       Thirteen gates build the load value, the decode of 0x0006, the
+       served write, the idle test, the gate enable, the rejected flag and
+       the read-back from the QN outputs of the release's registers.
+       ``u_handshake.result_rejected`` and
+       ``u_handshake.result_fetch_value[0]`` keep their cones and gain an
+       OR term that is 0 in reset. One XOR goes on the phase input of each
+       of the 64 DAC phase forcing gates, the input whose net is not the
+       one that all 64 share. No release cell is removed.
+   * - 2 Placement
+     - Each XOR beside its forcing gate, the clock gate beside the
+       configuration gate whose clock it shares, and every other new cell
+       at the mean of the cells on its small nets. An inverter at the
+       register, a trunk buffer among the DAC registers and four branch
+       buffers of 16 XOR gates each carry phase_invert east. Fill is taken
+       out, and every release cell is locked while the new cells are
+       legalized.
+   * - 3 Scan
+     - The flop joins a shortest ``clk_dsp`` chain (1,505 flops) between
+       the two neighbours that lengthen it least, so the chains stay
+       within one flop of each other.
+   * - 4 Global route
+     - The edits run inside one incremental global route, so that the
+       router sees every net that they change. Slew and capacitance are
+       repaired on new nets and cells only (release cells and nets are
+       don't-touch). Setup and hold are judged after extraction, because
+       global-route estimates put the gated clocks up to 37 ps away from
+       extraction (R16 record).
+   * - 5 Route
+     - Every net that meets no new cell is held: its wire is set aside and
+       its shapes stand in as special wires (at the non-default rule's
+       width on clock nets). Only the ECO's nets are routed, together with
+       held signal nets that cross a new cell on M2 or M3, which would
+       block its pins. Clock nets stay held, so the DAC clock leaves keep
+       their wires. The route fails on any router marker, the held nets
+       get their wires back, fill is placed again, and the routed database
+       is extracted. The session reads DEF, because the router stops with
+       a segmentation fault in writing its access points to a database
+       that was routed before.
+   * - 6 Hold
+     - On the extracted wires, delay cells go on the ECO's own nets where
+       a new path has less than 20 ps of hold (``PI_HOLD_MARGIN``); the
+       release's cells and nets are don't-touch, and a release cell that
+       loads a new net must keep its master.
+   * - 7 Route
+     - The delay cells' nets are routed as in step 5.
+   * - 8 Final
+     - The final database, netlist, SPEF and GDS, and the extracted timing
+       of every new cell's paths.
+
+14.4 Size and goals
+-------------------
+
+The patched synthesis has 89,278 cells against the release's 89,246,
+because synthesis folds the XOR into the forcing and shares the decode. The
+ECO adds its cells to the routed release instead, and removes, resizes and
+moves none, so its size is derived from the script and bounded as given
+below. The figures are those of the trial on release 1.3's database
+(run R18), and the bounds are the ECO sign-off's goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Figure
+     - Derivation
+     - Trial (R18)
+     - Goal
+   * - cells_added
+     - 64 XOR gates, the flop, its clock gate, 14 gates of load, decode,
+       strobe, enable, rejected flag, read-back and the driving inverter,
+       4 branch buffers and the trunk buffer (85), and up to 10 delay
+       cells of the hold step (7 and 8 in the trials)
+     - 93
+     - at most 95
+   * - cells_removed, cells_resized, cells_moved
+     - release cells are don't-touch and locked
+     - 0
+     - 0
+   * - nets_rerouted
+     - 172 nets that meet the cones' and buffers' cells, 194 held signal
+       nets that cross a new cell, and the delay cells' nets with the held
+       nets that cross them
+     - 370
+     - at most 400
+
+14.5 Timing of the change
+-------------------------
+
+The path from phase_invert to the 64 DAC phase registers is an ordinary
+single-cycle path with no exception. In the trial its worst setup slack at
+SS was 324.1 ps, and the worst new path, through the rejected flag, had
+188.1 ps. The new gates that read ``u_config.start`` see that
+register on the early tap of the port registers, clocked about 130 ps
+ahead of the result registers at FF, so the hold step puts delay cells on
+those paths. The lane's setup at SS falls from +18.4 ps to +16.8 ps on the
+``clk_ring`` maximum-delay path from ``u_handshake.request_address[2]`` to
+``u_handshake.result_fetch_value[4]``, whose start register now also
+drives the address decode. Hold at FF stays at +10.7 ps, the release's
+worst path, and the DAC port skew at SS is 11.5 ps.

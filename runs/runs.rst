@@ -240,3 +240,15 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - 0 router markers; sign-off drc passed
      - 13,431 (sign-off)
      - r17_release.rst
+   * - R18
+     - 525b68c (release 1.3 rebuilt); ECO at this record's commit, on
+       R17's final database
+     - release 1.3 to GDS, identical to R17; phase drive inversion ECO
+       to GDS and its sign-off (SIGNOFF FAIL: routing, drc, lvs)
+     - +16.8
+     - 0.0
+     - +10.7
+     - 0
+     - 3 shorts with held clock nets; corner spacing errors
+     - 13,446 (sign-off)
+     - r18_phase_invert.rst

@@ -144,3 +144,27 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_config.phase_invert$_SDFF_PP0_", "u_config.u_gate_output_control.u_icg"]
 reason = "the OUTPUT_CONTROL register and its clock gate are new sinks of the clk_dsp tree, on the branch of the other configuration gates"
+
+# ----------------------------------------------------------------------------
+# ECO goals (specification, section 14.4)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 95
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 400

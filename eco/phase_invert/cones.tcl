@@ -74,8 +74,8 @@ set gate [add_cell u_config.u_gate_output_control.u_icg ICGx1_ASAP7_75t_R [list 
   CLK $clock_net SE $scan_enable ENA u_config.enable_output_control GCLK u_config.gated_clk_output_control]]
 [$block findNet u_config.gated_clk_output_control] setSigType CLOCK
 
-set data [add_cell phase_invert_data INVx1_ASAP7_75t_R [list A $data_n Y phase_invert_data]]
-set load [add_cell phase_invert_load AND2x2_ASAP7_75t_R [list A phase_invert_data B $reset_n Y phase_invert_next]]
+set data [add_cell phase_invert_data_gate INVx1_ASAP7_75t_R [list A $data_n Y phase_invert_data]]
+set load [add_cell phase_invert_load_gate AND2x2_ASAP7_75t_R [list A phase_invert_data B $reset_n Y phase_invert_next]]
 set flop [add_cell {u_config.phase_invert$_SDFF_PP0_} SDFHx1_ASAP7_75t_L [list \
   CLK u_config.gated_clk_output_control D phase_invert_next SE $scan_enable QN u_config.phase_invert_n]]
 set invert [add_cell phase_invert_driver INVx2_ASAP7_75t_R [list A u_config.phase_invert_n Y u_config.phase_invert]]
@@ -91,15 +91,15 @@ set select    [add_cell phase_invert_select AND4x1_ASAP7_75t_R [list \
   A $address_n(6) B $address_n(7) C phase_invert_address_high D phase_invert_address_low Y phase_invert_selected]]
 
 # Served with the address selected: request, not acknowledge, not waiting
-set ready_n   [add_cell phase_invert_served_n NAND3x1_ASAP7_75t_R [list \
+set ready_n   [add_cell phase_invert_served_gate NAND3x1_ASAP7_75t_R [list \
   A $acknowledge_n B $waiting_n C phase_invert_selected Y phase_invert_served_n]]
-set written   [add_cell phase_invert_written NOR3x1_ASAP7_75t_R [list \
+set written   [add_cell phase_invert_written_gate NOR3x1_ASAP7_75t_R [list \
   A $request_n B phase_invert_served_n C $write_n Y phase_invert_written]]
 
 # Stopped and idle: no run, start, BIST or BIST start
-set idle      [add_cell phase_invert_idle AND4x1_ASAP7_75t_R [list \
+set idle      [add_cell phase_invert_idle_gate AND4x1_ASAP7_75t_R [list \
   A $run_n B $start_n C $bist_start_n D $bist_busy_n Y phase_invert_idle]]
-set accept_n  [add_cell phase_invert_accepted_n NAND2x1_ASAP7_75t_R [list \
+set accept_n  [add_cell phase_invert_accepted_gate NAND2x1_ASAP7_75t_R [list \
   A phase_invert_written B phase_invert_idle Y phase_invert_accepted_n]]
 set enable    [add_cell phase_invert_enable NAND2x1_ASAP7_75t_R [list \
   A $reset_n B phase_invert_accepted_n Y u_config.enable_output_control]]
@@ -121,7 +121,7 @@ proc extend_register {pattern name master connections} {
 
 set rejected [extend_register {u_handshake.result_rejected*} phase_invert_rejected AO31x2_ASAP7_75t_R [list \
   A1 $reset_n A2 phase_invert_written A3 phase_invert_accepted_n]]
-set fetched  [add_cell phase_invert_fetched NOR3x1_ASAP7_75t_R [list \
+set fetched  [add_cell phase_invert_fetched_gate NOR3x1_ASAP7_75t_R [list \
   A $request_n B phase_invert_served_n C u_config.phase_invert_n Y phase_invert_fetched]]
 set fetch    [extend_register {u_handshake.result_fetch_value[0]*} phase_invert_fetch AO21x1_ASAP7_75t_R [list \
   A1 phase_invert_fetched A2 $reset_n]]

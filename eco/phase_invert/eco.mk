@@ -51,15 +51,20 @@ PI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	BUILD=$(PI_BUILD)
 
 # One step of the ECO: its script reads the previous step's database and
-# writes its own
+# writes its own. The second argument sets the step's own variables.
 define pi_step
 	@mkdir -p $(PI_BUILD)/logs $(PI_BUILD)/reports
 	@start=$$(date +%s); \
-	ECO_BASE_DB=$(PI_BASE)/final/6_final.odb ECO_BUILD=$(PI_BUILD) \
-	$(PI_ORFS) run RUN_SCRIPT=$(CURDIR)/$(PI_DIR)/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) >$(PI_BUILD)/logs/eco_$(1).log 2>&1 \
-	  || { tail -40 $(PI_BUILD)/logs/eco_$(1).log; exit 1; }; \
-	echo "eco $(1): $$(( $$(date +%s) - start )) s" | tee $(PI_BUILD)/logs/eco_$(1).time
+	ECO_BASE_DB=$(PI_BASE)/final/6_final.odb ECO_BUILD=$(PI_BUILD) PI_HOLD_MARGIN=$(PI_HOLD_MARGIN) $(2) \
+	$(PI_ORFS) run RUN_SCRIPT=$(CURDIR)/$(PI_DIR)/$(1).tcl RUN_LOG_NAME_STEM=eco_$(3)$(1) >$(PI_BUILD)/logs/eco_$(3)$(1).log 2>&1 \
+	  || { tail -40 $(PI_BUILD)/logs/eco_$(3)$(1).log; exit 1; }; \
+	echo "eco $(3)$(1): $$(( $$(date +%s) - start )) s" | tee $(PI_BUILD)/logs/eco_$(3)$(1).time
 endef
+
+# Hold margin of the new paths on extracted wires. In a trial a 10 ps margin
+# ended at +2.7 ps once the delay cells were routed, so 20 ps is asked to
+# keep the lane's sign-off margin of 6 ps.
+PI_HOLD_MARGIN ?= 20
 
 PI_COMMON := flow/common.tcl constraints/func.sdc $(PI_DIR)/eco_common.tcl
 
@@ -78,14 +83,26 @@ $(PI_BUILD)/stamps/eco.hash: $(PI_BASE)/final/6_final.odb $(PI_COMMON) \
 $(PI_BUILD)/stamps/route.hash: $(PI_BUILD)/eco_4_grt.odb $(PI_COMMON) $(PI_DIR)/route.tcl flow/router_markers.tcl FORCE
 	$(call pi_stamp)
 
-$(PI_BUILD)/stamps/final.hash: $(PI_BUILD)/eco_5_route.odb $(PI_COMMON) $(PI_DIR)/final.tcl FORCE
+$(PI_BUILD)/stamps/hold.hash: $(PI_BUILD)/eco_5_route.odb $(PI_COMMON) $(PI_DIR)/hold.tcl FORCE
+	$(call pi_stamp)
+
+$(PI_BUILD)/stamps/hold_route.hash: $(PI_BUILD)/eco_6_hold.odb $(PI_COMMON) $(PI_DIR)/route.tcl flow/router_markers.tcl FORCE
+	$(call pi_stamp)
+
+$(PI_BUILD)/stamps/final.hash: $(PI_BUILD)/eco_7_route.odb $(PI_COMMON) $(PI_DIR)/final.tcl FORCE
 	$(call pi_stamp)
 
 $(PI_BUILD)/eco_4_grt.odb: $(PI_BUILD)/stamps/eco.hash
 	$(call pi_step,eco)
 
 $(PI_BUILD)/eco_5_route.odb: $(PI_BUILD)/stamps/route.hash
-	$(call pi_step,route)
+	$(call pi_step,route,ROUTE_FROM=eco_4_grt ROUTE_TO=eco_5_route ROUTE_NETS=eco_nets.txt ROUTE_CELLS=eco_cells.txt)
+
+$(PI_BUILD)/eco_6_hold.odb: $(PI_BUILD)/stamps/hold.hash
+	$(call pi_step,hold)
+
+$(PI_BUILD)/eco_7_route.odb: $(PI_BUILD)/stamps/hold_route.hash
+	$(call pi_step,route,ROUTE_FROM=eco_6_hold ROUTE_TO=eco_7_route ROUTE_NETS=hold_nets.txt ROUTE_CELLS=hold_cells.txt,hold_)
 
 $(PI_BUILD)/final/6_final.odb: $(PI_BUILD)/stamps/final.hash
 	$(call pi_step,final)

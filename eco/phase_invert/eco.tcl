@@ -116,8 +116,8 @@ report_worst_slack -min > $reports/eco_grt.hold.rpt
 report_checks -path_delay min -group_path_count 10 >> $reports/eco_grt.hold.rpt
 report_checks -path_delay max -through [get_nets u_config.phase_invert] > $reports/eco_grt.phase_invert.rpt
 
-# The route holds every other net as it is, so it takes the nets that meet
-# new cells by name, and the database as DEF
+# The route holds every other net as it is, so it takes the nets and cells
+# that the ECO added or changed by name
 set nets {}
 foreach inst [added_cells] {
   foreach iterm [$inst getITerms] {

@@ -65,10 +65,16 @@ proc add_cell {name master connections} {
     error "eco: no master $master"
   }
   set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: instance $name would take the name of a net"
+  }
   set inst [odb::dbInst_create $block $cell $name]
   foreach {pin net} $connections {
     if {![regexp {_p_odb__dbNet$} $net]} {
       set existing [$block findNet $net]
+      if {$existing eq "NULL" && [$block findInst $net] ne "NULL"} {
+        error "eco: net $net would take the name of an instance"
+      }
       set net [expr {$existing ne "NULL" ? $existing : [odb::dbNet_create $block $net]}]
     }
     set iterm [$inst findITerm $pin]

@@ -6,7 +6,7 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 
 set ::clock_tree_built 1
 read_libraries
-read_db $::env(ECO_BUILD)/eco_5_route.odb
+read_db $::env(ECO_BUILD)/eco_7_route.odb
 read_constraints
 set block [ord::get_db_block]
 set final $::env(ECO_BUILD)/final
@@ -41,8 +41,12 @@ foreach cell $added {
   if {$pin eq ""} {
     set pin [lindex [get_pins -of $cell -filter "direction==input"] 0]
   }
-  set setup [sta::format_time [get_property [get_timing_paths -through $pin -path_delay max] slack] 1]
-  set hold  [sta::format_time [get_property [get_timing_paths -through $pin -path_delay min] slack] 1]
+  set slacks {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay] 0]
+    lappend slacks [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+  }
+  lassign $slacks setup hold
   puts $file [format "%-60s %10s %10s" [get_full_name $cell] $setup $hold]
 }
 close $file

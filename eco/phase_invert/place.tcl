@@ -87,13 +87,13 @@ foreach entry $xors {
   incr sum_x [lindex $entry 1]
   incr sum_y [lindex $entry 2]
 }
-set trunk [add_cell phase_invert_trunk BUFx6f_ASAP7_75t_R [list A $driven Y $trunk_net]]
-set target(phase_invert_trunk) [list [expr {$sum_x / [llength $xors]}] [expr {$sum_y / [llength $xors]}]]
+set trunk [add_cell phase_invert_trunk_buffer BUFx6f_ASAP7_75t_R [list A $driven Y $trunk_net]]
+set target(phase_invert_trunk_buffer) [list [expr {$sum_x / [llength $xors]}] [expr {$sum_y / [llength $xors]}]]
 lappend added $trunk
 
 for {set group 0} {$group < 4} {incr group} {
   set members [lrange $xors [expr {16 * $group}] [expr {16 * $group + 15}]]
-  set branch [add_cell phase_invert_branch_$group BUFx4_ASAP7_75t_R [list A $trunk_net Y phase_invert_branch_$group]]
+  set branch [add_cell phase_invert_branch_buffer_$group BUFx4_ASAP7_75t_R [list A $trunk_net Y phase_invert_branch_$group]]
   set branch_net [output_of $branch]
   set sum_x 0
   set sum_y 0
@@ -105,7 +105,7 @@ for {set group 0} {$group < 4} {incr group} {
     incr sum_x $x
     incr sum_y $y
   }
-  set target(phase_invert_branch_$group) [list [expr {$sum_x / 16}] [expr {$sum_y / 16}]]
+  set target(phase_invert_branch_buffer_$group) [list [expr {$sum_x / 16}] [expr {$sum_y / 16}]]
   lappend added $branch
 }
 if {[llength [$driven getITerms]] != 2} {

@@ -4,9 +4,10 @@
 
 # The router moves neighbouring wires and clock trunks whatever their wire
 # type, which would reroute the DAC clock leaves and dac_* wires whose port
-# skew is signed off. Every net that meets no new cell is therefore held: it
-# becomes special, its wires become special wires, and only the ECO's nets
-# are routed. Making nets special works from DEF, not from the database.
+# skew is signed off. Every net that meets no new cell is therefore held: its
+# wire is set aside and its shapes stand in as special wires, and only the
+# ECO's nets are routed. The session reads DEF, since from the database the
+# router stops in writing its access points (a segmentation fault).
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 set ::clock_tree_built 1
@@ -15,32 +16,35 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(ECO_BUILD)/eco_4_grt.def
+read_def $::env(ECO_BUILD)/$::env(ROUTE_FROM).def
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # ---- Held nets ------------------------------------------------------------------
 
-set file [open $::env(ECO_BUILD)/eco_nets.txt]
+set file [open $::env(ECO_BUILD)/$::env(ROUTE_NETS)]
 set routed [dict create]
 foreach name [split [string trim [read $file]] \n] {
-  dict set routed $name 1
+  if {$name ne ""} {
+    dict set routed $name 1
+  }
 }
 close $file
 
-# New cells by 5 um bins. A held net whose wire crosses a new cell on M2 or
-# M3, or has a via down to M1 or M2 on it, would block that cell's pins, so
-# it is routed again with the ECO's nets.
-set file [open $::env(ECO_BUILD)/eco_cells.txt]
-set new_cells [split [string trim [read $file]] \n]
+# New cells by 5 um bins. A held signal net whose wire crosses a new cell on
+# M2 or M3, or has a via down to M1 or M2 on it, can block that cell's pins,
+# so it is routed again with the ECO's nets. Clock nets stay held, since the
+# port skew of the DAC registers rests on their wires.
+set file [open $::env(ECO_BUILD)/$::env(ROUTE_CELLS)]
+set new_cells [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] {}]
 close $file
 set bin 5000
 set bins [dict create]
 foreach name $new_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "route: no instance $name in the ECO's DEF"
+    error "route: no instance $name in the ECO's database"
   }
   set box [$inst getBBox]
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -67,12 +71,44 @@ proc crosses_new_cell {x1 y1 x2 y2} {
   return 0
 }
 
+# The router's patches (small rectangles at vias and pins) of each net, read
+# from the DEF, since the wire decoder gives their offsets only through C++
+# references
+set patches [dict create]
+set handle [open $::env(ECO_BUILD)/$::env(ROUTE_FROM).def]
+set in_nets 0
+set patch_net ""
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS [0-9]+ ;} $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  regexp {^\s*- (\S+)} $line -> patch_net
+  if {[regexp {(?:NEW|ROUTED) (\S+) \( (-?[0-9]+) (-?[0-9]+) \) RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)} \
+      $line -> layer x y x1 y1 x2 y2]} {
+    dict lappend patches $patch_net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+}
+close $handle
+
+# A net with a non-default rule (the clock nets) is held at the rule's width
+# on every segment, which is at least what it has
+proc layer_width {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      return [expr {max([$layer_rule getWidth], [$layer getWidth])}]
+    }
+  }
+  return [$layer getWidth]
+}
+
 # Special wires with the shapes of a net's wire: each path's segments at the
-# layer's or the rule's width with half-width ends, and its vias. The
-# router's small patches are left out, since the decoder gives their
-# offsets only through C++ references. Returns -1, and holds nothing, for a
-# wire that crosses a new cell.
-proc hold_wire {net} {
+# layer's or the rule's width with half-width ends, its vias and its
+# patches. Returns -1, and holds nothing, for a wire that crosses a new cell.
+proc hold_wire {net may_release} {
   set swire [odb::dbSWire_create $net ROUTED]
   set crossing 0
   set decoder [odb::new_dbWireDecoder]
@@ -83,16 +119,11 @@ proc hold_wire {net} {
     switch -- $opcode {
       0 - 1 - 2 - 3 {
         set layer [$decoder getLayer]
-        set width [$layer getWidth]
         set previous {}
         if {$opcode == 1} {
-          set previous $point([$decoder getJunctionValue])
-          set layer [lindex $previous 3]
-          set width [$layer getWidth]
+          set previous [lreplace $point([$decoder getJunctionValue]) 3 3 $layer]
         }
-      }
-      11 {
-        set width [[$decoder getRule] getWidth]
+        set width [layer_width $net $layer]
       }
       4 - 5 {
         if {$opcode == 4} {
@@ -135,14 +166,27 @@ proc hold_wire {net} {
           set crossing 1
         }
         set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-        set width [$layer getWidth]
+        set width [layer_width $net $layer]
         set previous [list $x $y [expr {$width / 2}] $layer]
         set point([$decoder getJunctionId]) $previous
       }
     }
   }
   odb::delete_dbWireDecoder $decoder
-  if {$crossing} {
+  global patches
+  if {[dict exists $patches [$net getName]]} {
+    set tech [[ord::get_db] getTech]
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer_name x1 y1 x2 y2
+      set layer [$tech findLayer $layer_name]
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      incr shapes
+      if {[$layer getRoutingLevel] <= 3 && [crosses_new_cell $x1 $y1 $x2 $y2]} {
+        set crossing 1
+      }
+    }
+  }
+  if {$crossing && $may_release} {
     odb::dbSWire_destroy $swire
     return -1
   }
@@ -154,7 +198,7 @@ set held_shapes 0
 set crossing {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} continue
-  set shapes [hold_wire $net]
+  set shapes [hold_wire $net [expr {[$net getSigType] ne "CLOCK"}]]
   if {$shapes < 0} {
     odb::dbWire_destroy [$net getWire]
     dict set routed [$net getName] 1
@@ -162,42 +206,49 @@ foreach net [$block getNets] {
     continue
   }
   incr held_shapes $shapes
+  set wire [$net getWire]
+  $wire detach
   $net setSpecial
-  lappend held $net
+  lappend held $net $wire
 }
-set file [open $::env(ECO_BUILD)/eco_crossing_nets.txt w]
+set file [open $::env(ECO_BUILD)/$::env(ROUTE_TO)_crossing_nets.txt w]
 puts $file [join $crossing \n]
 close $file
 foreach name [dict keys $routed] {
   if {[$block findNet $name] eq "NULL"} {
-    error "route: no net $name in the ECO's DEF"
+    error "route: no net $name in the ECO's database"
   }
 }
-puts "route: [llength $held] nets held with $held_shapes shapes, [dict size $routed] nets to route,\
+puts "route: [expr {[llength $held] / 2}] nets held with $held_shapes shapes, [dict size $routed] nets to route,\
   [llength $crossing] of them held nets that cross a new cell"
 
 # ---- Routing ----------------------------------------------------------------------
 
-global_route -congestion_report_file $reports/eco_route.congestion.rpt
-file delete $reports/eco_route.drc.rpt
-detailed_route -output_drc $reports/eco_route.drc.rpt -verbose 1
+# A hold repair that added nothing leaves nothing to route
+if {[dict size $routed]} {
+  global_route -congestion_report_file $reports/$::env(ROUTE_TO).congestion.rpt
+  file delete $reports/$::env(ROUTE_TO).drc.rpt
+  detailed_route -output_drc $reports/$::env(ROUTE_TO).drc.rpt -verbose 1
 
-source $::env(PROJECT_ROOT)/flow/router_markers.tcl
-set markers [router_markers $reports/eco_route.drc.rpt]
-if {$markers} {
-  error "route: the ECO route leaves $markers markers"
+  source $::env(PROJECT_ROOT)/flow/router_markers.tcl
+  set markers [router_markers $reports/$::env(ROUTE_TO).drc.rpt]
+  if {$markers} {
+    error "route: the ECO route leaves $markers markers"
+  }
 }
 
 # ---- Release of the held nets -------------------------------------------------------
 
-# Each held net gets its own wire back, which the route never touched
-foreach net $held {
+# Each held net gets its own wire back. The wires were detached during the
+# route, since the router clears the wires of special nets.
+foreach {net wire} $held {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
-  if {[$net getWire] eq "NULL"} {
-    error "route: held net [$net getName] lost its wire"
+  $wire attach $net
+  if {[$net getWire] ne $wire} {
+    error "route: held net [$net getName] did not get its wire back"
   }
 }
 set unrouted {}
@@ -211,12 +262,21 @@ if {[llength $unrouted]} {
   error "route: [llength $unrouted] ECO nets left without wires: [lrange $unrouted 0 9]"
 }
 
-check_antennas -report_file $reports/eco_route.antenna.rpt
+check_antennas -report_file $reports/$::env(ROUTE_TO).antenna.rpt
 
 # ---- Fill -------------------------------------------------------------------------
 
+# DEF carries no global connection rules, so the grid's are given again
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
-write_db $::env(ECO_BUILD)/eco_5_route.odb
+write_db $::env(ECO_BUILD)/$::env(ROUTE_TO).odb
+write_def $::env(ECO_BUILD)/$::env(ROUTE_TO).def
+
+# Extraction reorders the wires in memory, so it follows the saved database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_BUILD)/$::env(ROUTE_TO).spef
