@@ -121,7 +121,43 @@ set from them after the run.
 Of the project's checks, the scan shift of the ECO's netlist and the
 four-state check of the patched RTL passed.
 
-4 Open
+4 Checks seen to fail
+=====================
+
+Each new bench case of the patched copy was run once on a damaged copy of
+the patched RTL or model, outside the repository. The runs that failed are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Damaged copy
+     - Runs that failed
+   * - XOR dropped
+     - bist (idle output not 255), latency, resets, stop_start
+   * - rejection of 0x0006 dropped
+     - bist (flag and read-back while running and in BIST), ring
+   * - XOR after the forcing
+     - ring, bist, latency, stop_start, resets (code 0 checks)
+   * - reset value 1
+     - ring (reset value), bist and resets (after a ``clk_dsp`` reset)
+   * - fetch value dropped
+     - ring, bist, latency, stop_start, resets
+   * - reset not reaching the bit
+     - bist, resets
+   * - request served twice after a reset
+     - resets
+   * - ``workload_1`` case cut to 200 cycles, or not inverted
+     - latency
+   * - model inversion dropped, or inverting the fill
+     - the new model tests; ``make_cases.py`` stops
+
+``eco/phase_invert/pins_match.py`` failed on a copy of R17's abstract with
+one pin rectangle moved, on one with a pin left out, and on a missing file,
+and passed on the abstract against itself.
+
+5 Open
 ======
 
 * The three shorts: held clock nets are special nets of use CLOCK during
