@@ -118,8 +118,14 @@ set from them after the run.
      - pass
      - pass
 
-Of the project's checks, the scan shift of the ECO's netlist and the
-four-state check of the patched RTL passed.
+The project's checks passed: the scan shift of the ECO's netlist, the
+four-state check of the patched RTL and ``scripts/check_layout.py``
+(utilization 54.67%, SLVT 8.09%, IR map at 1.25 times 105.89 mW 2.11% VDD
+and 2.36% VSS). The layout check's clk_dsp skew rose from 62.6 to 87.9 ps
+at SS (limit 90 ps) and from 39.9 to 57.5 ps at FF (limit 60 ps), because
+the new flop hangs directly on its clock gate and is the earliest register
+of the tree; this is the closest any layout figure comes to its limit.
+``scripts/signoff.sh`` took 1,505 s and failed only its sign-off step.
 
 4 Checks seen to fail
 =====================
@@ -167,5 +173,8 @@ and passed on the abstract against itself.
 * The corner spacing, end-of-line and metal spacing errors of routing and
   drc lie mostly among rerouted nets in the control strip, which the
   router reported clean; the cause is not read yet.
+* The new flop leaves 2.1 ps of the layout check's clk_dsp skew limit at
+  SS (87.9 ps against 90 ps); a buffer between the gate and the flop, as
+  the other configuration registers have, would give the margin back.
 * No hand-off views, integration trial or flat timing were built from the
   ECO's database, and the release run of section 1 is still to come.
