@@ -166,10 +166,14 @@ and passed on the abstract against itself.
 5 Open
 ======
 
-* The three shorts: held clock nets are special nets of use CLOCK during
-  the route, and the router routed the branch nets over their wiring,
-  which it kept off for held signal nets. Holding them as signal nets is
-  the next trial.
+* The three shorts: the branch nets of the phase_invert buffers cross
+  held clk_path leaves on M2 at the clock wires' own segments (for
+  example y = 110.079 um on ``clknet_leaf_507_clk_path``), although the
+  held shapes include those segments and the router reported no
+  violation. A further trial that held the clock nets with use SIGNAL
+  during the route (17:00 to 17:23 UTC, the same steps in a scratch
+  folder) gave the same three shorts, so the use is not the cause. The
+  cause is not found.
 * The corner spacing, end-of-line and metal spacing errors of routing and
   drc lie mostly among rerouted nets in the control strip, which the
   router reported clean; the cause is not read yet.
