@@ -2,10 +2,11 @@
 # check.tcl    The router's checker on an area of a routed DEF
 # ============================================================================
 
-# Run by route.tcl in a session of its own: in
-# the routing session the checker found none of the corner spacing errors
-# that the same check finds on the written DEF (run R19). Every net is read
-# as an ordinary routed net.
+# Run by route.tcl in a session of its own, where every net is read as an
+# ordinary routed net, as the sign-off's routing check reads the layout: in
+# the routing session, with the other nets held as special wires of shape
+# type NONE, the checker found none of the corner spacing errors that it
+# finds on the written DEF (run R19; route.tcl, held_shape).
 # The checker works in tiles of seven global-route cells; cells of 570 nm
 # took 29 GB on the ECO's area, so it runs with cells of 2 and 3 um, and
 # the second grid finds a marker that falls on a tile edge of the first.

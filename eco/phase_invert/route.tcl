@@ -183,6 +183,17 @@ proc note_m2 {net layer x1 y1 x2 y2} {
   lappend m2_conflicts "[$net getName] on $name at [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] um"
 }
 
+# The router reads a special wire's rectangle of shape type NONE as a path
+# with extended ends, half its width longer at each end than the rectangle,
+# and one of any other type as the rectangle itself. With NONE, each held line
+# end stood 9 nm further out in the router's view than in the layout, so the
+# router placed its own line ends beside a held end that it saw as a parallel
+# run, where the layout has a corner-to-corner gap under 20 nm: the corner
+# spacing errors of runs R18 and R19. Held shapes are therefore STRIPE
+# (exact rectangles); on R19's DEF the router's checker then reports the same
+# corner spacing markers with a net held as with the net routed (run R20).
+set ::held_shape STRIPE
+
 # Special wires with the shapes of a net's wire: each path's segments at the
 # layer's or the rule's width with half-width ends, its vias and its
 # patches. Returns -1, and holds nothing, for a wire that crosses a new cell.
@@ -217,7 +228,7 @@ proc hold_wire {net may_release check_m2} {
           } elseif {$py == $y} {
             set left  [expr {$px < $x ? $px - $pext : $x - $extension}]
             set right [expr {$px < $x ? $x + $extension : $px + $pext}]
-            odb::dbSBox_create $swire $layer $left [expr {$y - $half}] $right [expr {$y + $half}] NONE
+            odb::dbSBox_create $swire $layer $left [expr {$y - $half}] $right [expr {$y + $half}] $::held_shape
             incr shapes
             if {$check_m2} {
               note_m2 $net $layer $left [expr {$y - $half}] $right [expr {$y + $half}]
@@ -228,7 +239,7 @@ proc hold_wire {net may_release check_m2} {
           } else {
             set bottom [expr {$py < $y ? $py - $pext : $y - $extension}]
             set top    [expr {$py < $y ? $y + $extension : $py + $pext}]
-            odb::dbSBox_create $swire $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top NONE
+            odb::dbSBox_create $swire $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top $::held_shape
             incr shapes
             if {$check_m2} {
               note_m2 $net $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top
@@ -244,7 +255,7 @@ proc hold_wire {net may_release check_m2} {
       6 - 7 {
         set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
         lassign $previous x y
-        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire $via $x $y $::held_shape
         incr shapes
         if {$check_m2} {
           foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
@@ -268,7 +279,7 @@ proc hold_wire {net may_release check_m2} {
     foreach patch [dict get $patches [$net getName]] {
       lassign $patch layer_name x1 y1 x2 y2
       set layer [$tech findLayer $layer_name]
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $::held_shape
       incr shapes
       if {$check_m2} {
         note_m2 $net $layer $x1 $y1 $x2 $y2
@@ -356,10 +367,10 @@ proc marker_nets {report} {
 
 # ---- One pass ---------------------------------------------------------------------
 
-# The router does not see corner spacing between its new wires and the held
-# ones or the cells' pins (run records R18 and R19), so each pass ends with
-# the router's checker on the written DEF, in a session of its own
-# (check.tcl). The nets of each marker, apart from held clock nets, are the
+# Each pass ends with the router's checker on the written DEF, in a session
+# of its own (check.tcl), where every net is an ordinary routed net: in runs
+# R18 and R19 the router missed corner spacing errors against held wires
+# (see held_shape above), and this check is what found them. The nets of each marker, apart from held clock nets, are the
 # next pass's nets, routed from this pass's DEF with everything else held
 # (eco.mk runs at most three passes). The first pass routes the ECO's nets
 # and releases the held signal nets that cross a new cell; a later pass
