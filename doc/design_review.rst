@@ -768,14 +768,19 @@ below. The ECO's runs are recorded in ``runs/``.
        placement, and the R19 trial's sign-off (lvs and routing without a
        short)
    * - EC-7
-     - The router does not see the corner spacing rule between its wires
-       and the held wires or pins, and its checker finds none in the
-       routing session: R18 and the first R19 trial left 65 corner
-       spacing errors at sign-off among the rerouted nets.
+     - The router reported none of the corner spacing errors between its
+       wires and the held wires, and its checker found none in the routing
+       session: R18 and the first R19 trial left 65 corner spacing errors
+       at sign-off among the rerouted nets, and three route passes that
+       rerouted the checker's marked nets still left 42 (R19).
      - Serious
-     - Partly fixed: each route pass ends with the checker on its DEF in
-       a session of its own, and the marked nets are routed again, for at
-       most three passes (markers on 55, 38 and 35 sets of nets). The
-       rest stays open in ``signoff/pending``.
-     - R19 record, sections 2 and 3; the ECO sign-off's routing and drc
-       checks
+     - Fixed at the cause. The held shapes were special wires of shape
+       type NONE, which the router reads as paths with ends extended by
+       half their width, so every held line end stood 9 nm further out in
+       its view than in the layout. The held shapes are now of type
+       STRIPE, which it reads as the rectangles themselves. The route
+       passes with the checker in a session of its own stay as the check.
+     - R20 record: the checker on R19's DEF with one net held as NONE and
+       as STRIPE, the trial's route passes (no marker after the first
+       pass of the first route step), and the ECO sign-off's routing and
+       drc checks

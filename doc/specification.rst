@@ -1622,10 +1622,14 @@ listed below.
        their wires, and the step fails if a held clock wire comes within
        M2 spacing of a new cell's M2 shape, since the router checks
        neither fixed shape. The route fails on any router marker, and the
-       held nets get their wires back. The router did not see corner
-       spacing between its wires and the held ones or the cells' pins in
-       the trials (runs R18 and R19), so each pass ends with the router's
-       checker on the pass's DEF, in a session of its own, over the pass's
+       held nets get their wires back. The held shapes are special wires
+       of shape type STRIPE, which the router reads as the rectangles
+       themselves. It reads a rectangle of shape type NONE as a path with
+       ends extended by half its width, so in runs R18 and R19 it routed
+       against held line ends 9 nm longer than the layout's and left
+       corner spacing errors that it did not report (run R20). Each pass
+       ends with the router's checker on the pass's DEF, in a session of
+       its own where every net is an ordinary routed net, over the pass's
        nets' area at two tile grids. Markers that name none of the step's
        routed nets lie among unchanged wires, which release 1.3's sign-off
        found clean (the checker marks such places in release 1.3's own DEF
@@ -1633,11 +1637,14 @@ listed below.
        other markers, held clock nets excepted, are routed in a further
        pass from the pass's DEF with everything else held; a marker on
        held clock or supply nets alone fails the step, and a further pass
-       that leaves router markers is dropped for the pass before it. In
-       the trial each
-       pass left fewer markers but never none (55, 38 and 35 sets of nets),
-       so after three passes the step goes on, names the markers left in
-       its log, and leaves them to the sign-off's routing and drc checks.
+       that leaves router markers is dropped for the pass before it. With
+       held shapes of type NONE each pass left fewer markers but never
+       none (run R19: 55, 38 and 35 sets of nets). With STRIPE, in the R20
+       trial, the first pass of step 5 left none, and the first pass of
+       step 7 left one corner spacing marker between a held net and a
+       released one, which its second pass cleared. After three passes the step goes
+       on, names the markers left in its log, and leaves them to the
+       sign-off's routing and drc checks.
        A session of its own then places fill on the last pass's DEF and
        extracts the routed database. Each session reads DEF, because the
        router stops with a segmentation fault in writing its access points
@@ -1662,41 +1669,45 @@ because synthesis folds the XOR into the forcing and shares the decode. The
 ECO adds its cells to the routed release instead, and removes, resizes and
 moves none, so its size is derived from the script and bounded as given
 below. The figures are those of the trials on release 1.3's database (runs
-R18 and R19), and the bounds are the ECO sign-off's goals. The bound on
+R18, R19 and R20), and the bounds are the ECO sign-off's goals. The bound on
 rerouted nets was 400 after R18 and became 500 after R19, before any
 release run, because the route's further passes reroute the nets of the
 checker's markers (section 14.3, step 5).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 12 12 12
+   :widths: 18 42 10 10 10 10
 
    * - Figure
      - Derivation
      - R18
      - R19
+     - R20
      - Goal
    * - cells_added
      - 64 XOR gates, the flop, its clock gate, 14 gates of load, decode,
        strobe, enable, rejected flag, read-back and the driving inverter,
        4 branch buffers and the trunk buffer (85), and up to 10 delay
-       cells of the hold step (7, 8 and 9 in the trials)
+       cells of the hold step (9 in R19, 8 in R20)
      - 93
      - 94
+     - 93
      - at most 95
    * - cells_removed, cells_resized, cells_moved
      - release cells are don't-touch and locked
      - 0
      - 0
      - 0
+     - 0
    * - nets_rerouted
      - 172 nets that meet the cones' and buffers' cells, about 200 held
-       signal nets that cross a new cell (194 in R18, 205 in R19), the
-       held nets that the route's further passes release (77 in R19's
-       first route step), and the delay cells' nets with the held nets
+       signal nets that cross a new cell (194 in R18, 205 in R19 and
+       R20), the held nets that the route's further passes release (77 in
+       R19's first route step, none in R20's), and the delay cells' nets with the held nets
        that cross them
      - 370
      - 471
+     - 386
      - at most 500
 
 14.5 Timing of the change

@@ -36,6 +36,7 @@ MACRO = (90, 90, 90)
 BACKGROUND = (20, 20, 20)
 CORE = (45, 45, 45)
 KEEPOUT = (255, 255, 255)
+HIGHLIGHT = (0, 240, 240)
 
 
 def write_png(path, width, height, pixels):
@@ -56,6 +57,8 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("--keepout", type=float, default=30.0)
     parser.add_argument("--pixels-per-um", type=float, default=3.0)
+    parser.add_argument("--highlight", action="append", default=[],
+                        help="file of instance names, one a line, drawn in cyan and widened by 0.5 um")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -93,6 +96,19 @@ def main():
         if inst.getMaster().isBlock():
             box = inst.getBBox()
             fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO)
+
+    # Highlighted cells (an ECO's), widened so that each shows
+    names = set()
+    for path in arguments.highlight:
+        with open(path) as handle:
+            names.update(line.strip() for line in handle if line.strip())
+    margin = int(0.5 * dbu)
+    for name in sorted(names):
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"layout_picture: no instance {name} in {arguments.database}")
+        box = inst.getBBox()
+        fill(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin, HIGHLIGHT)
 
     # Keep-out outline
     size = int(arguments.keepout * dbu)
