@@ -265,3 +265,18 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
      - 42 corner spacing errors; no short
      - 13,445 (sign-off)
      - r19_eco_route.rst
+   * - R20
+     - bd1f385 and f7ca807 (ECO trial on R17's final database); release
+       run: a clean clone of bd1f385, fast-forwarded to f7ca807 during
+       its base route
+     - release 1.4: release 1.3 rebuilt and signed off (identical to R17),
+       then the phase drive inversion ECO with held wires of shape type
+       STRIPE (SIGNOFF PASS), its views and integration trials
+     - +18.7
+     - 0.0
+     - +10.7
+     - 0
+     - 0 router markers, 0 checker markers on the ECO's nets; sign-off
+       routing and drc passed
+     - 13,445 (sign-off)
+     - r20_release.rst

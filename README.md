@@ -15,19 +15,39 @@ grey, the keep-out outlined at the north-east.
 
 ## Status
 
-Release 1.4 adds the OUTPUT_CONTROL register (0x0006, `phase_invert`), which mirrors the phase codes
-for lanes whose phase modulator has an inverting driver. It is made as an ECO on release 1.3's final
-database (`eco/phase_invert`, specification, section 14), and is **not signed off yet**: its release
-run, one `make signoff` that builds release 1.3 and then the ECO, has not been run to the end. Run R19
-(`runs/r19_eco_route.rst`) found the causes of R18's failures. R18's three shorts came from XOR2x1
-pins on M2 under held clock wires; the ECO now uses XOR2x2 (pins on M1), keeps new cells off held
-clock wires, and fails on such a conflict. The corner spacing errors come from the router, which does
-not see that rule between its wires and held wires or pins; each route pass now ends with the router's
-checker on its DEF, and up to three passes reroute the marked nets, which leaves fewer errors but not
-none. Those errors stand in `signoff/pending` (routing, drc) with the sign-off figures of R19's trial
-(run record, section 3). The base is release 1.3, unchanged.
+Release 1.4 is run R20 (`runs/r20_release.rst`). It adds the OUTPUT_CONTROL register (0x0006,
+`phase_invert`), which mirrors the phase codes for lanes whose phase modulator has an inverting
+driver, as an ECO on release 1.3's final database (`eco/phase_invert`, specification, section 14).
+The release run was one `make signoff` on 8 threads from a clean clone of bd1f385 with `build/` empty,
+fast-forwarded to f7ca807 during its base detailed route; that commit changes only `signoff/pending`,
+documents, `runs/signoff.csv` and the picture script, none of which the base stages read. It took
+3 h 17 min (22:49:56 to 02:07:05 UTC) and ended with exit status 0. The run rebuilt release 1.3 identical to R17 (the same final netlist and SPEF) and signed it
+off (SIGNOFF PASS, 28 checks), then made the ECO and signed it off. **Release 1.4 is signed off:**
+`scripts/signoff.sh dpc_lane_phase_invert` gave SIGNOFF PASS with 29 checks passed, the frozen and
+equivalence checks among them, and every project check passing; `signoff run --release` gave
+SIGNOFF PASS for both on the release run's results (29 checks for
+`dpc_lane`, 30 for `dpc_lane_phase_invert`). The ECO adds 93 cells, removes, resizes and moves none, and reroutes 386 nets (goals: at
+most 95, 0 and 500). Its route left no router marker, and the router's checker found none on the
+ECO's nets. Setup at SS is +18.7 ps, hold at FF +10.7 ps, and the clk_dsp port skew 11.4, 9.3 and
+6.2 ps at SS, TT and FF. The hand-off views rebuilt from the ECO's database keep release 1.3's pins,
+and the integration trial and the flat timing of eight copies pass on them (rails 6 of 6 at every copy, no pin
+misplaced, ring hops +6,903.6 ps at SS and +331.8 ps at FF; flat, setup +18.7 ps and hold +10.7 ps
+inside every copy, hops +6,853.7 ps and +314.1 ps).
+`signoff/pending` holds no row.
 
-Release 1.3 is run R17 (`runs/r17_release.rst`): one uninterrupted `make signoff` from a clean
+The corner spacing errors that the ECO route left in runs R18 and R19 came from the held wires'
+shape type: the route holds unchanged nets as special wires, and the router read their rectangles
+of shape type NONE with ends extended by half a width, so it placed its own line ends too close to
+held ones in the layout. The held shapes are now of type STRIPE, which it reads exactly (design
+review EC-7).
+
+![ECO layout](runs/r20_final.png)
+
+The picture is the routed lane of release 1.4 coloured by unit as below, with the ECO's 93 cells in
+cyan and widened to show: the flop, its gate and logic in the control strip, and the XOR gates and
+buffers beside the DAC phase registers at the east edge.
+
+Release 1.3, the base of the ECO, is run R17 (`runs/r17_release.rst`): one uninterrupted `make signoff` from a clean
 checkout of 8052079 with `build/` empty, 2 h 17 min on 8 threads. **The lane is signed off:**
 `scripts/signoff.sh` gave SIGNOFF PASS with 28 checks passed and every project check passing, and
 `signoff run --release` on R17's results gave SIGNOFF PASS with 29 checks passed. `signoff/pending` holds no row. The routed
@@ -45,6 +65,14 @@ set the hold margins of the release.
 
 What stays open or thin:
 
+- the layout check's clk_dsp skew of the ECO is 87.6 ps at SS against its budget of 90 ps, because
+  the new flop hangs directly on its clock gate and is the earliest register (430.5 ps of insertion
+  at SS, against a mean of 472.6 ps);
+- the ECO route's last-pass fallback (a further pass with router markers is dropped for the pass
+  before it) has not run under make: no pass of R19's or R20's make runs needed it;
+- the router's checker marks 174 and 214 places on unchanged nets only in the ECO's two route steps
+  (tile edges and the like, which it also marks in release 1.3's own DEF); the route leaves them out
+  and rests on the sign-off's routing and drc checks, which found none;
 - setup at SS is +18.4 ps; the worst paths start at SDFHx1 scan flops that the setup repairs after
   each hold repair may not size (design review RV-4);
 - the deck's DRC ran on its release draw of windows only; no seeded draw was run on R17's GDS;
@@ -63,30 +91,31 @@ The outline is a core of 220.050 x 145.260 um and a die of 224.370 x 149.580 um,
 (`die_area_um2` 33,561), sized for 54% utilization of the core less the keep-out. The RTL changed after
 its freeze at f4419e8 only by the configuration assertion of f69f6be, which synthesis ignores.
 
-The table below gives the specification's targets against the measured results of R17.
+The table below gives the specification's targets against the measured results of R20 (release 1.4,
+the ECO) and of R17 (release 1.3, the base on which the ECO was made).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 8 samples a cycle | 8 (`bench_samples_per_cycle`) | R17 sign-off |
-| latency, input register to DAC registers | at most 25 cycles | 23 (`bench_latency_cycles`) | R17 sign-off |
-| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +18.4 ps | R17 sign-off |
-| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0, and the lane's margin of 6 ps (specification, section 11.1) | +10.7 ps | R17 sign-off |
-| hold and setup inside each of eight copies timed flat | slack >= 0 | setup +18.4 ps, hold +10.7 ps at every copy; hops +6,852.5 ps and +314.1 ps | R17, `make integration-flat` |
-| router markers in the routed database | none | 0 | R17 detailed route, ECO passed through |
-| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 11.3 ps at SS, 9.2 ps at TT, 6.4 ps at FF | R17 sign-off |
-| utilization, core less keep-out | 54% (routed) | 54.62% | R17, `scripts/check_layout.py` |
-| die | 3:2, at most 33,700 um2 | 224.370 x 149.580 um, 33,561 um2 | R17 sign-off |
-| SLVT share | at most 25% of cells | 8.10% | R17, `scripts/check_layout.py` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | R17 sign-off routing |
-| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | R17, `scripts/check_layout.py` |
-| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.96% VDD, 2.03% VSS at 105.9 mW | R17 sign-off |
-| static IR drop at 1.25 times the workload power | 3% per rail | 2.11% VDD, 2.36% VSS at 132.0 mW (`runs/r17_ir_map.png`) | R17, `scripts/check_layout.py` |
-| clock tree budget | specification, section 5.1 | clk_dsp skew 62.6 ps at SS and 39.9 ps at FF without the two early registers | R17, `scripts/check_layout.py` |
-| clock slew at TT | at most 60 ps | 43.0 ps | R17 sign-off clocks |
-| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | R17, `scripts/scan_shift.py` |
-| no control output unknown after reset | none | none | R17, `tests/four_state/run.sh` |
-| coverage | 90% of lines and branches | passes | R17 sign-off |
-| power at TT, workload | none set | 105.9 mW (`power_mw`); by unit in the specification, section 10.4, from R10 (105.6 mW) | R17 sign-off; R10, `scripts/power_map.py` |
+| target | limit | release 1.4, the ECO (R20) | release 1.3, its base (R17) | source |
+|---|---|---|---|---|
+| throughput | 8 samples a cycle | 8 | 8 (`bench_samples_per_cycle`) | sign-off |
+| latency, input register to DAC registers | at most 25 cycles | 23 | 23 (`bench_latency_cycles`) | sign-off |
+| clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +18.7 ps | +18.4 ps | sign-off |
+| hold at FF, 8 ps uncertainty, functional and shift | slack >= 0, and the lane's margin of 6 ps (specification, section 11.1) | +10.7 ps | +10.7 ps | sign-off |
+| hold and setup inside each of eight copies timed flat | slack >= 0 | setup +18.7 ps, hold +10.7 ps at every copy; hops +6,853.7 ps and +314.1 ps | setup +18.4 ps, hold +10.7 ps at every copy; hops +6,852.5 ps and +314.1 ps | `make integration-flat` (R20: `make phase-invert-integration`) |
+| router markers in the routed database | none | 0; the router's checker: 0 on the ECO's nets | 0 | detailed route (R17: the flow's ECO passed it through; R20: the route passes of section 14.3) |
+| port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 11.4 ps at SS, 9.3 ps at TT, 6.2 ps at FF | 11.3 ps at SS, 9.2 ps at TT, 6.4 ps at FF | sign-off |
+| utilization, core less keep-out | 54% (routed) | 54.66% | 54.62% | `scripts/check_layout.py` |
+| die | 3:2, at most 33,700 um2 | unchanged | 224.370 x 149.580 um, 33,561 um2 | sign-off |
+| SLVT share | at most 25% of cells | 8.09% | 8.10% | `scripts/check_layout.py` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal above M7 | no signal above M7 | sign-off routing |
+| keep-out 30 x 30 um at the north-east | empty of cells, macros, routing | empty | empty | `scripts/check_layout.py` |
+| static IR drop at the workload power | 2.4% per rail (3% at 1.25 times peak) | 1.96% VDD, 2.04% VSS at 105.9 mW | 1.96% VDD, 2.03% VSS at 105.9 mW | sign-off |
+| static IR drop at 1.25 times the workload power | 3% per rail | 2.13% VDD, 2.36% VSS at 132.0 mW | 2.11% VDD, 2.36% VSS at 132.0 mW | `scripts/check_layout.py` (R17: `runs/r17_ir_map.png`) |
+| clock tree budget | specification, section 5.1 | clk_dsp skew 87.6 ps at SS and 57.3 ps at FF, with the new flop, on its clock gate, the earliest register | clk_dsp skew 62.6 ps at SS and 39.9 ps at FF without the two early registers | `scripts/check_layout.py` |
+| clock slew at TT | at most 60 ps | 43.0 ps | 43.0 ps | sign-off clocks |
+| scan shift through eight chains | every chain shifts | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | 8 chains of 1,505 to 1,506 (clk_dsp) and 112 (clk_ring) flops pass | `scripts/scan_shift.py` |
+| no control output unknown after reset | none | none | none | `tests/four_state/run.sh` |
+| coverage | 90% of lines and branches | passes | passes | sign-off |
+| power at TT, workload | none set | 105.9 mW | 105.9 mW (`power_mw`); by unit in the specification, section 10.4, from R10 (105.6 mW) | sign-off; R10, `scripts/power_map.py` |
 
 ## Tools
 
@@ -100,7 +129,7 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 |---|---|
 | `make ci` | the test command (9 minutes on 15 cores at f98fbfa): side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` for release 1.3 and for the ECO's patched copy, on 3 jobs each, with the copy's model tests, cases and four-state check; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS and `scripts/signoff.sh dpc_lane`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks (2 h 17 min in R17 on 8 threads); then the phase drive inversion ECO and `scripts/signoff.sh dpc_lane_phase_invert`, the ECO's hand-off views (pins compared with release 1.3's abstract) and the integration trials on them; it runs outside CI |
+| `make signoff` | the whole flow to GDS and `scripts/signoff.sh dpc_lane`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks (2 h 17 min in R17 on 8 threads); then the phase drive inversion ECO and `scripts/signoff.sh dpc_lane_phase_invert`, the ECO's hand-off views (pins compared with release 1.3's abstract) and the integration trials on them (3 h 17 min for all of it in R20 on 8 threads); it runs outside CI |
 | `make phase-invert-src`, `make phase-invert-synth`, `make phase-invert` | the ECO's patched copy under `build/phase_invert/src`, its synthesis (the reference netlist for equivalence), and the ECO on release 1.3's final database to GDS, a database after each step (specification, section 14.3) |
 | `make phase-invert-views`, `make phase-invert-integration` | the hand-off views from the ECO's database with its pins compared with release 1.3's abstract, and the integration trial and flat timing on them |
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, and the IR map at 1.25 times the workload power on the final database |
