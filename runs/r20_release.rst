@@ -1,5 +1,5 @@
 R20 Release 1.4: the phase drive inversion ECO
-=============================================
+==============================================
 
 R20 found why the ECO route of runs R18 and R19 left corner spacing errors
 that the router never reported, changed the held wires' shape type, ran the
