@@ -6,7 +6,6 @@
 all: place
 
 include flow/flow.mk
-include eco/phase_invert/eco.mk
 
 # ---- Checks -------------------------------------------------------------------
 
@@ -16,20 +15,28 @@ ci test:
 
 # ---- Sign-off -------------------------------------------------------------------
 
-# Release 1.3 from a clean checkout to GDS, then the phase drive inversion ECO
-# made on its final database, each with the sign-off command and the
-# project's own checks, then the ECO's hand-off views (pins compared with
-# release 1.3's abstract) and the integration trials on them. It runs
-# outside CI, and every step runs even when an earlier one fails, so the
-# summary lists each miss.
-.PHONY: signoff
+# The released abstract: the hand-off views must keep its pins and size, so
+# that the eight copies drop into the top unchanged
+RELEASED_PINS := runs/r20_abstract_pins.txt
+
+# The lane from a clean checkout to GDS, with the sign-off command and the
+# project's own checks, the release bars, then the hand-off views (pins
+# compared with the released abstract) and the integration trials on them.
+# It runs outside CI, and every step runs even when an earlier one fails, so
+# the summary lists each miss.
+.PHONY: signoff pins-match
 signoff:
 	$(MAKE) gds THREADS=$(THREADS)
-	base=0; eco=0; views=0; \
-	bash scripts/signoff.sh dpc_lane || base=1; \
-	{ $(MAKE) phase-invert-synth phase-invert THREADS=$(THREADS) && bash scripts/signoff.sh dpc_lane_phase_invert; } || eco=1; \
-	{ $(MAKE) phase-invert-views && $(MAKE) phase-invert-integration THREADS=4; } || views=1; \
-	echo "make signoff: dpc_lane $$([ $$base -eq 0 ] && echo passed || echo FAILED)," \
-	  "dpc_lane_phase_invert $$([ $$eco -eq 0 ] && echo passed || echo FAILED)," \
-	  "ECO views and integration $$([ $$views -eq 0 ] && echo passed || echo FAILED)"; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$views -eq 0 ]
+	lane=0; release=0; views=0; \
+	bash scripts/signoff.sh dpc_lane || lane=1; \
+	{ signoff run signoff/dpc_lane.toml --release -j 6 --out build/signoff_release/dpc_lane \
+	    | tee build/checks/dpc_lane/signoff_release.log; \
+	  grep -q '^SIGNOFF PASS' build/checks/dpc_lane/signoff_release.log; } || release=1; \
+	{ $(MAKE) views pins-match && $(MAKE) integration-trial THREADS=4 && $(MAKE) integration-flat; } || views=1; \
+	echo "make signoff: dpc_lane $$([ $$lane -eq 0 ] && echo passed || echo FAILED)," \
+	  "release bars $$([ $$release -eq 0 ] && echo passed || echo FAILED)," \
+	  "views and integration $$([ $$views -eq 0 ] && echo passed || echo FAILED)"; \
+	[ $$lane -eq 0 ] && [ $$release -eq 0 ] && [ $$views -eq 0 ]
+
+pins-match:
+	python3 scripts/pins_match.py --reference $(RELEASED_PINS) --lef $(BUILD)/views/dpc_lane.lef

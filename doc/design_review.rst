@@ -784,3 +784,94 @@ below. The ECO's runs are recorded in ``runs/``.
        as STRIPE, the trial's route passes (no marker after the first
        pass of the first route step), and the ECO sign-off's routing and
        drc checks
+
+9 Release 1.5, the next full spin
+=================================
+
+The plan of release 1.5 (specification, section 15) was reviewed before the
+work started (PR-1 to PR-4), and reading release 1.4's record gave RV-9 to
+RV-11. The runs that cover them are recorded in ``runs/``; a finding whose
+covering run has not been made says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Power recovery that downsizes every path with spare slack down to
+       the +18.0 ps setup target, on global-route timing, leaves many
+       paths on the floor, and the flow and the sign-off differ by several
+       picoseconds, so a path that routes or extracts 1 ps worse misses
+       with nothing left to repair.
+     - Serious
+     - The recovery floor is +18 ps plus a guard band per path class, the
+       worst difference between global-route and sign-off setup slack in
+       that class on a routed and extracted trial. The SLVT cells stay as
+       they are.
+     - The guard bands in the trial's record, and setup at SS in the
+       release run's sign-off (not yet run)
+   * - PR-2
+     - Hold margins applied at the tree and global route, with downsizing
+       after them, let a flop whose load is downsized get a shorter
+       clock-to-output at FF, so its scan path into the next flop ends
+       below +6 ps with no post-route repair. The class margins were
+       R17's, measured on a tree that the spin rebuilds.
+     - Serious
+     - Setup repair, then power recovery, then hold repair with the same
+       setup floor, all before detailed routing; class margins measured
+       on a routed and extracted trial of the new tree.
+     - Hold at FF in both modes in the trial and the release run, with the
+       hold buffer count (not yet run)
+   * - PR-3
+     - Rebuilding the tree and its balance chain can add or remove a stage
+       (about 20 ps at SS) at the framer or DAC port registers while every
+       lane-level check still passes, and the top balances its clock
+       against that insertion.
+     - Moderate
+     - The mean arrival at the ``frm_*`` and ``dac_*`` port registers is
+       held within 10 ps of R20's at SS, TT and FF, and those branches are
+       built first.
+     - The layout check's insertion figures against R20's in the release
+       record, and the integration trial on the new views (not yet run)
+   * - PR-4
+     - The bench lock left out the model and the case generator, so
+       regenerating the cases could rewrite the workload that sets the
+       power figure; a lock taken before the change would have held
+       release 1.3's bench, which never writes 0x0006.
+     - Moderate
+     - The lock holds release 1.4's testbench as its patched copy had it
+       (``tb/``, ``tests/cases/``, ``model/`` and
+       ``scripts/make_cases.py``), and the fold that makes the tree equal
+       to it lands first.
+     - The sign-off's lock check and the bench, coverage and mutants of
+       the folded RTL in CI
+   * - RV-9
+     - In release 1.4 the ECO's configuration flop hangs directly on its
+       clock gate, 42 ps ahead of the mean at SS, and brings the layout
+       check's ``clk_dsp`` skew to 87.6 ps of its 90 ps budget.
+     - Minor
+     - With the register in the RTL it is clocked like the other
+       configuration registers by the flow's tree.
+     - The release record's arrival of ``u_config.phase_invert`` and the
+       layout check's skew (not yet run)
+   * - RV-10
+     - R20's release run started from bd1f385 and was fast-forwarded to
+       f7ca807 during its base detailed route. No base stage read the
+       changed files, but a release run is one commit from start to end.
+     - Minor
+     - Release 1.5's run is one commit from start to end.
+     - The release record (not yet run)
+   * - RV-11
+     - The ECO's ``nets_rerouted`` goal was set at 370 from R18's trial
+       and raised to 500 after R19's trial read 471, when the route method
+       changed; R20 read 386.
+     - Minor
+     - A later ECO bounds its goals once, from the trial of the method it
+       releases with, and tightens rather than raises them (specification,
+       section 14.4).
+     - The next ECO's goals

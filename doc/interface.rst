@@ -172,7 +172,7 @@ Byte k of ``dac_amp`` is the unsigned amplitude code of sample k, and byte k
 of ``dac_phase`` its phase code in units of 2^-7 turn (two turns full scale).
 Both buses carry code 0 in every byte while the run bit is 0, while BIST is
 busy, while the ``clk_dsp`` domain is in reset, and for the fill cycles after
-a start. In release 1.4 the phase codes can be inverted by OUTPUT_CONTROL
+a start. From release 1.4 on the phase codes can be inverted by OUTPUT_CONTROL
 (section 5.3), and the forced code 0 is never inverted. The values and the
 fill are given in the dpc_lane specification, sections 3 and 7.
 
@@ -456,8 +456,9 @@ address in this range returns 0. The STATUS bits are given below.
 5.3 Output control
 ------------------
 
-The register OUTPUT_CONTROL exists in release 1.4, which adds it to release
-1.3 as the phase drive inversion ECO. Release 1.3 does not have it, and a
+The register OUTPUT_CONTROL is part of the lane from release 1.4 on: release
+1.4 added it to release 1.3 as the phase drive inversion ECO, and from
+release 1.5 it is in the lane's RTL. Release 1.3 does not have it, and a
 write to 0x0006 is accepted there with no effect and a fetch returns 0, as at
 any unlisted address. The register is given below.
 
@@ -551,7 +552,7 @@ changes nothing.
        DELAY_FRACTION, TABLE_ADDR, TABLE_DATA_LO, TABLE_DATA_HI, TAP_I,
        TAP_Q
      - run = 1 or BIST busy
-   * - OUTPUT_CONTROL (release 1.4)
+   * - OUTPUT_CONTROL (release 1.4 on)
      - run = 1 or BIST busy
    * - SLOPE_LIMIT
      - value above 256

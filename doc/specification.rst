@@ -1481,6 +1481,15 @@ The reference model is the Python package ``model``, run with
 14 Phase drive inversion
 ========================
 
+Release 1.4 made this change as an ECO on release 1.3's final database, as
+sections 14.3 to 14.5 describe. From release 1.5 on the change is part of the
+lane: the ECO's RTL patch is applied to the RTL and its test patch to the
+bench, model, case generator and cases, and ``make signoff`` builds the lane
+from the RTL alone. The ECO's files (``eco/phase_invert``), its make targets
+and its sign-off configuration are therefore no longer in the tree; they
+stand at commit 1f6e9ab, from which release 1.4 is rebuilt (README). Section
+14.3 keeps the method, the held wires of step 5 among it, for the next ECO.
+
 14.1 Function
 -------------
 
@@ -1673,6 +1682,10 @@ R18, R19 and R20), and the bounds are the ECO sign-off's goals. The bound on
 rerouted nets was 400 after R18 and became 500 after R19, before any
 release run, because the route's further passes reroute the nets of the
 checker's markers (section 14.3, step 5).
+Raising a bound after a trial lets the goal follow the result instead of
+bounding it (design review, RV-11). A later ECO therefore sets its goals
+once, from a trial of the method it releases with, and only tightens them
+afterwards.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,7 @@ from model import delay, fir, polar, unwrap
 LANES = 8
 LATENCY = 23
 FILL_EXTRA = 2
+PHASE_FULL_SCALE = 255
 
 
 # ----------------------------------------------------------------------------
@@ -24,6 +25,7 @@ class Config:
     delay_cycles: int = 0
     delay_samples: int = 0
     delay_fraction: int = 0
+    phase_invert: bool = False
     table: list = field(default=None)
 
     def __post_init__(self):
@@ -47,7 +49,9 @@ class Lane:
 
     step() takes the frm_data and frm_valid of input cycle c (loaded at
     edge 0) and returns the dac_amp and dac_phase words that the DAC
-    registers load at edge c + 23, with lane k in byte k.
+    registers load at edge c + 23, with lane k in byte k. With phase_invert
+    each phase code leaves mirrored (255 minus the code), and the fill still
+    gives code 0 on both buses.
     """
 
     def __init__(self, config):
@@ -82,6 +86,8 @@ class Lane:
         self.cycle += 1
         if filling:
             return 0, 0
+        if config.phase_invert:
+            phase_codes = [PHASE_FULL_SCALE - code for code in phase_codes]
         return fir.pack(amp_codes, 8), fir.pack(phase_codes, 8)
 
     def run(self, cycles):

@@ -43,6 +43,8 @@ module dpc_config #(
 
   output logic                 bist_start,
 
+  output logic                 phase_invert,
+
   output logic                 status_dsp_reset,
   output logic                 status_run,
   output logic                 status_bist_busy,
@@ -60,6 +62,7 @@ module dpc_config #(
   localparam logic [7:0] ADDRESS_DELAY_CYCLES   = 8'h03;
   localparam logic [7:0] ADDRESS_DELAY_SAMPLES  = 8'h04;
   localparam logic [7:0] ADDRESS_DELAY_FRACTION = 8'h05;
+  localparam logic [7:0] ADDRESS_OUTPUT_CONTROL = 8'h06;
   localparam logic [7:0] ADDRESS_TABLE_ADDR     = 8'h08;
   localparam logic [7:0] ADDRESS_TABLE_DATA_LO  = 8'h09;
   localparam logic [7:0] ADDRESS_TABLE_DATA_HI  = 8'h0A;
@@ -73,6 +76,7 @@ module dpc_config #(
   logic        select_delay_cycles;
   logic        select_delay_samples;
   logic        select_delay_fraction;
+  logic        select_output_control;
   logic        select_table_addr;
   logic        select_table_low;
   logic        select_table_high;
@@ -94,6 +98,7 @@ module dpc_config #(
   logic        gated_clk_delay_cycles;
   logic        gated_clk_delay_samples;
   logic        gated_clk_delay_fraction;
+  logic        gated_clk_output_control;
   logic        gated_clk_table_addr;
   logic        gated_clk_table_low;
   logic        gated_clk_table_high;
@@ -105,6 +110,7 @@ module dpc_config #(
   logic        enable_delay_cycles;
   logic        enable_delay_samples;
   logic        enable_delay_fraction;
+  logic        enable_output_control;
   logic        enable_table_addr;
   logic        enable_table_low;
   logic        enable_table_high;
@@ -142,6 +148,7 @@ module dpc_config #(
   assign select_delay_cycles   = (request_address == ADDRESS_DELAY_CYCLES);
   assign select_delay_samples  = (request_address == ADDRESS_DELAY_SAMPLES);
   assign select_delay_fraction = (request_address == ADDRESS_DELAY_FRACTION);
+  assign select_output_control = (request_address == ADDRESS_OUTPUT_CONTROL);
   assign select_table_addr     = (request_address == ADDRESS_TABLE_ADDR);
   assign select_table_low      = (request_address == ADDRESS_TABLE_DATA_LO);
   assign select_table_high     = (request_address == ADDRESS_TABLE_DATA_HI);
@@ -149,7 +156,7 @@ module dpc_config #(
 
   assign select_locked = select_fir_shift || select_slope_limit || select_delay_cycles || select_delay_samples
                       || select_delay_fraction || select_table_addr || select_table_low || select_table_high
-                      || select_tap;
+                      || select_tap || select_output_control;
 
   // --------------------------------------------------------------------------
   // Write accept or reject
@@ -199,6 +206,8 @@ module dpc_config #(
       serve_fetch_value[2:0] = delay_samples;
     end else if (select_delay_fraction) begin
       serve_fetch_value[7:0] = delay_fraction;
+    end else if (select_output_control) begin
+      serve_fetch_value[0] = phase_invert;
     end else if (select_table_addr) begin
       serve_fetch_value[7:0] = table_addr;
     end else if (select_table_low) begin
@@ -224,6 +233,7 @@ module dpc_config #(
   assign enable_delay_cycles   = reset_dsp || (accepted && select_delay_cycles);
   assign enable_delay_samples  = reset_dsp || (accepted && select_delay_samples);
   assign enable_delay_fraction = reset_dsp || (accepted && select_delay_fraction);
+  assign enable_output_control = reset_dsp || (accepted && select_output_control);
   assign enable_table_addr     = reset_dsp || table_write || (accepted && select_table_addr);
   assign enable_table_low      = reset_dsp || (accepted && select_table_low);
   assign enable_table_high     = reset_dsp || (accepted && select_table_high);
@@ -269,6 +279,13 @@ module dpc_config #(
     .enable      (enable_delay_fraction),
     .test_enable (scan_en),
     .gated_clk   (gated_clk_delay_fraction)
+  );
+
+  dpc_clock_gate u_gate_output_control (
+    .clk         (clk_dsp),
+    .enable      (enable_output_control),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk_output_control)
   );
 
   dpc_clock_gate u_gate_table_addr (
@@ -350,6 +367,16 @@ module dpc_config #(
       delay_fraction <= 8'd0;
     end else begin
       delay_fraction <= request_data[7:0];
+    end
+  end
+
+  // OUTPUT_CONTROL: the phase codes leave mirrored while phase_invert is 1.
+  // Its path to the DAC phase registers is an ordinary single-cycle path.
+  always_ff @(posedge gated_clk_output_control) begin
+    if (reset_dsp) begin
+      phase_invert <= 1'b0;
+    end else begin
+      phase_invert <= request_data[0];
     end
   end
 

@@ -33,6 +33,7 @@ module dpc_lane #(
   logic reset_dsp;
   logic reset_ring;
   logic run;
+  logic phase_invert;
   logic start;
   logic path_clear;
   logic clk_path;
@@ -216,6 +217,7 @@ module dpc_lane #(
     .table_addr        (table_addr),
     .table_data        (table_data),
     .bist_start        (bist_start),
+    .phase_invert      (phase_invert),
     .status_dsp_reset  (status_dsp_reset),
     .status_run        (status_run),
     .status_bist_busy  (status_bist_busy),
@@ -376,6 +378,7 @@ module dpc_lane #(
     .start        (start),
     .delay_cycles (delay_cycles),
     .phase_code   (phase_code),
+    .phase_invert (phase_invert),
     .amp_code     (amp_code),
     .dac_phase    (dac_phase),
     .dac_amp      (dac_amp)

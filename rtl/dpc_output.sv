@@ -1,5 +1,5 @@
 // ============================================================================
-// dpc_output.sv    DAC output registers with stop and fill forcing
+// dpc_output.sv    DAC output registers with forcing and phase inversion
 // ============================================================================
 
 module dpc_output (
@@ -9,6 +9,7 @@ module dpc_output (
   input  logic        start,
   input  logic [6:0]  delay_cycles,
   input  logic [63:0] phase_code,
+  input  logic        phase_invert,
   input  logic [63:0] amp_code,
   output logic [63:0] dac_phase,
   output logic [63:0] dac_amp
@@ -43,12 +44,19 @@ module dpc_output (
   // DAC registers
   // --------------------------------------------------------------------------
 
+  // With phase_invert at 1 each phase byte leaves as 255 - c (every bit
+  // inverted). The inversion sits ahead of the forcing, so a forced cycle
+  // still drives code 0 whatever phase_invert holds.
+  logic [63:0] phase_drive;
+
+  assign phase_drive = phase_code ^ {64{phase_invert}};
+
   always_ff @(posedge clk) begin
     if (force_zero) begin
       dac_phase <= '0;
       dac_amp   <= '0;
     end else begin
-      dac_phase <= phase_code;
+      dac_phase <= phase_drive;
       dac_amp   <= amp_code;
     end
   end

@@ -6,12 +6,11 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The placement runs on 8 threads beside the release's and the ECO's
-# sign-off groups on 3 each and the source checks on 1, which keeps a 15-core
-# machine busy without oversubscribing it; each step logs to its own file and
-# is reported in order
+# The placement runs on 8 threads beside the sign-off groups on 6 jobs and
+# the source checks on 1, which keeps a 15-core machine busy without
+# oversubscribing it; each step logs to its own file and is reported in order
 PLACE_THREADS=8
-SIGNOFF_JOBS=3
+SIGNOFF_JOBS=6
 LOGS=build/ci/logs
 mkdir -p "${LOGS}"
 
@@ -52,34 +51,17 @@ source_chain() {
   return ${failed}
 }
 
-# ---- Phase drive inversion ECO -----------------------------------------------------
-
-# The patched copy's bench, model, cases and four-state check, beside the
-# release's
-eco_chain() {
-  local failed=0
-  make phase-invert-src || return 1
-  signoff_verdict build/ci/signoff_eco_bench.log \
-    signoff run signoff/dpc_lane_phase_invert.toml --only lock,design,bench,coverage,mutants \
-    -j ${SIGNOFF_JOBS} --out build/ci/signoff_eco_bench || failed=1
-  python3 -m pytest -q build/phase_invert/src/model/tests || failed=1
-  python3 build/phase_invert/src/scripts/make_cases.py --check || failed=1
-  bash build/phase_invert/src/tests/four_state/run.sh --build build/ci/four_state_eco || failed=1
-  return ${failed}
-}
-
 start place placement_chain
 start signoff-bench signoff_verdict build/ci/signoff_bench.log \
   signoff run signoff/dpc_lane.toml --only lock,design,bench,coverage,mutants -j ${SIGNOFF_JOBS} --out build/ci/signoff_bench
 start sources source_chain
-start eco eco_chain
 wait
 
 # ---- Results ----------------------------------------------------------------------
 
 passed=0
 failed=0
-for name in sources signoff-bench eco place; do
+for name in sources signoff-bench place; do
   echo "==== ${name}"
   cat "${LOGS}/${name}.log"
   if [ ! -f "${LOGS}/${name}.status" ]; then

@@ -173,12 +173,14 @@ def read_layout(path, rows):
     macro = np.zeros(count, dtype=bool)
     clock = np.zeros(count, dtype=bool)
     physical = np.zeros(count, dtype=bool)
+    sequential = np.zeros(count, dtype=bool)
     sinks = [None] * count
     port_units = [set() for _ in range(count)]
     for number, inst in enumerate(instances):
         box = inst.getBBox()
         boxes[number] = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
         macro[number] = inst.getMaster().isBlock()
+        sequential[number] = inst.getMaster().isSequential()
         outputs = [term.getNet() for term in inst.getITerms() if term.isOutputSignal() and term.getNet()]
         inputs = [term.getNet() for term in inst.getITerms() if term.isInputSignal() and term.getNet()]
         # A cell that drives a clock net, or a dummy load that hangs on one, is clock tree
@@ -212,6 +214,7 @@ def read_layout(path, rows):
         "macro": macro,
         "clock": clock,
         "physical": physical,
+        "sequential": sequential,
         "sinks": sinks,
         "port_units": port_units,
         "die": (die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu),
@@ -328,6 +331,66 @@ def unit_table(rows, layout, units):
         cell, internal, switching, leakage, total = rows[name]
         table[units[number]] += (internal, switching, leakage, total, 1)
     return table
+
+
+# ---- Cell classes -----------------------------------------------------------------
+
+# Classes in table order. Clock cells are split by their builder's names
+# (chain buffers of the balance, dummy loads, the rest of the tree), hold
+# buffers by the repair's name, and the other logic by drive strength, read
+# from the cell name (xp33 to xp67 below x1).
+CLASSES = ["SRAMs", "clock buffers and inverters", "clock balance chain", "clock dummy loads",
+           "clock gates", "registers", "hold buffers", "logic buffers and inverters, below x1",
+           "logic buffers and inverters, x1 to x2", "logic buffers and inverters, x3 and up",
+           "logic gates, below x1", "logic gates, x1", "logic gates, x2", "logic gates, x3 and up",
+           "fill, decap and taps"]
+DRIVE = re.compile(r"^[A-Za-z0-9]+?x(p?)(\d+)f?_ASAP7")
+BUFFER_CELLS = re.compile(r"^(BUF|INV|HB)")
+
+
+def drive_of(cell):
+    match = DRIVE.match(cell)
+    if not match:
+        fail(f"cell {cell}: no drive strength in its name")
+    return 0.5 if match.group(1) else float(match.group(2))
+
+
+def cell_class(name, cell, layout, number):
+    if layout["macro"][number]:
+        return "SRAMs"
+    if layout["physical"][number]:
+        return "fill, decap and taps"
+    if cell.startswith("ICG"):
+        return "clock gates"
+    if layout["clock"][number]:
+        if name.startswith("delaybuf_"):
+            return "clock balance chain"
+        if name.startswith("clkload"):
+            return "clock dummy loads"
+        return "clock buffers and inverters"
+    if layout["sequential"][number]:
+        return "registers"
+    if name.startswith("hold"):
+        return "hold buffers"
+    drive = drive_of(cell)
+    kind = "logic buffers and inverters" if BUFFER_CELLS.match(cell) else "logic gates"
+    if drive < 1:
+        return f"{kind}, below x1"
+    if kind == "logic gates":
+        return f"{kind}, x1" if drive == 1 else f"{kind}, x2" if drive == 2 else f"{kind}, x3 and up"
+    return f"{kind}, x1 to x2" if drive <= 2 else f"{kind}, x3 and up"
+
+
+def class_table(rows, layout, units):
+    table = {kind: np.zeros(6) for kind in CLASSES}
+    by_unit = {kind: {unit: 0.0 for unit in UNITS} for kind in CLASSES}
+    for number, name in enumerate(layout["names"]):
+        cell, internal, switching, leakage, total = rows[name]
+        kind = cell_class(name, cell, layout, number)
+        x1, y1, x2, y2 = layout["boxes"][number]
+        table[kind] += (internal, switching, leakage, total, 1, (x2 - x1) * (y2 - y1))
+        by_unit[kind][units[number]] += total
+    return table, by_unit
 
 
 # ---- Regions and bins -------------------------------------------------------------
@@ -713,6 +776,30 @@ def main():
     output.append(list_table(f"The power of run {args.run} by unit is given below (mW).",
                              ["Unit", "Cells", "Internal", "Switching", "Leakage", "Total", "Share (%)"],
                              body, [26, 12, 12, 12, 12, 12, 14]))
+
+    classes, class_units = class_table(rows, layout, units)
+    class_sums = np.sum([classes[kind][:4] for kind in CLASSES], axis=0)
+    if np.any(np.abs(class_sums - file_sums) > 1e-9 * file_sums[3]) or sum(classes[k][4] for k in CLASSES) != len(rows):
+        fail("the cell classes do not add up to the file")
+    body = []
+    for kind in CLASSES:
+        internal, switching, leakage, total, cells, area = classes[kind]
+        if not cells:
+            continue
+        top = sorted(((power, unit) for unit, power in class_units[kind].items() if power > 0), reverse=True)[:2]
+        where = ", ".join(f"{unit} {power * 1e3:.2f}" for power, unit in top) or "none"
+        body.append([kind, f"{int(cells):,}", f"{area:,.1f}", f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}",
+                     f"{leakage * 1e3:.3f}", f"{total * 1e3:.3f}", f"{100 * total / file_sums[3]:.1f}", where])
+    logic_area = sum(classes[kind][5] for kind in CLASSES if kind not in ("SRAMs", "fill, decap and taps"))
+    body.append(["total", f"{len(rows):,}", f"{logic_area:,.1f} (cells)", f"{file_sums[0] * 1e3:.3f}",
+                 f"{file_sums[1] * 1e3:.3f}", f"{file_sums[2] * 1e3:.3f}", f"{file_sums[3] * 1e3:.3f}", "100.0", ""])
+    output.append(list_table(
+        f"The power of run {args.run} by cell class is given below (mW). A driver's switching power holds its "
+        f"net's wire and pin loads, so the clock nets' switching lies with the clock buffers. The area column "
+        f"is the cells' placed area (um2); the total counts standard cells without fill, decap and taps. "
+        f"The last column names the two units that draw most in the class (mW).",
+        ["Class", "Cells", "Area (um2)", "Internal", "Switching", "Leakage", "Total", "Share (%)",
+         "Largest units (mW)"], body, [24, 8, 9, 8, 8, 8, 8, 7, 20]))
 
     body = []
     for unit in UNITS:

@@ -6,17 +6,15 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The released lane, or the phase drive inversion ECO made on it
+# The lane (release 1.4 was an ECO with its own configuration; it is rebuilt
+# from its own commit, see the README)
 name="${1:-dpc_lane}"
 case "${name}" in
   dpc_lane)
     final=build/dpc_lane/final
     four_state=tests/four_state/run.sh ;;
-  dpc_lane_phase_invert)
-    final=build/phase_invert/final
-    four_state=build/phase_invert/src/tests/four_state/run.sh ;;
   *)
-    echo "signoff.sh: unknown design ${name} (dpc_lane or dpc_lane_phase_invert)"
+    echo "signoff.sh: unknown design ${name} (dpc_lane)"
     exit 2 ;;
 esac
 out="${2:-build/signoff/${name}}"
@@ -47,7 +45,7 @@ signoff_verdict() {
   grep -qE '^SIGNOFF (PASS|OPEN)' "${checks}/signoff_run.log"
 }
 
-# Feed points follow the routed grid, which the ECO keeps
+# Feed points follow the routed grid
 step sources python3 scripts/bump_sources.py --database "${final}/6_final.odb" \
   --output signoff/dpc_lane.sources.toml --check
 

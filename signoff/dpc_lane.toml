@@ -131,3 +131,16 @@ scheme = "qualified"
 from   = ["u_mbist.pass"]
 to     = ["u_ring_node.bist_pass_held"]
 reason = "the pass flags are held once the test ends, and clk_ring loads them only after the synchronized done"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.5 (specification, section 15): power and area recovered
+# from release 1.4's 105.9 mW and 13,445 um2
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 102.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 13250

@@ -26,6 +26,7 @@ module dpc_lane_tb;
   localparam logic [15:0] DELAY_CYCLES   = 16'h0003;
   localparam logic [15:0] DELAY_SAMPLES  = 16'h0004;
   localparam logic [15:0] DELAY_FRACTION = 16'h0005;
+  localparam logic [15:0] OUTPUT_CONTROL = 16'h0006;
   localparam logic [15:0] TABLE_ADDR     = 16'h0008;
   localparam logic [15:0] TABLE_DATA_LO  = 16'h0009;
   localparam logic [15:0] TABLE_DATA_HI  = 16'h000A;
@@ -54,6 +55,9 @@ module dpc_lane_tb;
   localparam logic [15:0] HEADER_DONE      = 16'h2000;
 
   localparam logic [9:0] ALL_MACROS = 10'h3FF;
+
+  // The bench runs from the project root and reads the patched copy's cases
+  localparam string CASES = "build/phase_invert/src/tests/cases";
 
   typedef enum int {
     RULE_NONE,
@@ -191,6 +195,7 @@ module dpc_lane_tb;
   int          delay_cycles;
   int          delay_samples;
   int          delay_fraction;
+  bit          phase_invert;
   int          stream_length;
   int          marker;
   logic [63:0] rest_amp;
@@ -198,13 +203,14 @@ module dpc_lane_tb;
   logic [11:0] case_taps   [2*MAX_TAPS];
   logic [11:0] loaded_taps [2*MAX_TAPS];
   bit          taps_known = 1'b0;
+  bit          loaded_invert = 1'b0;
 
   task automatic read_case(input string name);
     string path;
-    path = $sformatf("tests/cases/%s_config.hex", name);
+    path = $sformatf("%s/%s_config.hex", CASES, name);
     for (int i = 0; i < 80; i++) config_words[i] = '0;
     $readmemh(path, config_words);
-    path = $sformatf("tests/cases/%s_stream.hex", name);
+    path = $sformatf("%s/%s_stream.hex", CASES, name);
     $readmemh(path, stream_words);
     tap_count      = config_words[0];
     fir_shift      = config_words[1];
@@ -216,6 +222,7 @@ module dpc_lane_tb;
     marker         = config_words[7];
     rest_amp       = {config_words[9], config_words[8]};
     rest_phase     = {config_words[11], config_words[10]};
+    phase_invert   = config_words[12][0];
     if (tap_count < 15 || tap_count > MAX_TAPS || stream_length > MAX_CYCLES) begin
       fail($sformatf("case %s has a bad header", name));
     end
@@ -510,6 +517,8 @@ module dpc_lane_tb;
   bit    print_start    = 1'b0;
   logic [63:0] previous_phase;
   bit          previous_forced = 1'b0;
+  bit          phase_low_seen  = 1'b0;
+  bit          phase_high_seen = 1'b0;
 
   function automatic string bus_difference(input logic [63:0] got, input logic [63:0] expected);
     string text;
@@ -597,6 +606,10 @@ module dpc_lane_tb;
           end else begin
             checked_cycles++;
             checked_samples += LANES;
+            for (int k = 0; k < LANES; k++) begin
+              if (dac_phase[8*k +: 8] === 8'h00) phase_low_seen = 1'b1;
+              if (dac_phase[8*k +: 8] === 8'hFF) phase_high_seen = 1'b1;
+            end
             if (window_first < 0) window_first = dsp_edge;
             window_last = dsp_edge;
           end
@@ -674,8 +687,9 @@ module dpc_lane_tb;
   endtask
 
   task automatic release_dsp_reset();
-    rst_dsp_n  = 1'b1;
-    taps_known = 1'b1;
+    rst_dsp_n     = 1'b1;
+    taps_known    = 1'b1;
+    loaded_invert = 1'b0;
     for (int j = 0; j < 2 * MAX_TAPS; j++) loaded_taps[j] = 12'h000;
   endtask
 
@@ -693,9 +707,10 @@ module dpc_lane_tb;
       end
       #32.0;
     join
-    rst_dsp_n  = 1'b1;
-    rst_ring_n = 1'b1;
-    taps_known = 1'b1;
+    rst_dsp_n     = 1'b1;
+    rst_ring_n    = 1'b1;
+    taps_known    = 1'b1;
+    loaded_invert = 1'b0;
     for (int j = 0; j < 2 * MAX_TAPS; j++) loaded_taps[j] = 12'h000;
     wait_ring(6);
     expect_status(16'h03FF, 16'h0000, "after the power-on reset");
@@ -706,7 +721,7 @@ module dpc_lane_tb;
   // ==========================================================================
 
   task automatic load_table();
-    $readmemh("tests/cases/table.hex", table_words);
+    $readmemh({CASES, "/table.hex"}, table_words);
     dsp_write(TABLE_ADDR, 16'h0000);
     for (int a = 0; a < 256; a++) begin
       dsp_write(TABLE_DATA_LO, table_words[a][15:0]);
@@ -732,6 +747,10 @@ module dpc_lane_tb;
     dsp_write(DELAY_CYCLES, 16'(delay_cycles));
     dsp_write(DELAY_SAMPLES, 16'(delay_samples));
     dsp_write(DELAY_FRACTION, 16'(delay_fraction));
+    if (phase_invert != loaded_invert) begin
+      dsp_write(OUTPUT_CONTROL, 16'(phase_invert));
+      loaded_invert = phase_invert;
+    end
     expect_status(STICKY, 16'h0000, "after the configuration");
   endtask
 
@@ -815,6 +834,32 @@ module dpc_lane_tb;
     end
     measure_from = -1;
     stop_lane();
+    test_inverted_workload();
+  endtask
+
+  // The sustained run again with phase_invert at 1. The model mirrors every
+  // phase byte and leaves dac_amp as it was.
+  task automatic test_inverted_workload();
+    read_case("workload_1");
+    if (!phase_invert) fail("case workload_1 does not set phase_invert");
+    configure();
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL before the inverted run");
+    start_lane();
+    checked_samples = 0;
+    phase_low_seen  = 1'b0;
+    phase_high_seen = 1'b0;
+    start_stream(RULE_STREAM);
+    wait_stream_end();
+    if (checked_samples != LANES * stream_length) begin
+      fail($sformatf("%0d of %0d samples matched the model with phase_invert at 1", checked_samples,
+                     LANES * stream_length));
+    end
+    if (!phase_low_seen || !phase_high_seen) begin
+      fail($sformatf("phase codes with phase_invert at 1 reached 00 %0b and FF %0b", phase_low_seen,
+                     phase_high_seen));
+    end
+    stop_lane();
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL after the inverted run");
   endtask
 
   task automatic test_cases(input string prefix, input int count, input real limit_ns);
@@ -852,6 +897,11 @@ module dpc_lane_tb;
     check_register(DELAY_SAMPLES, 16'h0005, "DELAY_SAMPLES unused bits");
     dsp_write(DELAY_FRACTION, 16'h12A5);
     check_register(DELAY_FRACTION, 16'h00A5, "DELAY_FRACTION unused bits");
+    check_register(OUTPUT_CONTROL, 16'h0000, "OUTPUT_CONTROL reset value");
+    dsp_write(OUTPUT_CONTROL, 16'hFFFF);
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL after a write of 1");
+    dsp_write(OUTPUT_CONTROL, 16'hFFFE);
+    check_register(OUTPUT_CONTROL, 16'h0000, "OUTPUT_CONTROL after a write of 0");
     dsp_write(TAP_BASE, 16'hF800);
     check_register(TAP_BASE, 16'h0800, "TAP_I[0] unused bits");
     dsp_write(TAP_BASE + 16'd1, 16'h07FF);
@@ -927,6 +977,8 @@ module dpc_lane_tb;
     check_register(FIR_SHIFT, 16'h0003, "broadcast write");
     ring_access(HEADER_WRITE | HEADER_BROADCAST, DELAY_FRACTION, 16'h0042, 1'b1, value);
     check_register(DELAY_FRACTION, 16'h0042, "broadcast write with hop 0");
+    ring_access(HEADER_WRITE | HEADER_BROADCAST | 16'h0003, OUTPUT_CONTROL, 16'h0001, 1'b1, value);
+    check_register(OUTPUT_CONTROL, 16'h0001, "broadcast write of OUTPUT_CONTROL");
 
     // Split reads: at the lane's clocks the next read frame already sees
     // the fetched value, and FETCH_DATA holds it
@@ -1032,9 +1084,10 @@ module dpc_lane_tb;
   endtask
 
   task automatic foreach_config_write_rejected();
-    logic [15:0] addresses [10];
+    logic [15:0] addresses [11];
     addresses = '{FIR_SHIFT, SLOPE_LIMIT, DELAY_CYCLES, DELAY_SAMPLES, DELAY_FRACTION,
-                  TABLE_ADDR, TABLE_DATA_LO, TABLE_DATA_HI, TAP_BASE, TAP_BASE + 16'd1};
+                  TABLE_ADDR, TABLE_DATA_LO, TABLE_DATA_HI, TAP_BASE, TAP_BASE + 16'd1,
+                  OUTPUT_CONTROL};
     foreach (addresses[n]) begin
       dsp_write(addresses[n], 16'h0001);
       wait_ring(TRANSFER_SPACE);
@@ -1044,6 +1097,7 @@ module dpc_lane_tb;
     check_register(FIR_SHIFT, 16'h0007, "FIR_SHIFT after rejected writes");
     check_register(TAP_BASE, 16'h0800, "TAP_I[0] after rejected writes");
     check_register(TABLE_ADDR, 16'h0000, "TABLE_ADDR after rejected writes");
+    check_register(OUTPUT_CONTROL, 16'h0000, "OUTPUT_CONTROL after rejected writes");
   endtask
 
   task automatic partial_frame(input int words, input logic [15:0] header,
@@ -1117,14 +1171,30 @@ module dpc_lane_tb;
     real         fall_after_ns;
     watchdog_ns = 80000.0;
 
+    // phase_invert at 1 through the rest of the test
+    dsp_write(OUTPUT_CONTROL, 16'h0001);
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL set while stopped");
+
     // Refused while running
+    dac_rule = RULE_NONE;
     dsp_write(CONTROL, 16'h0001);
     wait_status(RUN, 1'b1, 10, "run before BIST");
-    dac_rule = RULE_NONE;
     dsp_write(CONTROL, 16'h0003);
     wait_ring(TRANSFER_SPACE);
     expect_status(16'h0062, 16'h0002, "BIST start while running");
     clear_sticky();
+
+    // Zero taps and idle input give phase code 0, which leaves mirrored
+    dsp_write(OUTPUT_CONTROL, 16'h0000);
+    wait_ring(TRANSFER_SPACE);
+    expect_status(STICKY, 16'h0002, "OUTPUT_CONTROL write while running");
+    clear_sticky();
+    @(negedge clk_dsp);
+    if (dac_amp !== 64'h0 || dac_phase !== {64{1'b1}}) begin
+      fail($sformatf("DAC buses %016h/%016h running idle with phase_invert at 1, expected 0/FF",
+                     dac_amp, dac_phase));
+    end
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL after a write while running");
     dsp_write(CONTROL, 16'h0000);
     wait_status(RUN, 1'b0, 10, "stop before BIST");
     wait_dsp(4);
@@ -1151,6 +1221,10 @@ module dpc_lane_tb;
     dsp_write(TABLE_DATA_HI, 16'h0001);
     wait_ring(8);
     expect_status(16'h0022, 16'h0022, "table write while BIST is busy");
+    clear_sticky();
+    dsp_write(OUTPUT_CONTROL, 16'h0000);
+    wait_ring(8);
+    expect_status(16'h0022, 16'h0022, "OUTPUT_CONTROL write while BIST is busy");
     clear_sticky();
     dsp_write(CONTROL, 16'h0000);
     wait_ring(8);
@@ -1182,6 +1256,7 @@ module dpc_lane_tb;
     // Writes are accepted again once BIST has ended, and results are held
     dsp_write(FIR_SHIFT, 16'h0004);
     check_register(FIR_SHIFT, 16'h0004, "write after BIST");
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL after a write during BIST");
     expect_status(16'h00E7, 16'h00C0, "results held after BIST");
 
     // A clk_dsp reset clears the results
@@ -1196,6 +1271,7 @@ module dpc_lane_tb;
     ring_read(BIST_PASS, value);
     if (value !== 16'h0000) fail($sformatf("BIST_PASS %04h after a clk_dsp reset", value));
     check_register(FIR_SHIFT, 16'h0000, "FIR_SHIFT after a clk_dsp reset");
+    check_register(OUTPUT_CONTROL, 16'h0000, "OUTPUT_CONTROL after a clk_dsp reset");
 
     // A second BIST also passes, and lasts as long
     dsp_write(CONTROL, 16'h0002);
@@ -1277,7 +1353,15 @@ module dpc_lane_tb;
     run_case("stop_start_1", 1'b1);
 
     // Start under constant valid input: the fill ends at exactly c = Dc + 2
-    read_case("stop_start_2");
+    start_held("stop_start_2");
+
+    // The same with phase_invert at 1, still code 0 on both buses in the fill
+    start_held("stop_start_3");
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL after the held start");
+  endtask
+
+  task automatic start_held(input string name);
+    read_case(name);
     configure();
     hold_on  = 1'b1;
     dac_rule = RULE_ALIGN;
@@ -1285,7 +1369,7 @@ module dpc_lane_tb;
     wait_status(RUN, 1'b1, 20, "start under held input");
     wait_dsp(delay_cycles + FILL_EXTRA + LATENCY + 8);
     if (dac_rule != RULE_STREAM) begin
-      fail("no output after a start under held input");
+      fail($sformatf("no output after a start under held input (%s)", name));
     end else begin
       wait_stream_end();
     end
@@ -1299,18 +1383,19 @@ module dpc_lane_tb;
 
   // One write in flight while rst_dsp_n falls at a chosen point of the
   // transfer (offset 0 is one ring cycle before the header is driven). The
-  // write is CONTROL = 1, so an application after the reset, which would be
-  // a second one, leaves the lane running.
+  // write is a 1 to CONTROL or OUTPUT_CONTROL, so an application after the
+  // reset, which would be a second one, leaves the register at 1.
   int lost_count = 0;
 
-  task automatic reset_during_write(input real offset_ns, input real length_ns);
+  task automatic reset_during_write(input logic [15:0] address, input real offset_ns,
+                                    input real length_ns);
     logic [15:0] status;
     logic [15:0] out_header;
     logic [15:0] out_address;
     logic [15:0] out_data;
     wait_transfer_space();
     fork
-      ring_frame(HEADER_WRITE, CONTROL, 16'h0001, 1'b1, out_header, out_address, out_data);
+      ring_frame(HEADER_WRITE, address, 16'h0001, 1'b1, out_header, out_address, out_data);
       begin
         #(offset_ns);
         rst_dsp_n = 1'b0;
@@ -1323,12 +1408,12 @@ module dpc_lane_tb;
     wait_ring(TRANSFER_SPACE);
     read_status(status);
     if (status[RUN] || status[TRANSFER_BUSY]) begin
-      fail($sformatf("STATUS %04h after a %0.1f ns reset %0.1f ns into a write of run", status,
-                     length_ns, offset_ns));
+      fail($sformatf("STATUS %04h after a %0.1f ns reset %0.1f ns into a write of %04h", status,
+                     length_ns, offset_ns, address));
     end
     lost_count += status[LOST];
-    check_register(CONTROL, 16'h0000, $sformatf("CONTROL after a %0.1f ns reset %0.1f ns into its write",
-                                                length_ns, offset_ns));
+    check_register(address, 16'h0000, $sformatf("register %04h after a %0.1f ns reset %0.1f ns into its write",
+                                                address, length_ns, offset_ns));
     clear_sticky();
   endtask
 
@@ -1342,7 +1427,9 @@ module dpc_lane_tb;
     bit          lost;
     real         offset_ns;
     real         reset_time;
+    logic [15:0] swept [2];
     watchdog_ns = 200000.0;
+    swept       = '{CONTROL, OUTPUT_CONTROL};
     load_table();
 
     // Ring reset alone in mid-traffic: the data path runs on, and the ring
@@ -1362,7 +1449,7 @@ module dpc_lane_tb;
 
     // A frame in the first ring cycle after the reset falls inside the
     // synchronized reset and is not acted on; the next one is served
-    ring_frame(16'h0000, DELAY_CYCLES, 16'h1234, 1'b0, out_header, out_address, out_data);
+    ring_frame(16'h0000, OUTPUT_CONTROL, 16'h1234, 1'b0, out_header, out_address, out_data);
     if (out_data !== 16'h1234) begin
       fail($sformatf("read in the first cycle after a ring reset returned %04h", out_data));
     end
@@ -1372,6 +1459,7 @@ module dpc_lane_tb;
     if (value !== 16'h0000) fail($sformatf("FETCH_DATA %04h after a ring reset", value));
     expect_status(16'h0110, 16'h0100, "run through a ring reset");
     check_register(DELAY_CYCLES, 16'(delay_cycles), "fetch after a ring reset");
+    check_register(OUTPUT_CONTROL, 16'h0001, "OUTPUT_CONTROL through a ring reset");
     wait_stream_end();
 
     // Ring reset in mid-frame: the rest passes as a partial frame
@@ -1393,8 +1481,8 @@ module dpc_lane_tb;
     dac_rule = RULE_ZERO;
     check_register(DELAY_FRACTION, 16'(delay_fraction), "write cut by a ring reset");
 
-    // clk_dsp reset alone in mid-traffic
-    read_case("resets_1");
+    // clk_dsp reset alone in mid-traffic, with phase_invert at 1
+    read_case("resets_3");
     configure();
     start_lane();
     start_stream(RULE_STREAM);
@@ -1406,6 +1494,10 @@ module dpc_lane_tb;
     dsp_write(DELAY_CYCLES, 16'h0005);
     wait_ring(2);
     expect_status(16'h0005, 16'h0004, "write during a clk_dsp reset is lost");
+    clear_sticky();
+    dsp_write(OUTPUT_CONTROL, 16'h0001);
+    wait_ring(2);
+    expect_status(16'h0005, 16'h0004, "OUTPUT_CONTROL write during a clk_dsp reset is lost");
     clear_sticky();
     wait_ring(TRANSFER_SPACE);
     release_dsp_reset();
@@ -1432,29 +1524,57 @@ module dpc_lane_tb;
     check_register(SLOPE_LIMIT, 16'h0000, "SLOPE_LIMIT after a clk_dsp reset");
     check_register(TABLE_ADDR, 16'h0000, "TABLE_ADDR after a clk_dsp reset");
     check_register(TAP_BASE + 16'd22, 16'h0000, "TAP_I[11] after a clk_dsp reset");
+    check_register(OUTPUT_CONTROL, 16'h0000, "OUTPUT_CONTROL after a clk_dsp reset");
     expect_status(16'h0207, 16'h0000, "after the clk_dsp reset checks");
 
-    // Run again from reset: the table is kept and the history is clear
+    // Run again from reset: the table is kept, the history is clear and the
+    // phase leaves as it is
     run_case("resets_1", 1'b1);
 
     // rst_dsp_n in each part of a write transfer. With zero input the
     // buses stay at code 0 whether or not the write landed.
-    for (int step = 0; step < 26; step++) begin
-      offset_ns = 4.0 * real'(step) + real'($urandom_range(0, 3999)) / 1000.0;
-      reset_during_write(offset_ns, 32.0);
+    foreach (swept[n]) begin
+      lost_count = 0;
+      for (int step = 0; step < 26; step++) begin
+        offset_ns = 4.0 * real'(step) + real'($urandom_range(0, 3999)) / 1000.0;
+        reset_during_write(swept[n], offset_ns, 32.0);
+      end
+      $display("resets in a write transfer to %04h: %0d of 26 reported lost", swept[n], lost_count);
     end
-    $display("resets in a write transfer: %0d of 26 reported lost", lost_count);
 
     // Pulses of five clk_dsp cycles, below the minimum, while the request is
     // high (from 28 ns to at least 52 ns). The ring half sees dsp_reset too
     // late to drop the request before the reset ends, so only the clk_dsp
     // half's wait for the request to fall keeps it from being served again.
-    lost_count = 0;
-    for (int step = 0; step < 12; step++) begin
-      offset_ns = 28.5 + real'(step) + real'($urandom_range(0, 899)) / 1000.0;
-      reset_during_write(offset_ns, 5.0 * dsp_period_ns);
+    foreach (swept[n]) begin
+      lost_count = 0;
+      for (int step = 0; step < 12; step++) begin
+        offset_ns = 28.5 + real'(step) + real'($urandom_range(0, 899)) / 1000.0;
+        reset_during_write(swept[n], offset_ns, 5.0 * dsp_period_ns);
+      end
+      $display("short resets in a write transfer to %04h: %0d of 12 reported lost", swept[n],
+               lost_count);
     end
-    $display("short resets in a write transfer: %0d of 12 reported lost", lost_count);
+
+    // OUTPUT_CONTROL written in the first ring cycle after a clk_dsp reset
+    wait_transfer_space();
+    assert_dsp_reset();
+    wait_ring(4);
+    release_dsp_reset();
+    dsp_write(OUTPUT_CONTROL, 16'h0001);
+    wait_status(DSP_RESET, 1'b0, 10, "end of the clk_dsp reset before OUTPUT_CONTROL");
+    wait_ring(TRANSFER_SPACE);
+    read_status(status);
+    dsp_fetch(OUTPUT_CONTROL, value);
+    lost   = status[LOST];
+    landed = value == 16'h0001;
+    if (landed == lost || (value !== 16'h0001 && value !== 16'h0000)) begin
+      fail($sformatf("write at the end of a clk_dsp reset: OUTPUT_CONTROL %04h, lost %0b", value, lost));
+    end
+    $display("OUTPUT_CONTROL write in the first ring cycle after a clk_dsp reset: %s",
+             lost ? "lost" : "applied");
+    loaded_invert = landed;
+    clear_sticky();
 
     // Both resets together at the minimum length in mid-traffic
     read_case("resets_2");
@@ -1478,6 +1598,7 @@ module dpc_lane_tb;
     wait_status(DSP_RESET, 1'b0, 10, "end of both resets");
     expect_status(16'h03FF, 16'h0000, "after both resets");
     check_register(CONTROL, 16'h0000, "run after both resets");
+    check_register(OUTPUT_CONTROL, 16'h0000, "OUTPUT_CONTROL after both resets");
     run_case("resets_2", 1'b1);
   endtask
 

@@ -39,3 +39,28 @@ def test_lane_composes_its_units():
         codes = model_delay.step([int(a) for a in amplitudes], 3, 5, 200)
         expected = (0, 0) if c < 5 else (fir.pack(codes, 8), fir.pack(phases, 8))
         assert out == expected
+
+
+def test_phase_invert_mirrors_phase_only():
+    settings = dict(slope_limit=192, delay_cycles=4, delay_samples=3, delay_fraction=100)
+    plain = longest_config(**settings)
+    inverted = longest_config(phase_invert=True, **settings)
+    generator = random.Random(2)
+    cycles = [(generator.getrandbits(16), 1) for _ in range(400)]
+    phase_codes = set()
+    for c, ((amp, phase), (amp_inverted, phase_inverted)) in enumerate(
+            zip(lane.run(plain, cycles), lane.run(inverted, cycles))):
+        assert amp_inverted == amp
+        if c < 6:
+            assert (amp_inverted, phase_inverted) == (0, 0)
+            continue
+        for k in range(lane.LANES):
+            code = (phase >> 8 * k) & 0xFF
+            assert (phase_inverted >> 8 * k) & 0xFF == 255 - code
+            phase_codes.add(code)
+    assert {0, 255} <= phase_codes
+
+
+def test_phase_invert_rests_at_full_scale():
+    config = longest_config(slope_limit=100, delay_cycles=9, phase_invert=True)
+    assert lane.resting_output(config) == (0, (1 << 64) - 1)

@@ -1,170 +1,0 @@
-# ============================================================================
-# dpc_lane_phase_invert.toml    Sign-off of the phase drive inversion ECO
-# ============================================================================
-
-include = ["signoff/dpc_lane.limits.toml", "signoff/dpc_lane.sources.toml"]
-design  = "build/phase_invert/src/design.json"
-
-# About 96,000 cells: every tool's time-out is tripled
-patience = 3
-
-[files]
-synth = "build/phase_invert/synth/1_synth.v"
-odb   = "build/phase_invert/final/6_final.odb"
-gds   = "build/phase_invert/final/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["build/phase_invert/src/tb/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["build/phase_invert/src/tb/models/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched into eight chains after synthesis"
-
-# ----------------------------------------------------------------------------
-# Scan port budgets
-# ----------------------------------------------------------------------------
-
-# In the functional mode a scan port carries the budgets of its chain's clock
-[[timing.port]]
-name      = ["scan_in[7]", "scan_out[7]"]
-modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.375]
-output_ns = [0.0, 0.470]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# ----------------------------------------------------------------------------
-# Port budgets in the shift mode
-# ----------------------------------------------------------------------------
-
-# The shift mode keeps the functional budgets on the functional ports, so every
-# port keeps its checks at the slower shift clock
-[[timing.port]]
-name     = ["frm_*"]
-modes    = ["shift"]
-input_ns = [0.0, 0.375]
-
-[[timing.port]]
-name      = ["dac_*"]
-modes     = ["shift"]
-output_ns = [0.0, 0.470]
-load_ff   = 10.0
-
-[[timing.port]]
-name      = ["ring_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_config.run", "u_config.status_dsp_reset", "u_handshake.acknowledge",
-          "u_handshake.request_raised", "u_mbist.bist_active", "u_mbist.done"]
-reason = "single-bit levels and handshake toggles, each into a two-stage dpc_sync in the other domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_dsp_n"]
-to     = ["u_reset_dsp.first_stage"]
-reason = "asynchronous reset input, asserted and released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n"]
-to     = ["u_reset_ring.first_stage"]
-reason = "asynchronous reset input, asserted and released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_handshake.held_write", "u_handshake.request_address", "u_handshake.request_data"]
-reason = "request words are held from the raised request until the acknowledge returns, and clk_dsp loads them only after the synchronized request_raised"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_handshake.result_rejected", "u_handshake.result_fetch_value"]
-to     = ["u_ring_node.rejected", "u_ring_node.fetch_data"]
-reason = "result words are held until the next request, and clk_ring loads them only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.pass"]
-to     = ["u_ring_node.bist_pass_held"]
-reason = "the pass flags are held once the test ends, and clk_ring loads them only after the synchronized done"
-
-# ----------------------------------------------------------------------------
-# Frozen release
-# ----------------------------------------------------------------------------
-
-# The ECO starts from release 1.3's final database, which make rebuilds from
-# the frozen design
-[frozen]
-start  = "build/dpc_lane/final/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9"]
-except = ["u_config.phase_invert$_SDFF_PP0_", "u_config.u_gate_output_control.u_icg"]
-reason = "the OUTPUT_CONTROL register and its clock gate are new sinks of the clk_dsp tree, on the branch of the other configuration gates"
-
-# ----------------------------------------------------------------------------
-# ECO goals (specification, section 14.4)
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max    = 95
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 500

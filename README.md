@@ -15,9 +15,29 @@ grey, the keep-out outlined at the north-east.
 
 ## Status
 
+The tree is on its way to release 1.5 (specification, section 15), a full spin of the lane with the
+phase drive inversion in the RTL, to recover the power and area that the hold margins of releases
+1.3 and 1.4 spent. The RTL, bench, model, case generator and cases now hold the OUTPUT_CONTROL
+register as release 1.4's patched copy had them, and `make signoff` builds and signs off `dpc_lane`
+from `rtl/` alone. No release 1.5 run has been made yet, so the figures below are release 1.4's and
+1.3's. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
+`cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
+
+Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
+clean checkout with `build/` empty:
+
+| release | run | commit | what `make signoff` builds there |
+|---|---|---|---|
+| 1.4 | R20 | 1f6e9ab | release 1.3 from its RTL, then the phase drive inversion ECO on its final database, each signed off, and the ECO's views and integration trials (3 h 17 min in R20) |
+| 1.3 | R17 | 8052079 | the lane from its RTL, signed off (2 h 17 min in R17) |
+
+At both commits the sign-off's lock check now fails, since the lock holds release 1.4's testbench as
+the ECO's patched copy had it, which the tree holds from release 1.5 on; the layout and every other
+check are judged as in those runs.
+
 Release 1.4 is run R20 (`runs/r20_release.rst`). It adds the OUTPUT_CONTROL register (0x0006,
 `phase_invert`), which mirrors the phase codes for lanes whose phase modulator has an inverting
-driver, as an ECO on release 1.3's final database (`eco/phase_invert`, specification, section 14).
+driver, as an ECO on release 1.3's final database (`eco/phase_invert` at 1f6e9ab, specification, section 14).
 The release run was one `make signoff` on 8 threads from a clean clone of bd1f385 with `build/` empty,
 fast-forwarded to f7ca807 during its base detailed route; that commit changes only `signoff/pending`,
 documents, `runs/signoff.csv` and the picture script, none of which the base stages read. It took
@@ -100,7 +120,7 @@ the ECO) and of R17 (release 1.3, the base on which the ECO was made).
 | latency, input register to DAC registers | at most 25 cycles | 23 | 23 (`bench_latency_cycles`) | sign-off |
 | clk_dsp period, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +18.7 ps | +18.4 ps | sign-off |
 | hold at FF, 8 ps uncertainty, functional and shift | slack >= 0, and the lane's margin of 6 ps (specification, section 11.1) | +10.7 ps | +10.7 ps | sign-off |
-| hold and setup inside each of eight copies timed flat | slack >= 0 | setup +18.7 ps, hold +10.7 ps at every copy; hops +6,853.7 ps and +314.1 ps | setup +18.4 ps, hold +10.7 ps at every copy; hops +6,852.5 ps and +314.1 ps | `make integration-flat` (R20: `make phase-invert-integration`) |
+| hold and setup inside each of eight copies timed flat | slack >= 0 | setup +18.7 ps, hold +10.7 ps at every copy; hops +6,853.7 ps and +314.1 ps | setup +18.4 ps, hold +10.7 ps at every copy; hops +6,852.5 ps and +314.1 ps | `make integration-flat` (R20: `make phase-invert-integration` at 1f6e9ab) |
 | router markers in the routed database | none | 0; the router's checker: 0 on the ECO's nets | 0 | detailed route (R17: the flow's ECO passed it through; R20: the route passes of section 14.3) |
 | port skew of clk_dsp port registers | at most 5% of the period (47.05 ps) | 11.4 ps at SS, 9.3 ps at TT, 6.2 ps at FF | 11.3 ps at SS, 9.2 ps at TT, 6.4 ps at FF | sign-off |
 | utilization, core less keep-out | 54% (routed) | 54.66% | 54.62% | `scripts/check_layout.py` |
@@ -127,11 +147,9 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (9 minutes on 15 cores at f98fbfa): side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` for release 1.3 and for the ECO's patched copy, on 3 jobs each, with the copy's model tests, cases and four-state check; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` on 6 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS and `scripts/signoff.sh dpc_lane`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks (2 h 17 min in R17 on 8 threads); then the phase drive inversion ECO and `scripts/signoff.sh dpc_lane_phase_invert`, the ECO's hand-off views (pins compared with release 1.3's abstract) and the integration trials on them (3 h 17 min for all of it in R20 on 8 threads); it runs outside CI |
-| `make phase-invert-src`, `make phase-invert-synth`, `make phase-invert` | the ECO's patched copy under `build/phase_invert/src`, its synthesis (the reference netlist for equivalence), and the ECO on release 1.3's final database to GDS, a database after each step (specification, section 14.3) |
-| `make phase-invert-views`, `make phase-invert-integration` | the hand-off views from the ECO's database with its pins compared with release 1.3's abstract, and the integration trial and flat timing on them |
+| `make signoff` | the whole flow to GDS and `scripts/signoff.sh dpc_lane`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; then `signoff run --release`, the hand-off views with their pins and size compared with release 1.4's abstract (`make pins-match`, against `runs/r20_abstract_pins.txt`), the integration trial and the flat timing of eight copies; it runs outside CI |
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, and the IR map at 1.25 times the workload power on the final database |
 | `make views`, `make integration-trial` | the hand-off views from the final database (LEF, Liberty at SS and FF, netlists, SPEF, SDC, database, GDS) into `build/dpc_lane/views`, and eight lanes from those views in a generated top with pin edges, rails and ring hops checked |
 | `make integration-flat` | eight copies of the final netlist, each with the final SPEF, timed flat in sta one corner a session (SS setup, FF hold); it fails on negative slack inside a copy, on a ring hop or at a port; `FLAT_LANES=1` times one copy |
@@ -153,7 +171,6 @@ committed files.
 | `tests/unit/` | unit benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's floorplan, grid, scan and placement stages |
-| `signoff/` | sign-off configurations of release 1.3 and of the ECO, the specification's limits and the open items |
-| `eco/phase_invert/` | the phase drive inversion ECO: RTL patch, test patch (bench, model and cases), and the ECO script by step |
+| `signoff/` | the lane's sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface and design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, the sign-off record (`signoff.csv`) and release 1.4's abstract pins (`r20_abstract_pins.txt`, written by `scripts/pins_match.py --write`) |
