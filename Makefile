@@ -9,8 +9,19 @@ include flow/flow.mk
 
 # ---- Checks -------------------------------------------------------------------
 
+# The locked testbench reads its cases from the folder that release 1.4's
+# patched copy had under build/, so every bench run gets a copy of the
+# project's cases there
+BENCH_CASES := build/phase_invert/src/tests/cases
+
+.PHONY: bench-cases
+bench-cases:
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(dir $(BENCH_CASES))
+	cp -r tests/cases $(BENCH_CASES)
+
 .PHONY: ci test
-ci test:
+ci test: bench-cases
 	bash scripts/ci.sh
 
 # ---- Sign-off -------------------------------------------------------------------
@@ -25,7 +36,7 @@ RELEASED_PINS := runs/r20_abstract_pins.txt
 # It runs outside CI, and every step runs even when an earlier one fails, so
 # the summary lists each miss.
 .PHONY: signoff pins-match
-signoff:
+signoff: bench-cases
 	$(MAKE) gds THREADS=$(THREADS)
 	lane=0; release=0; views=0; \
 	bash scripts/signoff.sh dpc_lane || lane=1; \

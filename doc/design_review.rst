@@ -789,8 +789,8 @@ below. The ECO's runs are recorded in ``runs/``.
 =================================
 
 The plan of release 1.5 (specification, section 15) was reviewed before the
-work started (PR-1 to PR-4), and reading release 1.4's record gave RV-9 to
-RV-11. The runs that cover them are recorded in ``runs/``; a finding whose
+work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
+RV-11, and the first CI run of the folded lane gave RV-12. The runs that cover them are recorded in ``runs/``; a finding whose
 covering run has not been made says so.
 
 .. list-table::
@@ -875,3 +875,16 @@ covering run has not been made says so.
        releases with, and tightens rather than raises them (specification,
        section 14.4).
      - The next ECO's goals
+   * - RV-12
+     - The locked testbench reads its cases from
+       ``build/phase_invert/src/tests/cases``, the folder of release 1.4's
+       patched copy, not from ``tests/cases``. On a clean checkout, where
+       that folder does not exist, every bench test stops on a case with a
+       bad header.
+     - Moderate
+     - Found after the lock, so the bench is not changed in release 1.5.
+       ``make bench-cases`` copies the project's cases there, and ``make
+       ci`` and ``make signoff`` run it first. The bench's path is to be
+       changed to ``tests/cases`` after the release.
+     - CI on a clean clone of the fold (4071142) failed the bench; with the
+       copy it passes
