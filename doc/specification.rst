@@ -552,18 +552,24 @@ skew figure.
 
 The registers on port paths (the input registers, the DAC registers and the
 first stage of the ``clk_dsp`` reset synchronizer) are held within 5% of the
-period (47 ps) of the register mean at every corner, since the port budgets
-of section 11.2 count from that mean. The tree builder balances the free
-register subtree, which holds the DAC registers, against the gated data
-path subtree with a chain of delay buffers of about 26 ps each, and in
-run R10 it left the DAC registers up to 55 ps after the mean at SS. The
-flow therefore taps that subtree off its delay chain at the buffer that
-brings the port registers nearest the mean. The choice is measured on the
-placement estimate, to which 14 ps is added, the amount by which that
-estimate read the DAC registers early against R10's sign-off. In R13 the
-free subtree also carried the clock buffers of six of the twelve SRAM clock
-pins (the low delay SRAM and tables 0, 1, 6 and 7), so those SRAMs move
-earlier with it.
+period (47 ps) of their mean at every corner, since the port budgets of
+section 11.2 count from the clock arrival at the registers. The chip top
+balances its clock against the lane's insertion at these registers, which
+the hand-off timing model carries, so from release 1.5 on the mean arrival at
+the ``frm_*`` and at the ``dac_*`` port registers is also held like a pin:
+within 10 ps of release 1.4's at SS, TT and FF, as measured by the layout
+check against the figures of run R20.
+
+The tree builder balances the free register subtree, which holds the port
+registers, against the gated data path subtree with a chain of delay buffers
+of about 26 ps each, which leaves the port registers tens of ps from where
+the top expects them. The flow therefore hangs each port register's leaf
+buffer again, on the net of the free tree (a trunk or chain net, never a
+net that drives registers) that brings its registers nearest the group's
+target, measured on the placement estimate in rounds as the SRAM clock
+buffers are. The targets are release 1.4's tree at the same point of the
+flow (494.5 ps for the ``dac_*`` and 508.5 ps for the ``frm_*`` registers at
+the slow corner).
 
 5.2 Resets
 ----------
@@ -786,6 +792,15 @@ keep-out. Its farthest sink is the south-west corner of the FIR, up to
 255 um away (Manhattan). The SRAM clock pins hang on the register tree, not
 on a separate macro tree, so that the table read and its register see the
 same insertion delay. The ``clk_ring`` tree serves only the control strip.
+
+The tree draws its power mostly in its own buffers, so from release 1.5 on it
+is built with fewer and smaller ones. Registers are clustered up to 30 to a
+leaf buffer within 60 um, leaf buffers are BUFx4 or BUFx8, the root, trunk
+and balance chain use BUFx12, and the builder places no dummy loads to even
+out branch loads. At the tree stage this takes the tree from 2,541 cells
+(465.7 um2) to 589 (112.2 um2) and halves its power for the same worst
+clock slew at the registers, about 66 ps at the slow corner on the
+placement estimate (run R21, section 2).
 
 10 Power grid
 =============

@@ -108,25 +108,20 @@ export PLACE_CONGESTION = 1
 
 # ---- Clock tree ---------------------------------------------------------------
 
-export CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+# The tree's power is mostly its buffers' own (R20: 12.2 of 14.9 mW, with
+# 2.2 mW in 1,035 dummy loads that balance the branches' loads). Sinks are
+# clustered 30 to a leaf buffer within 60 um, the trunk and the balance chain
+# use BUFx12 and no dummy load is placed, which at the tree stage halves the
+# tree's power and cuts its area by three quarters for the same worst clock
+# slew (run R21, tree trials).
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+export CTS_SRAM_BUFFER      = BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_DUMMY_LOADS      = 0
 
-# Hold margin (ps) beyond the 8 ps uncertainty at the tree and global route:
-# the lane's own 6 ps at sign-off and what extraction takes from the
-# estimates (up to 6 ps on paths inside the gated data path)
-export HOLD_SLACK_MARGIN = 14
-export HOLD_CELLS        = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
-
-# Hold uncertainty (ps) at the clk_dsp sinks off the data path gate during
-# hold repair: the 8 ps of the constraints and 16 ps, by which extraction
-# reads these sinks late against the gated data path
-export UNGATED_HOLD_UNCERTAINTY = 24
-
-# Hold uncertainty (ps) at the registers that the clk_dsp input ports reach,
-# where not ungated: sign-off read the port paths 14 ps worse than global
-# route
-export PORT_HOLD_UNCERTAINTY = 18
+export HOLD_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
 
 # SRAM clock pins are hung on the register tree this much (ps) ahead of the
 # registers' mean arrival, choosing among the nets measured in this many
@@ -134,12 +129,13 @@ export PORT_HOLD_UNCERTAINTY = 18
 export SRAM_CLOCK_ADVANCE = 40
 export SRAM_CLOCK_ROUNDS  = 8
 
-# A subtree whose port registers arrive later than this (ps) after the
-# registers' mean is tapped off its delay chain earlier (the sign-off holds
-# them within 47 ps of the mean at each corner). The placement estimate read
-# the DAC registers 14 ps nearer the mean than R10's sign-off at SS (40.7
-# against 54.7 ps), so that offset is added to every estimate.
-export CTS_PORT_SKEW_TARGET = 15
+# Mean clock arrival (ps) at the dac_* and at the frm_* port registers to
+# which their subtrees are tapped: release 1.4's tree at this stage (R17's
+# 5_cts database, slow corner, placement estimate). The placement estimate
+# reads the port registers about this much (ps) early against the sign-off,
+# which the report of the farthest port register adds.
+export CTS_DAC_INSERTION    = 494.5
+export CTS_FRM_INSERTION    = 508.5
 export CTS_PORT_SKEW_OFFSET = 14
 
 # ---- Routing ------------------------------------------------------------------
@@ -148,6 +144,19 @@ export CTS_PORT_SKEW_OFFSET = 14
 # R07 read 38 ps worse than its global route, and the wire estimate accounts
 # for little of it (scripts/rc_correlation.tcl), so the rest is kept as margin.
 export GRT_SETUP_MARGIN = 20
+
+# Power recovery at global route downsizes cells on this share (%) of the
+# endpoints with slack, down to the setup target (ps) plus each endpoint
+# class's guard band (ps), the worst gap between global-route and sign-off
+# setup slack in the class on a routed trial
+export POWER_RECOVERY_PERCENT = 100
+export SETUP_TARGET           = 18
+export SETUP_GUARD_BANDS      = default 10
+
+# Hold uncertainty (ps) added to the constraints' 8 ps at each endpoint
+# class's sinks during the hold repair at global route, which repairs to the
+# sign-off margin (HOLD_SIGNOFF_MARGIN) on top
+export HOLD_CLASS_MARGINS = default 8 ungated 24 port 18
 
 # ---- Timing ECO -------------------------------------------------------------------
 

@@ -74,8 +74,14 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+set tree_options [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)]
+lappend tree_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+if {!$::env(CTS_DUMMY_LOADS)} {
+  lappend tree_options -dont_use_dummy_load
+}
+clock_tree_synthesis {*}$tree_options
 
 # ---- SRAMs on the register tree ---------------------------------------------------
 
@@ -210,11 +216,18 @@ proc connect_source {buffer net} {
 # wire), and each round measures one more net for every pin at once. From
 # the second round on, each pin's model is corrected by the mean error of
 # the nets measured for it, since a fixed model can miss by tens of ps.
-proc hang_sram_clocks {sinks nets target rounds} {
+# A sink may carry its own target after its place
+proc sink_target {sink target} {
+  set own [lindex $sink 4]
+  return [expr {$own eq "" ? $target : $own}]
+}
+
+proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets [lmap net $nets {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match sram_clkbuf_* [[$driver getInst] getName]]} continue
+    if {$driver ne "NULL" && ([string match sram_clkbuf_* [[$driver getInst] getName]]
+                              || [[$driver getInst] getName] in $excluded)} continue
     set net
   }]
 
@@ -254,9 +267,10 @@ proc hang_sram_clocks {sinks nets target rounds} {
       }
       set choice ""
       set best 1e30
+      set goal [sink_target $sink $target]
       dict for {net estimate} $model {
         if {[dict exists $tried $net]} continue
-        set error [expr {abs($estimate + $correction - $target)}]
+        set error [expr {abs($estimate + $correction - $goal)}]
         if {$error < $best} {
           set best $error
           set choice $net
@@ -284,9 +298,10 @@ proc hang_sram_clocks {sinks nets target rounds} {
   foreach sink $sinks {
     set choice ""
     set best 1e30
+    set goal [sink_target $sink $target]
     dict for {net arrival} [lindex $measured $position] {
-      if {abs($arrival - $target) < abs($best)} {
-        set best [expr {$arrival - $target}]
+      if {abs($arrival - $goal) < abs($best)} {
+        set best [expr {$arrival - $goal}]
         set choice $net
       }
     }
@@ -309,17 +324,13 @@ foreach entry [hang_sram_clocks $sram_sinks $free_nets $sram_target $::env(SRAM_
 }
 global_connect
 
-# ---- Port registers at the register mean -------------------------------------------
+# ---- Port register branches ----------------------------------------------------------
 
-# The port budgets count from the mean clock arrival at the registers, and the
-# sign-off holds the registers on port paths within 5% of the period of it
-# (47 ps). The tree builder balances the free register subtree against the
-# gated one with a chain of delay buffers, about 26 ps a stage, and R10 came
-# out with the DAC output registers 37 to 55 ps after the mean at SS. Each
-# subtree that holds a late port register is therefore tapped off its delay
-# chain at the net that brings the port registers nearest the mean, chosen by
-# measurement with the SRAM clock buffers in place, and the chain buffers
-# left without a load are removed.
+# The tree builder balances the free register subtree against the gated one
+# with a chain of delay buffers, about 26 ps a stage, which leaves the port
+# registers tens of ps off where the port budgets and the top expect them.
+# Their leaf buffers are hung again by measurement, with the SRAM clock
+# buffers in place, and the buffers left without a load are removed.
 source $::env(PROJECT_ROOT)/flow/port_registers.tcl
 
 set dsp_registers [dict create]
@@ -355,23 +366,9 @@ proc port_register_spread {registers} {
   return $worst
 }
 
-# The input net of a clock buffer or inverter
-proc clock_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# A chain net has one sink and a buffer as its driver
-proc chain_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[llength [$net getITerms]] == 2}]
+# Mean arrival of a group of registers (ps)
+proc group_arrival {registers} {
+  return [mean [lmap inst $registers {clock_arrival $inst}]]
 }
 
 estimate_parasitics -placement
@@ -379,69 +376,74 @@ set port_skew_before [port_register_spread $dsp_port_registers]
 puts [format "clk_dsp port registers: %d, farthest from the mean %+.1f ps with the estimate's offset" \
   [llength $dsp_port_registers] $port_skew_before]
 
-set tapped {}
-foreach register $dsp_port_registers {
-  set mean_now [mean [lmap pin [all_registers -clock clk_dsp -clock_pins] {get_property $pin arrival_max_rise}]]
-  if {[clock_arrival $register] - $mean_now + $::env(CTS_PORT_SKEW_OFFSET) < $::env(CTS_PORT_SKEW_TARGET)} continue
+# The top balances its clock against the mean insertion at the frm_* and at
+# the dac_* port registers, which the hand-off timing model carries, so each
+# group is held to the insertion of release 1.4's tree. The leaf buffers of
+# each group are hung on the free tree net that brings their registers
+# nearest the group's target (slow corner, placement estimate), as the SRAM
+# clock buffers are.
+set port_groups [dict create \
+  dac [lmap cell [get_fanin -to [get_ports {dac_amp[*] dac_phase[*]}] -flat -startpoints_only -only_cells] {sta::sta_to_db_inst $cell}] \
+  frm [lmap cell [get_fanout -from [get_ports {frm_data[*] frm_valid}] -flat -endpoints_only -only_cells] {sta::sta_to_db_inst $cell}]]
+set port_targets [dict create dac $::env(CTS_DAC_INSERTION) frm $::env(CTS_FRM_INSERTION)]
 
-  # Up from the register to the first buffer that a delay chain feeds
-  set net [[$register findITerm CLK] getNet]
-  set root NULL
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
-    set input [clock_input_net $inst]
-    if {$input eq "NULL"} break
-    if {[chain_net $input]} {
-      set root $inst
-      break
+set port_leaves [dict create]
+set leaf_names {}
+dict for {group registers} $port_groups {
+  set sinks {}
+  foreach register $registers {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: the clock of port register [$register getName] comes from no buffer"
     }
-    set net $input
+    set leaf [$driver getInst]
+    if {[$leaf getName] in $leaf_names} continue
+    lappend leaf_names [$leaf getName]
+    lappend sinks [list "[$register getName]/CLK" $leaf {*}[$leaf getLocation]]
   }
-  if {$root eq "NULL" || [$root getName] in $tapped} continue
-  lappend tapped [$root getName]
-
-  # Candidate taps: the chain above the root, then the net that feeds it
-  set candidates {}
-  set net [clock_input_net $root]
-  while {$net ne "NULL"} {
-    lappend candidates $net
-    if {![chain_net $net]} break
-    set net [clock_input_net [[$net getFirstOutput] getInst]]
-  }
-  set input [$root findITerm A]
-  set best_net    [lindex $candidates 0]
-  set best_spread 1e30
-  foreach candidate $candidates {
-    $input disconnect
-    $input connect $candidate
-    estimate_parasitics -placement
-    set spread [port_register_spread $dsp_port_registers]
-    puts [format "  %s from %s: farthest port register %+.1f ps" [$root getName] [$candidate getName] $spread]
-    if {abs($spread) < abs($best_spread)} {
-      set best_spread $spread
-      set best_net $candidate
-    } elseif {$spread < 0} {
-      # Each earlier tap moves the registers earlier still
-      break
-    }
-  }
-  $input disconnect
-  $input connect $best_net
-  puts [format "Subtree of %s tapped from %s: farthest port register %+.1f ps" \
-    [$root getName] [$best_net getName] $best_spread]
+  dict set port_leaves $group $sinks
 }
 
-# The tap moves the free register subtree, and with it the register mean,
-# so the SRAM clock pins are hung again for the new mean before the chain
-# buffers without a load go. R13's delay SRAM came out 33 ps after its
-# target with the choice made ahead of the tap.
+set tap_lines {}
+set all_leaves {}
+dict for {group sinks} $port_leaves {
+  set registers [dict get $port_groups $group]
+  set target [dict get $port_targets $group]
+  lappend tap_lines [format "%s port registers %d on %d leaf buffers: %.1f ps before, target %.1f ps" \
+    $group [llength $registers] [llength $sinks] [group_arrival $registers] $target]
+  foreach sink $sinks {
+    lappend all_leaves [concat $sink $target]
+  }
+}
+# Only nets that feed buffers are candidates, so no leaf gains a level
+set register_drivers {}
+foreach net [free_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend register_drivers [[$driver getInst] getName]
+      break
+    }
+  }
+}
+foreach entry [hang_sram_clocks $all_leaves [free_tree_nets] 0 $::env(SRAM_CLOCK_ROUNDS) [concat $leaf_names $register_drivers]] {
+  lassign $entry pin net error
+  lappend tap_lines [format "  leaf of %-40s from %-28s %+6.1f ps from the target" $pin $net $error]
+}
+foreach group [dict keys $port_groups] {
+  lappend tap_lines [format "%s port registers after the hang: %.1f ps, %+.1f ps from the target" $group \
+    [group_arrival [dict get $port_groups $group]] \
+    [expr {[group_arrival [dict get $port_groups $group]] - [dict get $port_targets $group]}]]
+}
+puts [join $tap_lines \n]
+
+# The port leaves move the register mean a little, so the SRAM clock pins are
+# hung again for the new mean before the buffers left without a load go
 set register_mean [clock_register_mean]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
 set sram_lines [list [format "register mean %.1f ps at SS (placement estimate), SRAM target %.1f ps" $register_mean $sram_target]]
-foreach entry [hang_sram_clocks $sram_sinks [free_tree_nets] $sram_target $::env(SRAM_CLOCK_ROUNDS)] {
+foreach entry [hang_sram_clocks $sram_sinks [free_tree_nets] $sram_target $::env(SRAM_CLOCK_ROUNDS) $leaf_names] {
   lassign $entry pin net error
   lappend sram_lines [format "%-45s from %-28s %+6.1f ps from its target" $pin $net $error]
 }
@@ -469,49 +471,41 @@ while {$again} {
 }
 estimate_parasitics -placement
 set port_skew_after [port_register_spread $dsp_port_registers]
-puts [format "Port registers tapped: %d subtrees, %d chain buffers removed, farthest from the mean %+.1f ps (before %+.1f ps)" \
-  [llength $tapped] $removed_buffers $port_skew_after $port_skew_before]
+puts [format "Port register leaves hung: %d, %d buffers removed, farthest from the mean %+.1f ps (before %+.1f ps)" \
+  [llength $leaf_names] $removed_buffers $port_skew_after $port_skew_before]
 set file [open $reports/cts.port_skew.rpt w]
-puts $file [format "clk_dsp port registers %d\nfarthest from the register mean before the tap %+.1f ps\nafter the tap %+.1f ps\nsubtrees tapped %d (%s)\nchain buffers removed %d" \
-  [llength $dsp_port_registers] $port_skew_before $port_skew_after [llength $tapped] [join $tapped {, }] $removed_buffers]
+puts $file [format "clk_dsp port registers %d\nfarthest from the register mean before the hang %+.1f ps\nafter the hang %+.1f ps\nleaf buffers hung %d\nbuffers removed %d" \
+  [llength $dsp_port_registers] $port_skew_before $port_skew_after [llength $leaf_names] $removed_buffers]
+puts $file [join $tap_lines \n]
 close $file
 
 
-# ---- Repair with the tree ---------------------------------------------------------
+# ---- Tree report -------------------------------------------------------------------
 
 # The SDC is read again with the tree built, so the port budgets count from
 # the mean clock arrival at the registers
 constraints_with_tree
 report_clock_skew > $reports/cts.skew.rpt
 timing_report cts_before_repair
+source $::env(PROJECT_ROOT)/flow/tree_report.tcl
+tree_report $reports/cts.tree.rpt
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  write_db $build/5_cts_tree.odb
+  exit
+}
 
+# ---- Repair with the tree ---------------------------------------------------------
+
+# Setup only: hold is repaired last before detailed routing, after the setup
+# repair and the power recovery at global route
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-
-# Hold buffers may use the delay cells, which the platform's list bars
-source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
-set ungated_sinks [ungated_clock_sinks]
-set port_sinks [port_clock_sinks]
-puts "Ungated clk_dsp sinks with $::env(UNGATED_HOLD_UNCERTAINTY) ps of hold uncertainty: [llength $ungated_sinks], registers after the input ports with $::env(PORT_HOLD_UNCERTAINTY) ps: [llength $port_sinks]"
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_sinks
-set_clock_uncertainty -hold $::env(UNGATED_HOLD_UNCERTAINTY) $ungated_sinks
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
-set_dont_use $::env(DONT_USE_CELLS)
-
 detailed_placement
 optimize_mirroring
-
-# Hold buffers at the SRAM pins push their neighbours aside in the dense polar
-# columns, so setup is repaired once more on the legal placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-detailed_placement
 check_placement -verbose
 
 # ---- Reports ----------------------------------------------------------------------
 
-unset_clock_uncertainty -hold [concat $ungated_sinks $port_sinks]
 report_checks -path_delay min -to [get_cells -of_objects [get_nets sram_clkbuf_*_net]] -group_path_count 24 -format end > $reports/cts.sram_hold.rpt
 estimate_parasitics -placement
 set summary [utilization_report cts]

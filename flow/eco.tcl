@@ -16,6 +16,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/5_route.spef
 }
 timing_report eco_before
+source $::env(PROJECT_ROOT)/flow/endpoint_slacks.tcl
+write_endpoint_slacks $reports/eco_before.endpoints.tsv
 report_worst_slack -min > $reports/eco_before.hold.rpt
 report_checks -path_delay min -group_path_count 10 >> $reports/eco_before.hold.rpt
 

@@ -62,10 +62,10 @@ $(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_globa
 $(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.tcl FORCE
 	$(call stamp,place,Design|Floorplan|Placement,$(THREADS))
 
-$(STAMPS)/cts.hash: $(BUILD)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/port_registers.tcl flow/hold_margins.tcl FORCE
+$(STAMPS)/cts.hash: $(BUILD)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/port_registers.tcl flow/tree_report.tcl FORCE
 	$(call stamp,cts,Design|Floorplan|Placement|Clock tree,$(THREADS))
 
-$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl flow/hold_margins.tcl FORCE
+$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl flow/hold_margins.tcl flow/class_margins.tcl flow/endpoint_slacks.tcl FORCE
 	$(call stamp,grt,Design|Floorplan|Placement|Clock tree|Routing,$(THREADS))
 
 $(STAMPS)/route.hash: $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl flow/router_markers.tcl FORCE
@@ -74,7 +74,7 @@ $(STAMPS)/route.hash: $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl flow/r
 $(STAMPS)/extract.hash: $(BUILD)/5_route.odb $(STAGE_COMMON) flow/extract.tcl FORCE
 	$(call stamp,extract,Design|Routing,$(THREADS))
 
-$(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAGE_COMMON) flow/eco.tcl flow/router_markers.tcl FORCE
+$(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAGE_COMMON) flow/eco.tcl flow/router_markers.tcl flow/endpoint_slacks.tcl flow/hold_margins.tcl FORCE
 	$(call stamp,eco,Design|Routing|Timing ECO,$(THREADS))
 
 $(STAMPS)/final.hash: $(BUILD)/5_eco.odb $(STAGE_COMMON) flow/final.tcl FORCE

@@ -17,20 +17,51 @@ global_route -verbose -congestion_iterations 30 -congestion_report_file $reports
 estimate_parasitics -global_routing
 timing_report grt_before_repair
 
-# ---- Repair -----------------------------------------------------------------------
+# ---- Setup repair -----------------------------------------------------------------
 
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 
-# As at the tree, the ungated clk_dsp sinks carry more hold uncertainty
-source $::env(PROJECT_ROOT)/flow/hold_margins.tcl
-set ungated_sinks [ungated_clock_sinks]
-set port_sinks [port_clock_sinks]
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_sinks
-set_clock_uncertainty -hold $::env(UNGATED_HOLD_UNCERTAINTY) $ungated_sinks
+# ---- Power recovery -------------------------------------------------------------------
+
+# Cells on paths with slack to spare are downsized, down to a floor of the
+# setup target plus each endpoint class's guard band, the worst gap between
+# the global-route and the sign-off setup slack of the class. The floor goes
+# in as setup uncertainty, so the resizer sees it as zero slack. The SLVT
+# cells keep their size, and no cell changes its threshold voltage: each
+# threshold's cells are resized among their own kind.
+source $::env(PROJECT_ROOT)/flow/endpoint_slacks.tcl
+source $::env(PROJECT_ROOT)/flow/class_margins.tcl
+apply_setup_floor
+set recovered_before [sta::design_power [sta::find_scene [lindex $::env(CORNERS) 0]]]
+set_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]
+foreach kept {R L} {
+  set other [expr {$kept eq "R" ? "L" : "R"}]
+  set_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$other" *]
+  set_dont_use [get_lib_cells "*_ASAP7_75t_$other *_ASAP7_75t_SL"]
+  repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT)
+  unset_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$other" *]
+  unset_dont_use [get_lib_cells "*_ASAP7_75t_$other *_ASAP7_75t_SL"]
+  restore_dont_use
+}
+unset_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]
+remove_setup_floor
+set recovered_after [sta::design_power [sta::find_scene [lindex $::env(CORNERS) 0]]]
+puts [format "Power recovery: %.3f mW to %.3f mW at the %s corner (placement activity)" \
+  [expr {[lindex $recovered_before 3] * 1e3}] [expr {[lindex $recovered_after 3] * 1e3}] [lindex $::env(CORNERS) 0]]
+
+# ---- Hold repair ----------------------------------------------------------------------
+
+# Last before detailed routing, with the same setup floor, so that no later
+# resize shortens a repaired path. Each endpoint class carries the hold
+# uncertainty by which extraction can take it below the sign-off margin.
+apply_setup_floor
+apply_hold_margins
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
-set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
+restore_dont_use
+remove_hold_margins
+remove_setup_floor
 
 global_route -start_incremental
 detailed_placement
@@ -40,7 +71,7 @@ check_placement -verbose
 # ---- Reports ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-unset_clock_uncertainty -hold [concat $ungated_sinks $port_sinks]
+write_endpoint_slacks $reports/grt.endpoints.tsv
 report_checks -path_delay min -to [get_cells -of_objects [get_nets sram_clkbuf_*_net]] -group_path_count 24 -format end > $reports/grt.sram_hold.rpt
 set summary [utilization_report grt]
 timing_report grt

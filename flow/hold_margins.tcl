@@ -11,7 +11,15 @@
 proc ungated_clock_sinks {} {
   set block [ord::get_db_block]
   set gated [dict create]
-  set queue [list [[[$block findInst u_path_gate.u_icg] findITerm GCLK] getNet]]
+  set path_gate [$block findInst u_path_gate.u_icg]
+  if {$path_gate eq "NULL"} {
+    error "hold margins: no data path clock gate u_path_gate.u_icg"
+  }
+  set gated_clock [[$path_gate findITerm GCLK] getNet]
+  if {$gated_clock eq "NULL"} {
+    error "hold margins: the data path clock gate's output GCLK has no net"
+  }
+  set queue [list $gated_clock]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -19,6 +27,9 @@ proc ungated_clock_sinks {} {
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
+        if {$output eq "NULL"} {
+          error "hold margins: clock cell [$inst getName] has no output Y"
+        }
         if {[$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }

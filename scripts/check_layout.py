@@ -7,6 +7,7 @@ import glob
 import json
 import os
 import re
+import shlex
 import shutil
 import signal
 import struct
@@ -18,9 +19,21 @@ import zlib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HELPERS = os.path.join(ROOT, "scripts", "check_layout")
-CHECKS = ["utilisation", "keepout", "pins", "slvt_share", "clock_tree", "ir_map"]
+CHECKS = ["utilisation", "keepout", "pins", "slvt_share", "clock_tree", "port_insertion", "ir_map"]
 CORNERS = ["slow", "fast"]
 CLOCKS = ["clk_dsp", "clk_ring"]
+
+# Port register insertion by corner: the flow's corner name, the tag of its
+# standard cell Liberty and any make setting that the corner needs. The flow
+# defines no typical corner, so its list is the platform's TC list with the
+# macros' typical views, as for the other two.
+PORT_CORNERS = {
+    "SS": ("slow", "_SS_", []),
+    "TT": ("typical", "_TT_", ["TYPICAL_LIB_FILES=$(TC_NLDM_LIB_FILES) $(MACRO_LIBS)"]),
+    "FF": ("fast", "_FF_", []),
+}
+PORT_GROUPS = ["frm", "dac"]
+MACRO_LIBRARIES = ["fakeram7_256x32", "fakeregfile_128x64"]
 
 # Bumps on a 50 um grid from the die's south-west corner, VDD where i + j is
 # even; a bump whose centre lies in the keep-out belongs to the PLL
@@ -125,6 +138,18 @@ def geometry(arguments, report, settings):
 # ---- Clock tree ---------------------------------------------------------------------
 
 
+def orfs_session(arguments, corner, script, stem, environment, settings=()):
+    command = ["make", "--no-print-directory", "-C", os.environ["FLOW_HOME"],
+               f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"WORK_HOME={arguments.out}/orfs",
+               f"BUILD={arguments.out}",
+               f"NUM_CORES={arguments.threads}",
+               "VERILOG_FILES=" + " ".join(sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))),
+               f"DONT_USE_CELLS={DONT_USE}", f"CORNERS={corner}", *settings, "run",
+               f"RUN_SCRIPT={HELPERS}/{script}", f"RUN_LOG_NAME_STEM={stem}"]
+    log = os.path.join(arguments.out, f"{stem}.log")
+    return run(command, log, arguments.timeout, environment), log
+
+
 def clock_tree(arguments, report):
     spef = arguments.spef or ""
     if spef and not os.path.exists(spef):
@@ -137,15 +162,7 @@ def clock_tree(arguments, report):
             os.remove(result)
         environment = dict(os.environ, LAYOUT_CHECK_DATABASE=arguments.database, LAYOUT_CHECK_SPEF=spef,
                            LAYOUT_CHECK_RESULT=result)
-        command = ["make", "--no-print-directory", "-C", os.environ["FLOW_HOME"],
-                   f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"WORK_HOME={arguments.out}/orfs",
-                   f"BUILD={arguments.out}",
-                   f"NUM_CORES={arguments.threads}",
-                   "VERILOG_FILES=" + " ".join(sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))),
-                   f"DONT_USE_CELLS={DONT_USE}", f"CORNERS={corner}", "run",
-                   f"RUN_SCRIPT={HELPERS}/clock_tree.tcl", f"RUN_LOG_NAME_STEM=clock_{corner}"]
-        log = os.path.join(arguments.out, f"clock_{corner}.log")
-        seconds = run(command, log, arguments.timeout, environment)
+        seconds, log = orfs_session(arguments, corner, "clock_tree.tcl", f"clock_{corner}", environment)
         with open(log) as handle:
             text = handle.read()
         if spef and re.search(r"WARNING.*(spef|SPEF)|\.spef line \d+", text):
@@ -241,6 +258,167 @@ def clock_tree(arguments, report):
             report.add(f"clock_tree {corner} {clock}", "FAIL" if problems else "PASS",
                        f"{skew:.1f} ps skew", ", ".join(limits) + " ps", text)
         print(f"      clock tree {corner:<11} {seconds:.0f} s", flush=True)
+
+
+# ---- Port register insertion ------------------------------------------------------------
+
+
+def port_measure(arguments, label):
+    corner, tag, settings = PORT_CORNERS[label]
+    result = os.path.join(arguments.out, f"port_insertion_{corner}.txt")
+    if os.path.exists(result):
+        os.remove(result)
+    environment = dict(os.environ, LAYOUT_CHECK_DATABASE=arguments.database, LAYOUT_CHECK_SPEF=arguments.spef,
+                       LAYOUT_CHECK_RESULT=result)
+    seconds, log = orfs_session(arguments, corner, "port_insertion.tcl", f"port_insertion_{corner}", environment,
+                                settings)
+    with open(log) as handle:
+        text = handle.read()
+    if re.search(r"WARNING.*(spef|SPEF)|\.spef line \d+", text):
+        raise CannotRun(f"the parasitics do not fit the database, see {log}")
+    lines = read_lines(result, ("CORNER", "LIBRARIES", "ANNOTATION", "CLOCK", "UNTIMED", "GROUP"))
+    found = {line[0]: line for line in lines}
+    if any(key not in found for key in ("CORNER", "LIBRARIES", "ANNOTATION", "CLOCK")):
+        raise CannotRun(f"{result} lacks a CORNER, LIBRARIES, ANNOTATION or CLOCK line")
+    if found["CORNER"][1:] != [corner]:
+        raise CannotRun(f"{result} was timed at {' '.join(found['CORNER'][1:])}, not {corner}")
+
+    # Standard cells of this corner only, and both SRAMs
+    libraries = found["LIBRARIES"][1:]
+    cells = [name for name in libraries if name.startswith("asap7sc7p5t")]
+    foreign = [name for name in cells if tag not in name]
+    missing = [name for name in MACRO_LIBRARIES if name not in libraries]
+    if not cells or foreign or missing:
+        raise CannotRun(f"{label} read {len(cells)} standard cell libraries, {len(foreign)} of another corner "
+                        f"{foreign[:2]}, and lacks the SRAM libraries {missing}, see {log}")
+
+    clock = dict(zip(found["CLOCK"][2::2], found["CLOCK"][3::2]))
+    groups = {}
+    for line in lines:
+        if line[0] != "GROUP":
+            continue
+        fields = dict(zip(line[2::2], line[3::2]))
+        groups[line[1]] = {"ports": int(fields["ports"]), "registers": int(fields["registers"]),
+                           "other": int(fields["other_clocks"]), "outside": int(fields["outside_flow"]),
+                           "mean": float(fields["mean"]), "min": float(fields["min"]), "max": float(fields["max"]),
+                           "earliest": fields["earliest"], "latest": fields["latest"],
+                           "untimed": sum(1 for other in lines if other[:2] == ["UNTIMED", line[1]])}
+    if sorted(groups) != sorted(PORT_GROUPS):
+        raise CannotRun(f"{result} holds the groups {sorted(groups)}, not {PORT_GROUPS}")
+    return seconds, {"propagated": clock["propagated"] == "1", "unannotated": int(found["ANNOTATION"][1]),
+                     "groups": groups}
+
+
+def read_port_reference(path):
+    """Reference means by corner and group; every line but comments must read."""
+    if not os.path.exists(path):
+        raise CannotRun(f"the reference {path} does not exist")
+    reference = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                if len(fields) != 6 or fields[0] not in PORT_CORNERS or fields[1] not in PORT_GROUPS:
+                    raise ValueError
+                entry = {"registers": int(fields[2]), "mean": float(fields[3]), "min": float(fields[4]),
+                         "max": float(fields[5])}
+            except ValueError:
+                raise CannotRun(f"{path} line {number} is not understood: {line.strip()[:80]}")
+            if (fields[0], fields[1]) in reference:
+                raise CannotRun(f"{path} line {number} repeats {fields[0]} {fields[1]}")
+            reference[(fields[0], fields[1])] = entry
+    lacking = [f"{label} {group}" for label in PORT_CORNERS for group in PORT_GROUPS
+               if (label, group) not in reference]
+    if lacking:
+        raise CannotRun(f"the reference {path} has no line for {', '.join(lacking)}")
+    return reference
+
+
+def write_port_reference(path, arguments, measured):
+    command = " ".join(["python3", "scripts/check_layout.py"] + [shlex.quote(word) for word in sys.argv[1:]])
+    with open(path, "w") as handle:
+        handle.write(f"# Clock arrival (ps) at the clk_dsp port registers of {arguments.port_insertion_source}\n")
+        handle.write(f"# Generated by {command}; do not edit.\n")
+        handle.write("# corner group registers mean min max\n")
+        for label in PORT_CORNERS:
+            for group in PORT_GROUPS:
+                figures = measured[label]["groups"][group]
+                handle.write(f"{label} {group} {figures['registers']} {figures['mean']:.3f} {figures['min']:.3f} "
+                             f"{figures['max']:.3f}\n")
+
+
+def port_problems(arguments, timing, group):
+    figures = timing["groups"][group]
+    problems = []
+    if not timing["propagated"]:
+        problems.append("clock not propagated")
+    if timing["unannotated"] > arguments.unannotated:
+        problems.append(f"{timing['unannotated']} drivers lack parasitics")
+    if figures["ports"] == 0:
+        problems.append(f"no {group}_* port")
+    if figures["registers"] == 0:
+        problems.append(f"no {group} port register of clk_dsp timed")
+    if figures["untimed"]:
+        problems.append(f"{figures['untimed']} clock pins untimed")
+    if figures["outside"]:
+        problems.append(f"{figures['outside']} registers that the flow does not count as port registers")
+    return problems
+
+
+def port_insertion(arguments, report):
+    if not arguments.spef or not os.path.exists(arguments.spef):
+        raise CannotRun(f"no parasitics ({arguments.spef or 'give --spef'})")
+    if shutil.which("make") is None or not os.path.isdir(os.environ.get("FLOW_HOME", "")):
+        raise CannotRun("make or FLOW_HOME is missing")
+    measured = {}
+    for label in PORT_CORNERS:
+        seconds, measured[label] = port_measure(arguments, label)
+        print(f"      port insertion {label:<7} {seconds:.0f} s", flush=True)
+    path = arguments.port_insertion_reference
+    if arguments.write_port_insertion:
+        path = arguments.write_port_insertion
+        faults = [f"{label} {group}: {'; '.join(problems)}" for label in PORT_CORNERS for group in PORT_GROUPS
+                  for problems in [port_problems(arguments, measured[label], group)] if problems]
+        if faults:
+            raise CannotRun(f"{path} not written, {'; '.join(faults)}")
+        write_port_reference(path, arguments, measured)
+        print(f"      port insertion         reference written to {path}", flush=True)
+    try:
+        reference, unread = read_port_reference(path), None
+    except CannotRun as error:
+        reference, unread = {}, str(error)
+
+    for label in PORT_CORNERS:
+        timing = measured[label]
+        for group in PORT_GROUPS:
+            figures = timing["groups"][group]
+            problems = port_problems(arguments, timing, group)
+            text = (f"{figures['registers']} registers from {figures['ports']} {group}_* ports: "
+                    f"{figures['min']:.1f}/{figures['mean']:.1f}/{figures['max']:.1f} ps (min/mean/max)")
+            if figures["other"]:
+                text += f", {figures['other']} registers of another clock left out"
+            limit = f"reference +/- {arguments.port_insertion_tolerance:g} ps"
+            if unread:
+                problems.append(unread)
+            else:
+                base = reference[(label, group)]
+                difference = figures["mean"] - base["mean"]
+                shown = round(difference, 1) + 0.0
+                limit = f"{base['mean']:.1f} +/- {arguments.port_insertion_tolerance:g} ps"
+                text += (f"; reference {base['min']:.1f}/{base['mean']:.1f}/{base['max']:.1f} ps "
+                         f"({base['registers']} registers), mean {figures['mean']:.1f} against {base['mean']:.1f} "
+                         f"ps, difference {shown:+.1f} ps")
+                if abs(difference) > arguments.port_insertion_tolerance:
+                    problems.append(f"mean {shown:+.1f} ps from the reference, over "
+                                    f"{arguments.port_insertion_tolerance:g} ps")
+            text += (f"; earliest {figures['earliest']}, latest {figures['latest']}; "
+                     f"{PORT_CORNERS[label][0]} corner, reference {path}")
+            if problems:
+                text = "; ".join(problems) + "; " + text
+            report.add(f"port_insertion {label} {group}", "FAIL" if problems else "PASS",
+                       f"{figures['mean']:.1f} ps mean", limit, text)
 
 
 # ---- IR map ---------------------------------------------------------------------------
@@ -488,6 +666,15 @@ def main():
     parser.add_argument("--ir-limit", type=float, default=3.0, help="percent of the supply per rail")
     parser.add_argument("--ir-scale", type=float, default=1.25, help="factor on the workload power")
     parser.add_argument("--supply", type=float, default=0.7, help="V")
+    parser.add_argument("--port-insertion-reference", default=os.path.join(ROOT, "runs", "r20_port_insertion.txt"),
+                        help="mean clock arrival at the port registers by corner and group, as written by "
+                             "--write-port-insertion")
+    parser.add_argument("--port-insertion-tolerance", type=float, default=10.0, help="ps either side of the "
+                                                                                     "reference mean")
+    parser.add_argument("--write-port-insertion", metavar="FILE",
+                        help="write the port register insertion of this database to FILE and compare with it")
+    parser.add_argument("--port-insertion-source", default="the given database",
+                        help="with --write-port-insertion, the release and run of the database (a header line)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="s per openroad session")
     arguments = parser.parse_args()
@@ -495,6 +682,8 @@ def main():
     unknown = [name for name in arguments.checks if name not in CHECKS]
     if unknown:
         parser.error(f"unknown checks {unknown}")
+    if arguments.write_port_insertion and "port_insertion" not in arguments.checks:
+        parser.error("--write-port-insertion needs the port_insertion check")
     arguments.database = os.path.abspath(arguments.database)
     if arguments.spef is None and not arguments.placed:
         arguments.spef = os.path.join(build, "final", "6_final.spef")
@@ -503,6 +692,9 @@ def main():
     arguments.out = os.path.abspath(arguments.out)
     if arguments.power:
         arguments.power = os.path.abspath(arguments.power)
+    arguments.port_insertion_reference = os.path.abspath(arguments.port_insertion_reference)
+    if arguments.write_port_insertion:
+        arguments.write_port_insertion = os.path.abspath(arguments.write_port_insertion)
     os.makedirs(arguments.out, exist_ok=True)
 
     settings = config_settings(os.path.join(ROOT, "flow", "config.mk"))
@@ -528,13 +720,18 @@ def main():
             facts = geometry(arguments, report, settings)
         except (CannotRun, ValueError, KeyError) as error:
             for name in arguments.checks:
-                if name != "clock_tree":
+                if name not in ("clock_tree", "port_insertion"):
                     cannot(name, f"geometry: {error}")
         if "clock_tree" in arguments.checks:
             try:
                 clock_tree(arguments, report)
             except (CannotRun, ValueError, KeyError, IndexError, StopIteration) as error:
                 cannot("clock_tree", error)
+        if "port_insertion" in arguments.checks:
+            try:
+                port_insertion(arguments, report)
+            except (CannotRun, ValueError, KeyError, IndexError, OSError) as error:
+                cannot("port_insertion", error)
         if "ir_map" in arguments.checks and facts is not None:
             try:
                 ir_map(arguments, report, facts)
