@@ -216,13 +216,14 @@ proc connect_source {buffer net} {
 # wire), and each round measures one more net for every pin at once. From
 # the second round on, each pin's model is corrected by the mean error of
 # the nets measured for it, since a fixed model can miss by tens of ps.
-# A sink may carry its own target after its place
+# A sink may carry its own target after its place, and a flag that keeps it
+# off the nets that drive registers
 proc sink_target {sink target} {
   set own [lindex $sink 4]
   return [expr {$own eq "" ? $target : $own}]
 }
 
-proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
+proc hang_sram_clocks {sinks nets target rounds {excluded {}} {leaf_nets {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets [lmap net $nets {
     set driver [$net getFirstOutput]
@@ -245,10 +246,11 @@ proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
 
   set models {}
   foreach sink $sinks {
-    lassign $sink pin buffer pin_x pin_y
+    lassign $sink pin buffer pin_x pin_y own_target internal
     set model [dict create]
     foreach source $sources {
       lassign $source net arrival x y
+      if {$internal ne "" && $internal && [$net getName] in $leaf_nets} continue
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       dict set model $net [expr {$arrival + 25 + 0.3 * $distance}]
     }
@@ -387,8 +389,12 @@ set port_groups [dict create \
   frm [lmap cell [get_fanout -from [get_ports {frm_data[*] frm_valid}] -flat -endpoints_only -only_cells] {sta::sta_to_db_inst $cell}]]
 set port_targets [dict create dac $::env(CTS_DAC_INSERTION) frm $::env(CTS_FRM_INSERTION)]
 
+# Only leaves fed from the free tree move, since a leaf behind a clock gate
+# must stay behind it
+set free_names [lmap net [free_tree_nets] {$net getName}]
 set port_leaves [dict create]
 set leaf_names {}
+set gated_leaves {}
 dict for {group registers} $port_groups {
   set sinks {}
   foreach register $registers {
@@ -397,14 +403,18 @@ dict for {group registers} $port_groups {
       error "cts: the clock of port register [$register getName] comes from no buffer"
     }
     set leaf [$driver getInst]
-    if {[$leaf getName] in $leaf_names} continue
+    if {[$leaf getName] in $leaf_names || [$leaf getName] in $gated_leaves} continue
+    if {[[[$leaf findITerm A] getNet] getName] ni $free_names} {
+      lappend gated_leaves [$leaf getName]
+      continue
+    }
     lappend leaf_names [$leaf getName]
     lappend sinks [list "[$register getName]/CLK" $leaf {*}[$leaf getLocation]]
   }
   dict set port_leaves $group $sinks
 }
 
-set tap_lines {}
+set tap_lines [list "port register leaves behind a clock gate, left in place: [join $gated_leaves {, }]"]
 set all_leaves {}
 dict for {group sinks} $port_leaves {
   set registers [dict get $port_groups $group]
@@ -415,42 +425,98 @@ dict for {group sinks} $port_leaves {
     lappend all_leaves [concat $sink $target]
   }
 }
-# Only nets that feed buffers are candidates, so no leaf gains a level
-set register_drivers {}
+# A port leaf is hung only on a net that feeds buffers, so that it gains no
+# level. The SRAM clock buffers are hung again in the same rounds, for the
+# register mean that the leaves leave, since every buffer hung on a chain
+# net slows the chain for the others.
+set leaf_nets {}
 foreach net [free_tree_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend register_drivers [[$driver getInst] getName]
+      lappend leaf_nets [$net getName]
       break
     }
   }
 }
-foreach entry [hang_sram_clocks $all_leaves [free_tree_nets] 0 $::env(SRAM_CLOCK_ROUNDS) [concat $leaf_names $register_drivers]] {
-  lassign $entry pin net error
-  lappend tap_lines [format "  leaf of %-40s from %-28s %+6.1f ps from the target" $pin $net $error]
+foreach sink $all_leaves {
+  lappend all_sinks [concat $sink 1]
 }
+set register_mean [clock_register_mean]
+set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
+foreach sink $sram_sinks {
+  lappend all_sinks [concat $sink $sram_target 0]
+}
+set sram_lines [list [format "register mean %.1f ps at SS (placement estimate), SRAM target %.1f ps" $register_mean $sram_target]]
+foreach entry [hang_sram_clocks $all_sinks [free_tree_nets] 0 $::env(SRAM_CLOCK_ROUNDS) $leaf_names $leaf_nets] {
+  lassign $entry pin net error
+  if {[string match *macro* $pin]} {
+    lappend sram_lines [format "%-45s from %-28s %+6.1f ps from its target" $pin $net $error]
+  } else {
+    lappend tap_lines [format "  leaf of %-40s from %-28s %+6.1f ps from the target" $pin $net $error]
+  }
+}
+puts [join $sram_lines \n]
+set file [open $reports/cts.sram_clock.rpt w]
+puts $file [join $sram_lines \n]
+close $file
+
+# The leaf buffers' sizes trim each group's mean, one swap at a time, with
+# no register clock slew above the tree's worst. A swap drops the parasitics
+# of the cell's nets, so each trial is estimated again.
+estimate_parasitics -placement
+set slew_ceiling [tcl::mathfunc::max {*}[lmap pin [all_registers -clock clk_dsp -clock_pins] {get_property $pin slew_max}]]
+proc leaf_slew {leaf} {
+  set slews {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend slews [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    }
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+dict for {group sinks} $port_leaves {
+  set registers [dict get $port_groups $group]
+  set target [dict get $port_targets $group]
+  while {1} {
+    set error [expr {[group_arrival $registers] - $target}]
+    set best_error $error
+    set best_swap {}
+    foreach sink $sinks {
+      set leaf [lindex $sink 1]
+      set current [$leaf getMaster]
+      foreach name $::env(CTS_TRIM_BUFFERS) {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq $current} continue
+        # A weaker leaf makes its registers later, a stronger one earlier
+        set weaker [expr {[$master getWidth] < [$current getWidth]}]
+        if {$weaker != ($error < 0)} continue
+        $leaf swapMaster $master
+        estimate_parasitics -placement
+        set trial [expr {[group_arrival $registers] - $target}]
+        if {abs($trial) < abs($best_error) - 0.5 && [leaf_slew $leaf] <= $slew_ceiling} {
+          set best_error $trial
+          set best_swap [list $leaf $master]
+        }
+        $leaf swapMaster $current
+      }
+    }
+    if {![llength $best_swap]} {
+      estimate_parasitics -placement
+      break
+    }
+    lassign $best_swap leaf master
+    $leaf swapMaster $master
+    estimate_parasitics -placement
+    lappend tap_lines [format "  leaf %s as %s: %s mean %+.1f ps from the target" [$leaf getName] [$master getName] $group $best_error]
+  }
+}
+
 foreach group [dict keys $port_groups] {
   lappend tap_lines [format "%s port registers after the hang: %.1f ps, %+.1f ps from the target" $group \
     [group_arrival [dict get $port_groups $group]] \
     [expr {[group_arrival [dict get $port_groups $group]] - [dict get $port_targets $group]}]]
 }
 puts [join $tap_lines \n]
-
-# The port leaves move the register mean a little, so the SRAM clock pins are
-# hung again for the new mean before the buffers left without a load go
-set register_mean [clock_register_mean]
-set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
-set sram_lines [list [format "register mean %.1f ps at SS (placement estimate), SRAM target %.1f ps" $register_mean $sram_target]]
-foreach entry [hang_sram_clocks $sram_sinks [free_tree_nets] $sram_target $::env(SRAM_CLOCK_ROUNDS) $leaf_names] {
-  lassign $entry pin net error
-  lappend sram_lines [format "%-45s from %-28s %+6.1f ps from its target" $pin $net $error]
-}
-puts [join $sram_lines \n]
-set file [open $reports/cts.sram_clock.rpt w]
-puts $file [join $sram_lines \n]
-close $file
 
 # Chain buffers left without a load
 set removed_buffers 0
