@@ -121,8 +121,10 @@ export CTS_CLUSTER_SIZE     = 30
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_DUMMY_LOADS      = 0
 
-# Sizes that may trim the port register leaves' insertion
+# Sizes that may trim the port register leaves' insertion, tried at most
+# this many times a group (each trial is a parasitic estimate of the lane)
 export CTS_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_TRIM_TRIALS  = 8
 
 export HOLD_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
 

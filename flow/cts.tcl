@@ -97,8 +97,13 @@ constraints_with_tree
 # Nets of the free clk_dsp tree, from the port through buffers and inverters,
 # stopping at the clock gate, so that an SRAM clock stays ungated as in the RTL
 proc free_tree_nets {} {
+  return [tree_nets [[[ord::get_db_block] findBTerm clk_dsp] getNet]]
+}
+
+# Nets of a clock tree from its root net through buffers and inverters
+proc tree_nets {root} {
   set free_nets {}
-  set queue [list [[[ord::get_db_block] findBTerm clk_dsp] getNet]]
+  set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     lappend free_nets $net
@@ -216,14 +221,14 @@ proc connect_source {buffer net} {
 # wire), and each round measures one more net for every pin at once. From
 # the second round on, each pin's model is corrected by the mean error of
 # the nets measured for it, since a fixed model can miss by tens of ps.
-# A sink may carry its own target after its place, and a flag that keeps it
-# off the nets that drive registers
+# A sink may carry its own target after its place, and the names of the nets
+# it may hang on
 proc sink_target {sink target} {
   set own [lindex $sink 4]
   return [expr {$own eq "" ? $target : $own}]
 }
 
-proc hang_sram_clocks {sinks nets target rounds {excluded {}} {leaf_nets {}}} {
+proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets [lmap net $nets {
     set driver [$net getFirstOutput]
@@ -239,18 +244,18 @@ proc hang_sram_clocks {sinks nets target rounds {excluded {}} {leaf_nets {}}} {
       set box [[lindex [$net getBTerms] 0] getBBox]
       lappend sources [list $net 0.0 [$box xMin] [$box yMin]]
     } else {
-      set arrival [get_property [sta::find_pin [[$driver getInst] getName]/Y] arrival_max_rise]
+      set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
       lappend sources [list $net $arrival {*}[[$driver getInst] getLocation]]
     }
   }
 
   set models {}
   foreach sink $sinks {
-    lassign $sink pin buffer pin_x pin_y own_target internal
+    lassign $sink pin buffer pin_x pin_y own_target allowed
     set model [dict create]
     foreach source $sources {
       lassign $source net arrival x y
-      if {$internal ne "" && $internal && [$net getName] in $leaf_nets} continue
+      if {[llength $allowed] && [$net getName] ni $allowed} continue
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       dict set model $net [expr {$arrival + 25 + 0.3 * $distance}]
     }
@@ -389,12 +394,31 @@ set port_groups [dict create \
   frm [lmap cell [get_fanout -from [get_ports {frm_data[*] frm_valid}] -flat -endpoints_only -only_cells] {sta::sta_to_db_inst $cell}]]
 set port_targets [dict create dac $::env(CTS_DAC_INSERTION) frm $::env(CTS_FRM_INSERTION)]
 
-# Only leaves fed from the free tree move, since a leaf behind a clock gate
-# must stay behind it
-set free_names [lmap net [free_tree_nets] {$net getName}]
+# A leaf stays in its own tree, the free one or the data path gate's, since
+# a leaf behind a clock gate must stay behind it. It is hung only on a net
+# that feeds buffers, so that it gains no level.
+set free_nets [free_tree_nets]
+set path_nets [tree_nets [[[$block findInst u_path_gate.u_icg] findITerm GCLK] getNet]]
+set domains [dict create free {} path {}]
+foreach {domain nets} [list free $free_nets path $path_nets] {
+  foreach net $nets {
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set drives_registers 1
+        break
+      }
+    }
+    dict lappend domains $domain.all [$net getName]
+    if {!$drives_registers} {
+      dict lappend domains $domain [$net getName]
+    }
+  }
+}
+
 set port_leaves [dict create]
 set leaf_names {}
-set gated_leaves {}
+set other_leaves {}
 dict for {group registers} $port_groups {
   set sinks {}
   foreach register $registers {
@@ -403,51 +427,40 @@ dict for {group registers} $port_groups {
       error "cts: the clock of port register [$register getName] comes from no buffer"
     }
     set leaf [$driver getInst]
-    if {[$leaf getName] in $leaf_names || [$leaf getName] in $gated_leaves} continue
-    if {[[[$leaf findITerm A] getNet] getName] ni $free_names} {
-      lappend gated_leaves [$leaf getName]
+    if {[$leaf getName] in $leaf_names || [$leaf getName] in $other_leaves} continue
+    set input [[[$leaf findITerm A] getNet] getName]
+    set domain [expr {$input in [dict get $domains free.all] ? "free" :
+                      $input in [dict get $domains path.all] ? "path" : ""}]
+    if {$domain eq ""} {
+      lappend other_leaves [$leaf getName]
       continue
     }
     lappend leaf_names [$leaf getName]
-    lappend sinks [list "[$register getName]/CLK" $leaf {*}[$leaf getLocation]]
+    lappend sinks [list "[$register getName]/CLK" $leaf {*}[$leaf getLocation] \
+      [dict get $port_targets $group] [dict get $domains $domain]]
   }
   dict set port_leaves $group $sinks
 }
 
-set tap_lines [list "port register leaves behind a clock gate, left in place: [join $gated_leaves {, }]"]
-set all_leaves {}
+set tap_lines [list "port register leaves behind another clock gate, left in place: [join $other_leaves {, }]"]
+set all_sinks {}
 dict for {group sinks} $port_leaves {
   set registers [dict get $port_groups $group]
-  set target [dict get $port_targets $group]
   lappend tap_lines [format "%s port registers %d on %d leaf buffers: %.1f ps before, target %.1f ps" \
-    $group [llength $registers] [llength $sinks] [group_arrival $registers] $target]
-  foreach sink $sinks {
-    lappend all_leaves [concat $sink $target]
-  }
+    $group [llength $registers] [llength $sinks] [group_arrival $registers] [dict get $port_targets $group]]
+  lappend all_sinks {*}$sinks
 }
-# A port leaf is hung only on a net that feeds buffers, so that it gains no
-# level. The SRAM clock buffers are hung again in the same rounds, for the
-# register mean that the leaves leave, since every buffer hung on a chain
-# net slows the chain for the others.
-set leaf_nets {}
-foreach net [free_tree_nets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend leaf_nets [$net getName]
-      break
-    }
-  }
-}
-foreach sink $all_leaves {
-  lappend all_sinks [concat $sink 1]
-}
+
+# The SRAM clock buffers are hung again in the same rounds, for the register
+# mean that the leaves leave, since every buffer hung on a chain net slows
+# the chain for the others. They stay on the free tree, as in the RTL.
 set register_mean [clock_register_mean]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
 foreach sink $sram_sinks {
-  lappend all_sinks [concat $sink $sram_target 0]
+  lappend all_sinks [concat $sink $sram_target [list [dict get $domains free.all]]]
 }
 set sram_lines [list [format "register mean %.1f ps at SS (placement estimate), SRAM target %.1f ps" $register_mean $sram_target]]
-foreach entry [hang_sram_clocks $all_sinks [free_tree_nets] 0 $::env(SRAM_CLOCK_ROUNDS) $leaf_names $leaf_nets] {
+foreach entry [hang_sram_clocks $all_sinks [concat $free_nets $path_nets] 0 $::env(SRAM_CLOCK_ROUNDS) $leaf_names] {
   lassign $entry pin net error
   if {[string match *macro* $pin]} {
     lappend sram_lines [format "%-45s from %-28s %+6.1f ps from its target" $pin $net $error]
@@ -477,11 +490,13 @@ proc leaf_slew {leaf} {
 dict for {group sinks} $port_leaves {
   set registers [dict get $port_groups $group]
   set target [dict get $port_targets $group]
-  while {1} {
+  set trials 0
+  while {$trials < $::env(CTS_TRIM_TRIALS)} {
     set error [expr {[group_arrival $registers] - $target}]
     set best_error $error
     set best_swap {}
     foreach sink $sinks {
+      if {[llength $best_swap] || $trials >= $::env(CTS_TRIM_TRIALS)} break
       set leaf [lindex $sink 1]
       set current [$leaf getMaster]
       foreach name $::env(CTS_TRIM_BUFFERS) {
@@ -492,6 +507,7 @@ dict for {group sinks} $port_leaves {
         if {$weaker != ($error < 0)} continue
         $leaf swapMaster $master
         estimate_parasitics -placement
+        incr trials
         set trial [expr {[group_arrival $registers] - $target}]
         if {abs($trial) < abs($best_error) - 0.5 && [leaf_slew $leaf] <= $slew_ceiling} {
           set best_error $trial
