@@ -665,8 +665,10 @@ The runs that cover them are recorded in ``runs/``.
        "NULL"`` when the path gate's output has no net, not with a
        message of its own.
      - Minor
-     - Recorded; the flow is frozen at release 1.3.
-     - R17 record, section 4 (the guard seen to fail)
+     - Fixed for release 1.5: the script stops with its own message when
+       the data path clock gate is missing or its output has no net.
+     - R17 record, section 4 (the Tcl error); R21 record, section 4 (the
+       message, on R17's tree database with the gate's output taken off)
    * - RV-8
      - The sign-off reads input-port hold about 3 ps worse than the flow's
        own extracted timing (R17: +11.5 ps at ``scan_in[5]`` against
@@ -674,8 +676,16 @@ The runs that cover them are recorded in ``runs/``.
        ``at_mean_arrival`` picks another reference register there. The
        cause is not shown.
      - Minor
-     - Recorded; the 6 ps hold margin covers it.
-     - R17 record, sections 2 and 3
+     - Traced for release 1.5. The input delays count from the register
+       nearest the mean arrival, chosen in each session over the corners
+       loaded: the flow loads SS and FF together, the sign-off one corner
+       a session, so the two pick different reference registers, and the
+       input ports' hold moves by the difference of their arrivals. The
+       port class's hold margin is measured against the sign-off.
+     - R17 record, sections 2 and 3; R21 record, section 4 (R17's final
+       database: u_farrow.g_lane[0].first[1] with both corners,
+       u_polar.g_lane[0].u_lane.g_iteration[11].y_shifted[11] at FF
+       alone, and scan_in[5] at +11.94 and +11.64 ps)
 
 8 Phase drive inversion ECO
 ===========================

@@ -1276,6 +1276,21 @@ inside a block 4 to 6 ps worse than the block's own sign-off (different
 clock-pin drive and loads, and a SPEF read per copy). The integration trial
 times the eight copies flat to show the margin covers it.
 
+The flow repairs timing on estimates, which differ from the extracted
+timing by endpoint class: the registers after the ``clk_dsp`` input ports,
+the other ungated ``clk_dsp`` sinks, the registers of each unit behind the
+data path clock gate, and ``clk_ring``. From release 1.5 on, setup repair,
+power recovery and hold repair all run at global route, in that order, to
+one setup floor: the setup target of +18 ps plus the class's guard band,
+the worst amount by which global route read an endpoint's setup better than
+the routed and extracted lane did. Hold repair, the last of them, keeps
+every path above that floor and repairs each endpoint to the 6 ps margin
+plus its class's hold margin, the worst amount by which global route read
+hold better than extraction in that class. Both come from a routed trial of
+the same tree and are listed with the settings of the flow. No resize
+follows the hold repair, and the routed lane passes the timing ECO
+unchanged only with extracted hold of 6 ps or more.
+
 11.2 Port windows
 -----------------
 

@@ -145,23 +145,27 @@ export CTS_PORT_SKEW_OFFSET = 14
 
 # ---- Routing ------------------------------------------------------------------
 
-# Setup margin (ps) of the repair on global-route parasitics. Extraction of
-# R07 read 38 ps worse than its global route, and the wire estimate accounts
-# for little of it (scripts/rc_correlation.tcl), so the rest is kept as margin.
-export GRT_SETUP_MARGIN = 20
-
-# Power recovery at global route downsizes cells on this share (%) of the
-# endpoints with slack, down to the setup target (ps) plus each endpoint
-# class's guard band (ps), the worst gap between global-route and sign-off
-# setup slack in the class on a routed trial
+# Setup repair, power recovery and hold repair at global route keep every
+# endpoint at the setup target (ps) plus its class's guard band (ps), the
+# worst gap between global-route and sign-off setup slack in the class on a
+# routed trial. Power recovery downsizes cells on this share (%) of the
+# endpoints with slack.
 export POWER_RECOVERY_PERCENT = 100
 export SETUP_TARGET           = 18
 export SETUP_GUARD_BANDS      = default 10
 
-# Hold uncertainty (ps) added to the constraints' 8 ps at each endpoint
-# class's sinks during the hold repair at global route, which repairs to the
-# sign-off margin (HOLD_SIGNOFF_MARGIN) on top
-export HOLD_CLASS_MARGINS = default 8 ungated 24 port 18
+# The guard bands stay provisional: trial R21 read FIR and ungated gaps of 39
+# and 30 ps, on paths that the incremental route had detoured and that the
+# full route after the hold repair no longer detours, and the next routed
+# trial measures them again. Its hold gaps (scripts/class_margins.py) are
+# the hold uncertainty (ps) added to the constraints' 8 ps at each class's
+# sinks during the hold repair, which repairs to the sign-off margin
+# (HOLD_SIGNOFF_MARGIN) on top.
+export HOLD_CLASS_MARGINS = default 14 gated_delay 14 gated_fir 9 gated_polar 12 gated_unwrap 7 \
+                           ring 24 ungated 27 port 47
+
+# Slew and load margin (%) of the repair after the power recovery
+export GRT_SLEW_MARGIN = 20
 
 # ---- Timing ECO -------------------------------------------------------------------
 

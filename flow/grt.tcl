@@ -19,20 +19,22 @@ timing_report grt_before_repair
 
 # ---- Setup repair -----------------------------------------------------------------
 
+# Setup, power recovery and hold are repaired to one floor: the setup target
+# plus each endpoint class's guard band, the worst gap between the
+# global-route and the sign-off setup slack of the class. The floor goes in
+# as setup uncertainty, so the resizer sees it as zero slack, and hold
+# repair keeps every path above it.
+source $::env(PROJECT_ROOT)/flow/endpoint_slacks.tcl
+source $::env(PROJECT_ROOT)/flow/class_margins.tcl
 repair_design
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
+apply_setup_floor
+repair_timing -setup -setup_margin 0 -skip_last_gasp
 
 # ---- Power recovery -------------------------------------------------------------------
 
-# Cells on paths with slack to spare are downsized, down to a floor of the
-# setup target plus each endpoint class's guard band, the worst gap between
-# the global-route and the sign-off setup slack of the class. The floor goes
-# in as setup uncertainty, so the resizer sees it as zero slack. The SLVT
-# cells keep their size, and no cell changes its threshold voltage: each
-# threshold's cells are resized among their own kind.
-source $::env(PROJECT_ROOT)/flow/endpoint_slacks.tcl
-source $::env(PROJECT_ROOT)/flow/class_margins.tcl
-apply_setup_floor
+# Cells on paths with slack to spare are downsized, down to the floor. The
+# SLVT cells keep their size, and no cell changes its threshold voltage:
+# each threshold's cells are resized among their own kind.
 set recovered_before [sta::design_power [sta::find_scene [lindex $::env(CORNERS) 0]]]
 set_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]
 foreach kept {R L} {
@@ -45,8 +47,11 @@ foreach kept {R L} {
   restore_dont_use
 }
 unset_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]
-remove_setup_floor
 set recovered_after [sta::design_power [sta::find_scene [lindex $::env(CORNERS) 0]]]
+
+# A downsized driver's slew grew past its limit once routed (R21: 78 nets),
+# so slew and load are repaired again with a margin
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 puts [format "Power recovery: %.3f mW to %.3f mW at the %s corner (placement activity)" \
   [expr {[lindex $recovered_before 3] * 1e3}] [expr {[lindex $recovered_after 3] * 1e3}] [lindex $::env(CORNERS) 0]]
 
@@ -55,7 +60,6 @@ puts [format "Power recovery: %.3f mW to %.3f mW at the %s corner (placement act
 # Last before detailed routing, with the same setup floor, so that no later
 # resize shortens a repaired path. Each endpoint class carries the hold
 # uncertainty by which extraction can take it below the sign-off margin.
-apply_setup_floor
 apply_hold_margins
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
@@ -63,10 +67,12 @@ restore_dont_use
 remove_hold_margins
 remove_setup_floor
 
-global_route -start_incremental
+# The hold buffers are legalized and the lane is routed again in full: the
+# incremental route left detours that the detailed router followed (R21:
+# -12.4 ps of setup at global route against +20.0 ps routed afresh)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt.congestion_repair.rpt
 check_placement -verbose
+global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/grt.congestion_repair.rpt
 
 # ---- Reports ----------------------------------------------------------------------
 

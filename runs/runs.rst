@@ -280,3 +280,15 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        routing and drc passed
      - 13,445 (sign-off)
      - r20_release.rst
+   * - R21
+     - f931e0a (first start, stopped), 5c0625b (second start); tree
+       trials on the folded RTL's placement
+     - release 1.5 preparation: power by cell class of R20, tree trials
+       at the tree stage, routed and extracted trial of the new tree
+     - -23.2 (extracted, before the timing ECO)
+     - -25.2
+     - -7.5
+     - 0
+     - 0 router violations
+     - 13,360 (global route)
+     - r21_power_trial.rst

@@ -5,9 +5,11 @@
 """Reads the endpoint slacks that the flow writes at global route and after
 extraction of the same netlist, and gives for each endpoint class the worst
 amount by which global route read setup and hold better than extraction.
-Those are the setup guard bands and the hold margins of the flow's settings.
-Fails on a missing or unreadable file, a line it can't read, and on endpoint
-sets that differ."""
+Only endpoints near their limit count, that is those with a setup or hold
+slack under a bound at either stage, since a gap elsewhere can't take an
+endpoint below its margin. Those worst gaps are the setup guard bands and
+the hold margins of the flow's settings. Fails on a missing or unreadable
+file, a line it can't read, and on endpoint sets that differ."""
 
 import argparse
 import math
@@ -65,7 +67,9 @@ def main():
     parser.add_argument("--hold-margin", type=float, default=6.0,
                         help="sign-off hold margin (ps) that the hold margins protect")
     parser.add_argument("--near", type=float, default=60.0,
-                        help="extracted setup slack (ps) under which an endpoint counts as near")
+                        help="setup slack (ps) at either stage under which an endpoint counts")
+    parser.add_argument("--near-hold", type=float, default=50.0,
+                        help="hold slack (ps) at either stage under which an endpoint counts")
     args = parser.parse_args()
 
     grt = read_slacks(args.grt)
@@ -79,35 +83,34 @@ def main():
         other_kind, other_setup, other_hold = extracted[name]
         if other_kind != kind:
             fail(f"{name} is {kind} at global route and {other_kind} after extraction")
-        entry = classes.setdefault(kind, {"count": 0, "setup": [], "near": [], "hold": [],
+        entry = classes.setdefault(kind, {"count": 0, "setup": [], "hold": [],
                                           "worst_setup": math.inf, "worst_hold": math.inf})
         entry["count"] += 1
         if setup is not None and other_setup is not None:
-            entry["setup"].append(setup - other_setup)
-            if other_setup < args.near:
-                entry["near"].append(setup - other_setup)
+            if min(setup, other_setup) < args.near:
+                entry["setup"].append(setup - other_setup)
             entry["worst_setup"] = min(entry["worst_setup"], other_setup)
         if hold is not None and other_hold is not None:
-            entry["hold"].append(hold - other_hold)
+            if min(hold, other_hold) < args.near_hold:
+                entry["hold"].append(hold - other_hold)
             entry["worst_hold"] = min(entry["worst_hold"], other_hold)
 
-    print(f"{'class':<14} {'endpoints':>9}  {'setup: worst gap':>16} {'99%':>6} {'near':>6} "
-          f"{'worst':>7}  {'hold: worst gap':>15} {'99%':>6} {'worst':>7}")
+    print(f"{'class':<14} {'endpoints':>9}  {'setup: near':>11} {'worst gap':>9} {'worst':>7}  "
+          f"{'hold: near':>10} {'worst gap':>9} {'worst':>7}")
     bands = []
     margins = []
     for kind in sorted(classes):
         entry = classes[kind]
-        if not entry["setup"] or not entry["hold"]:
-            fail(f"class {kind} has no endpoint with both setup and hold slack")
-        setup_gap = max(entry["setup"])
-        near_gap = max(entry["near"]) if entry["near"] else math.nan
-        hold_gap = max(entry["hold"])
-        print(f"{kind:<14} {entry['count']:>9}  {setup_gap:>16.1f} {percentile(entry['setup'], 0.99):>6.1f} "
-              f"{near_gap:>6.1f} {entry['worst_setup']:>7.1f}  {hold_gap:>15.1f} "
-              f"{percentile(entry['hold'], 0.99):>6.1f} {entry['worst_hold']:>7.1f}")
-        bands.append(f"{kind} {max(0.0, math.ceil(setup_gap)):g}")
-        margins.append(f"{kind} {max(0.0, math.ceil(hold_gap)):g}")
-    print("gaps are global route less extraction (ps); positive means global route read the endpoint better")
+        setup_gap = max(entry["setup"]) if entry["setup"] else math.nan
+        hold_gap = max(entry["hold"]) if entry["hold"] else math.nan
+        print(f"{kind:<14} {entry['count']:>9}  {len(entry['setup']):>11} {setup_gap:>9.1f} "
+              f"{entry['worst_setup']:>7.1f}  {len(entry['hold']):>10} {hold_gap:>9.1f} {entry['worst_hold']:>7.1f}")
+        if entry["setup"]:
+            bands.append(f"{kind} {max(0.0, math.ceil(setup_gap)):g}")
+        if entry["hold"]:
+            margins.append(f"{kind} {max(0.0, math.ceil(hold_gap)):g}")
+    print(f"gaps are global route less extraction (ps) over endpoints with setup under {args.near:g} ps or hold "
+          f"under {args.near_hold:g} ps at either stage; positive means global route read the endpoint better")
     print(f"setup guard bands (worst gap): {' '.join(bands)}")
     print(f"hold margins (worst gap, protecting {args.hold_margin:g} ps): {' '.join(margins)}")
     return 0

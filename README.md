@@ -17,11 +17,26 @@ grey, the keep-out outlined at the north-east.
 
 The tree is on its way to release 1.5 (specification, section 15), a full spin of the lane with the
 phase drive inversion in the RTL, to recover the power and area that the hold margins of releases
-1.3 and 1.4 spent. The RTL, bench, model, case generator and cases now hold the OUTPUT_CONTROL
-register as release 1.4's patched copy had them, and `make signoff` builds and signs off `dpc_lane`
-from `rtl/` alone. No release 1.5 run has been made yet, so the figures below are release 1.4's and
-1.3's. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
-`cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
+1.3 and 1.4 spent. The RTL, bench, model, case generator and cases hold the OUTPUT_CONTROL register
+as release 1.4's patched copy had them, and `make signoff` builds and signs off `dpc_lane` from
+`rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
+`cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet. No
+release 1.5 run has been made yet, so the figures below are release 1.4's and 1.3's.
+
+Run R21 (`runs/r21_power_trial.rst`) broke release 1.4's power down by cell class, chose a new clock
+tree and took it through a routed trial:
+
+- the tree draws 14.9 of release 1.4's 105.9 mW, 2.2 mW of it in 1,035 dummy loads; built with 30
+  sinks a leaf buffer, BUFx12 for the trunk and no dummy loads, it has 587 cells (111.9 um2) against
+  2,541 (465.7 um2) and half the power at the tree stage, for the same worst clock slew;
+- the port registers' leaves are hung so that the mean insertion at the `frm_*` and `dac_*` registers
+  stays at release 1.4's (the layout check's new `port_insertion` item, against `runs/r20_port_insertion.txt`);
+- setup repair, power recovery and hold repair now run at global route in that order, to one setup
+  floor, with hold margins by endpoint class measured on the trial (`scripts/class_margins.py`);
+- the trial's extracted lane missed setup (-23.2 ps) on a path that the incremental route after the
+  hold repair had detoured, and slew on nets whose drivers the power recovery had downsized; both
+  causes are fixed in the flow, and the setup guard bands stay provisional until a routed trial of
+  the corrected flow measures them again, ahead of the release run.
 
 Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
 clean checkout with `build/` empty:
@@ -149,8 +164,10 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 |---|---|
 | `make ci` | the test command: side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` on 6 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
+| `make bench-cases` | copies `tests/cases` to `build/phase_invert/src/tests/cases`, where the locked testbench reads them (design review, RV-12); `make ci` and `make signoff` run it first |
+| `python3 scripts/class_margins.py` | setup guard bands and hold margins by endpoint class, from the endpoint slacks that the global route and ECO stages write |
 | `make signoff` | the whole flow to GDS and `scripts/signoff.sh dpc_lane`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; then `signoff run --release`, the hand-off views with their pins and size compared with release 1.4's abstract (`make pins-match`, against `runs/r20_abstract_pins.txt`), the integration trial and the flat timing of eight copies; it runs outside CI |
-| `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, and the IR map at 1.25 times the workload power on the final database |
+| `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, the mean insertion at the `frm_*` and `dac_*` port registers at SS, TT and FF against release 1.4's, and the IR map at 1.25 times the workload power on the final database |
 | `make views`, `make integration-trial` | the hand-off views from the final database (LEF, Liberty at SS and FF, netlists, SPEF, SDC, database, GDS) into `build/dpc_lane/views`, and eight lanes from those views in a generated top with pin edges, rails and ring hops checked |
 | `make integration-flat` | eight copies of the final netlist, each with the final SPEF, timed flat in sta one corner a session (SS setup, FF hold); it fails on negative slack inside a copy, on a ring hop or at a port; `FLAT_LANES=1` times one copy |
 | `python3 scripts/power_map.py` | power by unit, density and switched capacitance map from the sign-off's power analysis |
