@@ -800,7 +800,8 @@ below. The ECO's runs are recorded in ``runs/``.
 
 The plan of release 1.5 (specification, section 15) was reviewed before the
 work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
-RV-11, and the first CI run of the folded lane gave RV-12. The runs that cover them are recorded in ``runs/``; a finding whose
+RV-11, the first CI run of the folded lane gave RV-12, and trial R21 gave
+RV-13 and RV-14. The runs that cover them are recorded in ``runs/``; a finding whose
 covering run has not been made says so.
 
 .. list-table::
@@ -898,3 +899,20 @@ covering run has not been made says so.
        changed to ``tests/cases`` after the release.
      - CI on a clean clone of the fold (4071142) failed the bench; with the
        copy it passes
+   * - RV-13
+     - The power recovery judges slew on the estimate: in trial R21 it
+       made ``place3699``, a BUFx10 driving 118 loads, a BUFx2, which was
+       over the slew limit once routed, among 3,088 pins over the limit.
+     - Moderate
+     - Slew and load are repaired again with a 20% margin after the
+       recovery, before the hold repair.
+     - R21 record, section 3.2; the next routed trial
+   * - RV-14
+     - The new tree's larger clusters and its leaves hung on chain nets
+       make the estimate read clock arrivals unevenly (6.6 to 19.4 ps
+       late by unit at FF, 3.6 ps spread between registers), so the hold
+       margins by class grow and the hold repair adds 6,165 buffers.
+     - Serious
+     - Open: each register's measured clock error is to replace the
+       class's worst gap, judged at global route before a routed trial.
+     - R21 record, sections 3.3 and 5

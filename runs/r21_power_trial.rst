@@ -323,6 +323,14 @@ margin after the recovery. The worst hold path runs from ``u_unwrap.phase_code[2
 ``u_output.dac_phase[23]``, with the DAC register clocked 80 ps after the
 unwrap register at FF. Global route read it at +7.5 ps.
 
+The routed database of the second start is drawn below by unit, with its
+586 clock buffers (leaf, trunk, balance chain and SRAM clock buffers) in
+cyan: the balance chain runs as rows of BUFx12 through the FIR and the
+control strip, and each leaf buffer serves up to 30 registers
+(``scripts/layout_picture.py --highlight``).
+
+.. image:: r21_trial_route.png
+
 ``scripts/class_margins.py`` compared each endpoint's slacks at global
 route and after extraction. Only endpoints with setup under 60 ps or hold
 under 50 ps at either stage count. Gaps are global route less extraction,
@@ -408,3 +416,83 @@ provisional 10 ps until a routed trial of the corrected flow measures them.
 
 The timing ECO then repaired the extracted lane (152 buffers for slew, 97
 hold buffers, 2,596 nets touched), which release 1.5 must not need.
+
+3.3 The corrected global route on the final tree
+------------------------------------------------
+
+The tree stage of 8708096 (tree trial K's code, framer leaves hung within
+the gated tree) and the global route stage of 5c93a84's flow (setup
+repaired to the floor, slew and load repaired again after the recovery,
+the trial's hold margins with 46 ps for the port class, the lane routed
+again in full after the legalization) were run on the same placement, 7
+threads each, to judge the hold margins before any further routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Second start (3.2)
+     - Corrected flow
+   * - tree stage time
+     - 1,026 s
+     - 633 s
+   * - ``frm_*`` and ``dac_*`` registers at the tree stage (SS, estimate)
+     - 496.9 and 494.0 ps
+     - 509.6 and 494.0 ps (targets 508.5 and 494.5)
+   * - global route stage time
+     - 2,132 s
+     - 2,983 s
+   * - hold endpoints to repair
+     - 2,132 (release 1.3's margins)
+     - 3,990 (the trial's margins)
+   * - hold buffers in the database (cells named ``hold``)
+     - 4,220 (307.6 um2)
+     - 6,165 (449.4 um2)
+   * - cell area at the end of global route
+     - 13,360.4 um2
+     - 13,565.2 um2
+   * - setup at the end of global route
+     - -12.4 ps (incremental route)
+     - -2.3 ps (full route)
+
+The detour is gone: the FIR paths read +2.2 to +13.8 ps, and the worst
+path is the ``clk_ring`` request into ``u_handshake.result_fetch_value[5]``
+under its 941 ps maximum delay, the same endpoint whose setup gap was 29
+ps in the trial. The hold margins measured on the trial, however, raise
+the hold buffers to three times the target of 2,000, and the cell area at
+global route to 13,565 um2. Detailed routing was therefore not started.
+
+The margins are large because the estimate reads the new tree's clock
+arrivals unevenly. On the trial's routed database, the placement estimate
+of each register's clock arrival at FF was compared with the extracted
+one: the estimate is 17.5 ps late on average, with a spread of 3.6 ps
+between registers, and its mean by unit ranges from 6.6 ps (the DAC
+registers, whose leaves hang on chain nets far away) to 19.4 ps (polar).
+Estimating the clock wires on M3, M4, M6 or M7 instead of M5 gives a
+spread of 4.1 to 5.5 ps and unit means 11.6 to 26.5 ps apart, so no single
+wire setting removes it. A hold path between units inherits the
+difference, which is what the class margins cover.
+
+5 Open
+======
+
+- The hold buffer target (2,000) and the cell area target (13,250 um2) are
+  not met at global route with the trial's margins: 6,165 hold buffers and
+  13,565 um2. The next step is to apply each register's measured clock
+  error, which the deterministic flow reproduces on the same placement and
+  tree, in place of a class's worst gap, and to judge that at global route
+  before a routed trial of the corrected flow.
+- The setup guard bands are provisional (10 ps) until that routed trial
+  measures them again without the detours.
+- The power recovery resized about 500 cells for 0.1% of area and no
+  power at SS with the tool's default activity, and it downsized at least
+  one driver of 118 loads past its slew limit once routed. Its effect on
+  the sign-off's workload power was not measured.
+- The trial's timing ECO (152 buffers for slew, 97 hold buffers, 2,596
+  nets touched) was stopped in its detailed route, so the trial has no
+  sign-off, no power by class after the change and no layout check, and
+  its port insertion was measured only on the estimate.
+- The first start's database had one leaf of the gated tree moved onto the
+  free tree; that start was stopped before detailed routing and none of its
+  figures is used.

@@ -36,7 +36,14 @@ tree and took it through a routed trial:
 - the trial's extracted lane missed setup (-23.2 ps) on a path that the incremental route after the
   hold repair had detoured, and slew on nets whose drivers the power recovery had downsized; both
   causes are fixed in the flow, and the setup guard bands stay provisional until a routed trial of
-  the corrected flow measures them again, ahead of the release run.
+  the corrected flow measures them again;
+- with the hold margins that the trial measured by class, the corrected global route inserts 6,165
+  hold buffers (target: at most 2,000) and ends at 13,565 um2 of cell area and -2.3 ps of setup, so
+  detailed routing was not started. The estimate reads the new tree's clock arrivals 6.6 to 19.4 ps
+  late depending on the unit, and that spread sets the margins (R21 record, sections 3.3 and 5).
+
+Release 1.5's power, area, hold buffer and insertion targets are therefore open, and no release run
+has been started.
 
 Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
 clean checkout with `build/` empty:
