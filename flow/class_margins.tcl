@@ -74,11 +74,36 @@ proc apply_hold_margins {} {
   set ::hold_pins [class_clock_pins]
   set base [constraint_uncertainty hold]
   set lines {}
+  set by_cell [dict create]
   dict for {class pins} $::hold_pins {
     set value [expr {$base + [class_value $::env(HOLD_CLASS_MARGINS) $class]}]
     set_clock_uncertainty -hold $value $pins
     lappend lines [format "%-14s %6d sinks, hold uncertainty %5.1f ps" $class [llength $pins] $value]
+    foreach pin $pins {
+      dict set by_cell [get_full_name [get_cells -of_objects $pin]] $pin
+    }
   }
+
+  # Registers whose own measured gap exceeds their class's margin
+  set file [open $::env(HOLD_REGISTER_MARGINS)]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "class margins: unreadable line in $::env(HOLD_REGISTER_MARGINS): $line"
+    }
+    lassign $line cell margin
+    if {![dict exists $by_cell $cell]} {
+      error "class margins: $cell of $::env(HOLD_REGISTER_MARGINS) is no clocked sink of this lane"
+    }
+    set_clock_uncertainty -hold [expr {$base + $margin}] [dict get $by_cell $cell]
+    incr count
+  }
+  close $file
+  if {!$count} {
+    error "class margins: $::env(HOLD_REGISTER_MARGINS) names no register"
+  }
+  lappend lines "$count registers with margins of their own"
   puts "Hold margins {$::env(HOLD_CLASS_MARGINS)}\n[join $lines \n]"
 }
 

@@ -157,12 +157,17 @@ export SETUP_GUARD_BANDS      = default 10
 # The guard bands stay provisional: trial R21 read FIR and ungated gaps of 39
 # and 30 ps, on paths that the incremental route had detoured and that the
 # full route after the hold repair no longer detours, and the next routed
-# trial measures them again. Its hold gaps (scripts/class_margins.py) are
-# the hold uncertainty (ps) added to the constraints' 8 ps at each class's
-# sinks during the hold repair, which repairs to the sign-off margin
-# (HOLD_SIGNOFF_MARGIN) on top.
-export HOLD_CLASS_MARGINS = default 14 gated_delay 14 gated_fir 9 gated_polar 12 gated_unwrap 7 \
-                           ring 24 ungated 27 port 47
+# trial measures them again.
+#
+# Hold uncertainty (ps) added to the constraints' 8 ps during the hold repair,
+# which repairs to the sign-off margin (HOLD_SIGNOFF_MARGIN) on top: each
+# class's 90th percentile of the gap between global-route and extracted hold
+# slack in trial R21, plus 2 ps, and for the registers above it their own
+# worst gap plus 2 ps (scripts/class_margins.py). The class's worst gap on
+# every sink gave 6,165 hold buffers.
+export HOLD_CLASS_MARGINS    = default 5 gated_delay 5 gated_fir 4 gated_polar 6 gated_unwrap 5 \
+                              ring 7 ungated 17 port 14
+export HOLD_REGISTER_MARGINS = $(PROJECT_ROOT)/flow/hold_register_margins.txt
 
 # Slew and load margin (%) of the repair after the power recovery
 export GRT_SLEW_MARGIN = 20

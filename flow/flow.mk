@@ -65,7 +65,7 @@ $(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.t
 $(STAMPS)/cts.hash: $(BUILD)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/port_registers.tcl flow/tree_report.tcl FORCE
 	$(call stamp,cts,Design|Floorplan|Placement|Clock tree,$(THREADS))
 
-$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl flow/hold_margins.tcl flow/class_margins.tcl flow/endpoint_slacks.tcl FORCE
+$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl flow/hold_margins.tcl flow/class_margins.tcl flow/endpoint_slacks.tcl flow/hold_register_margins.txt FORCE
 	$(call stamp,grt,Design|Floorplan|Placement|Clock tree|Routing,$(THREADS))
 
 $(STAMPS)/route.hash: $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl flow/router_markers.tcl FORCE
