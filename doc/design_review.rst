@@ -913,6 +913,7 @@ covering run has not been made says so.
        late by unit at FF, 3.6 ps spread between registers), so the hold
        margins by class grow and the hold repair adds 6,165 buffers.
      - Serious
-     - Open: each register's measured clock error is to replace the
-       class's worst gap, judged at global route before a routed trial.
-     - R21 record, sections 3.3 and 5
+     - Partly fixed: each class carries its 90th percentile gap and the
+       registers above it their own gap, which halves the hold buffers
+       (3,135 at global route); still above the target of 2,000.
+     - R21 record, sections 3.3, 3.4 and 5

@@ -477,12 +477,14 @@ difference, which is what the class margins cover.
 5 Open
 ======
 
-- The hold buffer target (2,000) and the cell area target (13,250 um2) are
-  not met at global route with the trial's margins: 6,165 hold buffers and
-  13,565 um2. The next step is to apply each register's measured clock
-  error, which the deterministic flow reproduces on the same placement and
-  tree, in place of a class's worst gap, and to judge that at global route
-  before a routed trial of the corrected flow.
+- The hold buffer target (2,000) is not met at global route: 6,165 hold
+  buffers with the class margins, 3,135 with the margins by register
+  (section 3.4). Cell area at global route is 13,344 um2 with the latter,
+  against a final target of 13,250 um2.
+- Setup at the end of global route falls 20 to 30 ps under the floor after
+  the hold repair, its legalization and the full route (-10.2 ps on the
+  ``clk_ring`` requests, +2.1 ps in ``clk_dsp``). The cause is not yet
+  read path by path.
 - The setup guard bands are provisional (10 ps) until that routed trial
   measures them again without the detours.
 - The power recovery resized about 500 cells for 0.1% of area and no
@@ -496,3 +498,46 @@ difference, which is what the class margins cover.
 - The first start's database had one leaf of the gated tree moved onto the
   free tree; that start was stopped before detailed routing and none of its
   figures is used.
+
+3.4 Hold margins by register
+----------------------------
+
+Most endpoints' hold gaps in the trial are small: the 90th percentile of the
+counted endpoints is 2.5 ps in the delay line, 2.0 ps in the FIR, 3.0 ps in
+polar and 2.6 ps in unwrap, against worst gaps of 6.5 to 13.9 ps. Each
+class now carries its 90th percentile plus 2 ps, and the 832 registers
+above it their own worst gap plus 2 ps (``flow/hold_register_margins.txt``,
+7a772f8). The global route stage of that commit was run on the same tree
+database as section 3.3 (8 threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Margins by class (3.3)
+     - Margins by register
+   * - hold endpoints to repair
+     - 3,990
+     - 1,609
+   * - hold buffers in the database
+     - 6,165 (449.4 um2)
+     - 3,135 (228.5 um2)
+   * - cell area at the end of global route
+     - 13,565.2 um2
+     - 13,344.3 um2
+   * - setup at the end of global route
+     - -2.3 ps
+     - -10.2 ps (``clk_ring`` requests), +2.1 ps in ``clk_dsp``
+   * - stage time
+     - 2,983 s
+     - 1,890 s
+
+The register margins halve the hold buffers, below release 1.4's 4,043,
+but not to the target of 2,000, and setup at the end of global route has
+fallen well under the floor that the repairs held: the hold repair with its
+legalization and the full route take 20 to 30 ps from paths that the setup
+repair had brought to 28 ps. The registers' gaps were measured on the
+second start's tree, whose framer leaves differ from this tree's, and only
+a routed trial of this flow can confirm them. These two items are the next
+work, ahead of any release run.

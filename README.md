@@ -38,9 +38,11 @@ tree and took it through a routed trial:
   causes are fixed in the flow, and the setup guard bands stay provisional until a routed trial of
   the corrected flow measures them again;
 - with the hold margins that the trial measured by class, the corrected global route inserts 6,165
-  hold buffers (target: at most 2,000) and ends at 13,565 um2 of cell area and -2.3 ps of setup, so
-  detailed routing was not started. The estimate reads the new tree's clock arrivals 6.6 to 19.4 ps
-  late depending on the unit, and that spread sets the margins (R21 record, sections 3.3 and 5).
+  hold buffers (target: at most 2,000) and ends at 13,565 um2 of cell area, because the estimate
+  reads the new tree's clock arrivals 6.6 to 19.4 ps late depending on the unit; with margins by
+  register (each class's 90th percentile, and 832 registers with their own gap) it inserts 3,135
+  hold buffers and ends at 13,344 um2, but at -10.2 ps of setup on the `clk_ring` requests and +2.1 ps
+  in `clk_dsp`, so detailed routing was not started (R21 record, sections 3.3, 3.4 and 5).
 
 Release 1.5's power, area, hold buffer and insertion targets are therefore open, and no release run
 has been started.
