@@ -168,21 +168,28 @@ export SETUP_GUARD_BANDS      = default 10
 # Hold uncertainty (ps) added to the constraints' 8 ps during the hold repair,
 # which repairs to the sign-off margin (HOLD_SIGNOFF_MARGIN) on top: each
 # class's 90th percentile of the gap between global-route and extracted hold
-# slack in trial R21, plus 2 ps, and for the registers above it their own
-# worst gap plus 2 ps (scripts/class_margins.py). Data pins and scan-in pins
-# are measured and repaired apart: the class's worst gap on every sink gave
-# 6,165 hold buffers, one margin for both kinds of pin 3,135, of which 1,872
-# were on scan-in pins, whose gaps are smaller (ungated: 90th percentile
-# 7.9 ps on scan-in pins against 18.3 ps on the others).
-export HOLD_CLASS_MARGINS    = default 6 gated_delay 6 gated_fir 5 gated_polar 8 gated_unwrap 6 \
+# slack, plus 2 ps, and for the registers above it their own worst gap plus
+# 2 ps (scripts/class_margins.py), over two routed runs: trial R21 and release
+# run R22, whichever is larger. Data pins and scan-in pins are measured and
+# repaired apart: the class's worst gap on every sink gave 6,165 hold
+# buffers, one margin for both kinds of pin 3,135, of which 1,872 were on
+# scan-in pins, whose gaps are smaller (ungated: 90th percentile 7.9 ps on
+# scan-in pins against 18.3 ps on the others). With R21's margins alone, R22
+# extracted 13 scan-in endpoints under the sign-off margin at FF (10 in the
+# ungated tap bank and DAC registers, 3 in the polar unit), the worst at
+# -0.04 ps, each on a register whose gap in R22 was above its class's 90th
+# percentile, so the register file now holds both runs' worst gaps.
+export HOLD_CLASS_MARGINS    = default 6 gated_delay 7 gated_fir 5 gated_polar 8 gated_unwrap 6 \
                               ring 9 ungated 21 port 10
-export HOLD_SCAN_MARGINS     = default 5 gated_delay 5 gated_fir 4 gated_polar 5 gated_unwrap 5 \
-                              ring 4 ungated 9 port 18
+export HOLD_SCAN_MARGINS     = default 5 gated_delay 5 gated_fir 5 gated_polar 5 gated_unwrap 5 \
+                              ring 7 ungated 9 port 18
 export HOLD_REGISTER_MARGINS = $(PROJECT_ROOT)/flow/hold_register_margins.txt
 
-# Slew and load margin (%) of the repair after the power recovery, which
-# guards the drivers that the recovery downsized; with the recovery off, none
-export GRT_SLEW_MARGIN = 0
+# Slew and load margin (%) of the repair after the power recovery. With the
+# recovery off, release run R22 (margin 0) extracted 8 data nets over the
+# 320 ps slew limit at SS, the worst by 5.6 ps, and its ECO had to buffer
+# them; a 10% margin repairs nets that global route reads over 288 ps.
+export GRT_SLEW_MARGIN = 10
 
 # ---- Timing ECO -------------------------------------------------------------------
 

@@ -146,6 +146,28 @@ proc unrouted_instance_nets {name} {
   return $removed
 }
 
+# The tree's nets carry a non-default rule of double spacing. The first
+# route keeps it on the wires but not at the cells' pins, where its vias
+# stand at the default spacing from the rails; the ECO's router, which reads
+# those vias as wires of the rule, marks them and can't move them. R22's ECO
+# route so ended after 64 iterations with 303 markers, 297 of them spacing
+# between clock nets that the ECO had not touched and the rails, at gaps of
+# 18 nm on M1 and 27 nm on M2, which meet the default rule and not the
+# double one (design review RV-17). The rule is therefore taken off every
+# net for the ECO's route and put back after it: a clock net that the router
+# routes again keeps the default rule where it was rerouted; the stage
+# counts the nets of the rule whose wire length the route changed.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    set wire [$net getWire]
+    lappend rule_nets [list $net $rule [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "ECO: non-default rule taken off [llength $rule_nets] nets for the route"
+
 set log_file [file join $::env(LOG_DIR) eco.log]
 for {set attempt 1} {1} {incr attempt} {
   file delete $reports/eco.drc.rpt
@@ -178,6 +200,17 @@ set markers [router_markers $reports/eco.drc.rpt]
 if {$markers} {
   error "ECO: the route leaves $markers markers"
 }
+
+set rerouted 0
+foreach entry $rule_nets {
+  lassign $entry net rule length
+  set wire [$net getWire]
+  if {($wire eq "NULL" ? -1 : [$wire getLength]) != $length} {
+    incr rerouted
+  }
+  $net setNonDefaultRule $rule
+}
+puts "ECO: rule put back on [llength $rule_nets] nets, $rerouted of them with a changed wire length"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

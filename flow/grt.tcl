@@ -93,6 +93,34 @@ remove_setup_floor
 puts [format "Setup touch-up: worst hold slack %s ps before, %s ps after" \
   [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
 
+# ---- Hold touch-up ----------------------------------------------------------------
+
+# The full route also reads hold apart from the first one: in R22 ten
+# scan-in endpoints of the tap bank and DAC registers that the repair had
+# taken to their margin read between -0.5 and +6 ps after it, and stayed
+# under the sign-off margin once extracted. Endpoints that the full route
+# reads under their margin are therefore repaired once more, with the same
+# margins and setup floor, and only the nets of the new buffers and of the
+# cells that legalization moves are routed again.
+set hold_before [sta::worst_slack_cmd min]
+global_route -start_incremental
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+apply_setup_floor
+foreach pin_kind {data scan} {
+  apply_hold_margins $pin_kind
+  repair_timing -hold -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
+  remove_hold_margins
+}
+restore_dont_use
+remove_setup_floor
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -verbose -congestion_report_file $reports/grt.congestion_touch.rpt
+estimate_parasitics -global_routing
+puts [format "Hold touch-up: worst hold slack %s ps before, %s ps after; worst setup slack %s ps" \
+  [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
+  [sta::format_time [sta::worst_slack_cmd max] 1]]
+
 # ---- Reports ----------------------------------------------------------------------
 
 write_endpoint_slacks $reports/grt.endpoints.tsv

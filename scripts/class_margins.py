@@ -8,8 +8,12 @@ amount by which global route read setup and hold better than extraction.
 Only endpoints near their limit count, that is those with a setup or hold
 slack under a bound at either stage, since a gap elsewhere can't take an
 endpoint below its margin. Those worst gaps are the setup guard bands and
-the hold margins of the flow's settings. Fails on a missing or unreadable
-file, a line it can't read, and on endpoint sets that differ."""
+the hold margins of the flow's settings. Several runs may be given, as
+pairs of --grt and --extracted in the same order: a class's gaps are then
+those of every run, its 90th percentile the largest of the runs', and a
+register's gap its worst in any run. Fails on a missing or unreadable file,
+a line it can't read, on unpaired files and on endpoint sets that differ
+within a run."""
 
 import argparse
 import math
@@ -67,8 +71,10 @@ def percentile(values, share):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--grt", required=True, help="endpoint slacks at global route")
-    parser.add_argument("--extracted", required=True, help="endpoint slacks after extraction")
+    parser.add_argument("--grt", required=True, action="append",
+                        help="endpoint slacks at global route (once for each run)")
+    parser.add_argument("--extracted", required=True, action="append",
+                        help="endpoint slacks after extraction (once for each run, in the same order)")
     parser.add_argument("--hold-margin", type=float, default=6.0,
                         help="sign-off hold margin (ps) that the hold margins protect")
     parser.add_argument("--near", type=float, default=60.0,
@@ -83,21 +89,27 @@ def main():
     parser.add_argument("--source", default="", help="with --write-register-margins, the run measured")
     args = parser.parse_args()
 
-    grt = read_slacks(args.grt)
-    extracted = read_slacks(args.extracted)
+    if len(args.grt) != len(args.extracted):
+        fail(f"{len(args.grt)} global-route files against {len(args.extracted)} extracted ones")
+    classes = {}
+    for run, (grt_path, extracted_path) in enumerate(zip(args.grt, args.extracted)):
+        add_run(classes, run, read_slacks(grt_path), read_slacks(extracted_path), args)
+    report(classes, args)
+    return 0
+
+
+def add_run(classes, run, grt, extracted, args):
     missing = sorted(set(grt) ^ set(extracted))
     if missing:
         fail(f"{len(missing)} endpoints are in one file only, first {missing[0]}")
-
-    classes = {}
     for name, (kind, setup, hold) in grt.items():
         other_kind, other_setup, other_hold = extracted[name]
         if other_kind != kind:
             fail(f"{name} is {kind} at global route and {other_kind} after extraction")
-        entry = classes.setdefault(kind, {"count": 0, "setup": [], "hold": [], "hold_data": [],
-                                          "hold_scan": [], "registers": {},
+        entry = classes.setdefault(kind, {"count": {}, "setup": [], "hold": [], "hold_data": {},
+                                          "hold_scan": {}, "registers": {},
                                           "worst_setup": math.inf, "worst_hold": math.inf})
-        entry["count"] += 1
+        entry["count"][run] = entry["count"].get(run, 0) + 1
         if setup is not None and other_setup is not None:
             if min(setup, other_setup) < args.near:
                 entry["setup"].append(setup - other_setup)
@@ -108,13 +120,15 @@ def main():
                 # A scan-in pin's path is the chain's own wire from the
                 # previous flop, so scan-in and data pins are kept apart
                 pin_kind = pin_kind_of(name)
-                entry["hold_" + pin_kind].append(hold - other_hold)
+                entry["hold_" + pin_kind].setdefault(run, []).append(hold - other_hold)
                 # A port endpoint has no clock pin of its own to carry a margin
                 if "/" in name:
                     key = (name.rsplit("/", 1)[0], pin_kind)
                     entry["registers"][key] = max(entry["registers"].get(key, -math.inf), hold - other_hold)
             entry["worst_hold"] = min(entry["worst_hold"], other_hold)
 
+
+def report(classes, args):
     print(f"{'class':<14} {'endpoints':>9}  {'setup: near':>11} {'worst gap':>9} {'worst':>7}  "
           f"{'hold: near':>10} {'worst gap':>9} {'worst':>7}")
     bands = []
@@ -123,7 +137,7 @@ def main():
         entry = classes[kind]
         setup_gap = max(entry["setup"]) if entry["setup"] else math.nan
         hold_gap = max(entry["hold"]) if entry["hold"] else math.nan
-        print(f"{kind:<14} {entry['count']:>9}  {len(entry['setup']):>11} {setup_gap:>9.1f} "
+        print(f"{kind:<14} {max(entry['count'].values()):>9}  {len(entry['setup']):>11} {setup_gap:>9.1f} "
               f"{entry['worst_setup']:>7.1f}  {len(entry['hold']):>10} {hold_gap:>9.1f} {entry['worst_hold']:>7.1f}")
         if entry["setup"]:
             bands.append(f"{kind} {max(0.0, math.ceil(setup_gap)):g}")
@@ -144,7 +158,8 @@ def main():
             gaps = entry["hold_" + pin_kind]
             if not gaps or not entry["registers"]:
                 continue
-            floor = math.ceil(max(0.0, percentile(gaps, 0.90)) + args.guard)
+            floor = math.ceil(max(0.0, max(percentile(run_gaps, 0.90) for run_gaps in gaps.values()))
+                              + args.guard)
             tenths.append(f"{kind} {floor:g}")
             for (register, register_kind), gap in sorted(entry["registers"].items()):
                 margin = math.ceil(max(0.0, gap) + args.guard)
@@ -162,7 +177,6 @@ def main():
             for register, pin_kind, margin in listed:
                 handle.write(f"{register} {pin_kind} {margin:g}\n")
         print(f"wrote {len(listed)} registers to {args.write_register_margins}")
-    return 0
 
 
 if __name__ == "__main__":
