@@ -959,7 +959,16 @@ covering run has not been made says so.
        to route. Each of the router's first iterations takes about 13
        minutes on the whole die.
      - Serious
-     - Open: the ECO's route is to hold the nets that it does not route,
-       as the method of specification, section 14.3 does, or the routed
-       lane must pass the ECO unchanged.
-     - R22 record, section 4
+     - The markers' gaps are 18 nm on M1 and 27 nm on M2: they meet the
+       default spacing and not the tree's rule, which doubles the spacing
+       at the default width. They lie at the tree's vias by the cells'
+       pins, which the first route leaves at the default spacing from the
+       rails and the ECO's router reads as wires of the rule and cannot
+       move. The ECO now takes the rule off every net for its route and
+       puts it back after it (specification, section 11.1). The same ECO
+       on R22's database then routed clean in three iterations (519, 7,
+       0 violations); the wires of the 113 nets of the rule kept every
+       point and via, and the 519 other clock nets kept their wires.
+       The global route stage also repairs hold once more after its full
+       route, so that the routed lane needs the ECO less often.
+     - R23 record

@@ -1292,10 +1292,18 @@ the amounts by which global route read hold better than extraction in its
 class, and a register's own worst amount plus 2 ps where that is larger.
 Scan-in pins and the other (data) pins are measured and repaired apart,
 since a scan-in path is the chain's short wire from the previous flop and
-its gaps are smaller. The margins come from a routed trial and are listed
-with the settings of the flow. No resize follows the hold repair, and the
-routed lane passes the timing ECO unchanged only with extracted hold of
-6 ps or more.
+its gaps are smaller. The margins come from the routed runs R21 and R22,
+the larger of the two for each class and register, and are listed with the
+settings of the flow. After the hold repair the lane is routed globally
+again in full; endpoints that this route reads under their margin are
+repaired once more, with the same margins and floor, and only their nets
+are routed again. No resize follows, and the routed lane passes the timing
+ECO unchanged only with extracted hold of 6 ps or more and no slew or load
+miss. Where the ECO does repair, its router works without the clock tree's
+non-default rule, which is put back on the nets afterwards: with the rule,
+the router marks the tree's vias at the cells' pins, which stand at the
+default spacing from the rails, and can't clear them (design review,
+RV-17).
 
 11.2 Port windows
 -----------------

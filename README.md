@@ -181,7 +181,7 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 | `make ci` | the test command: side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` on 6 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
 | `make bench-cases` | copies `tests/cases` to `build/phase_invert/src/tests/cases`, where the locked testbench reads them (design review, RV-12); `make ci` and `make signoff` run it first |
-| `python3 scripts/class_margins.py` | setup guard bands and hold margins by endpoint class, apart for data and scan-in pins, from the endpoint slacks that the global route and ECO stages write; `--write-register-margins` writes the registers above their class (`flow/hold_register_margins.txt`) |
+| `python3 scripts/class_margins.py` | setup guard bands and hold margins by endpoint class, apart for data and scan-in pins, from the endpoint slacks that the global route and ECO stages write, of one run or several (pairs of `--grt` and `--extracted`, the worse run counting); `--write-register-margins` writes the registers above their class (`flow/hold_register_margins.txt`) |
 | `make signoff` | the whole flow to GDS and `scripts/signoff.sh dpc_lane`: the sign-off command with `--record`, the scan shift simulation, the four-state check and the layout checks; then `signoff run --release`, the hand-off views with their pins and size compared with release 1.4's abstract (`make pins-match`, against `runs/r20_abstract_pins.txt`), the integration trial and the flat timing of eight copies; it runs outside CI |
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, the mean insertion at the `frm_*` and `dac_*` port registers at SS, TT and FF against release 1.4's, and the IR map at 1.25 times the workload power on the final database |
 | `make views`, `make integration-trial` | the hand-off views from the final database (LEF, Liberty at SS and FF, netlists, SPEF, SDC, database, GDS) into `build/dpc_lane/views`, and eight lanes from those views in a generated top with pin edges, rails and ring hops checked |
