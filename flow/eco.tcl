@@ -156,13 +156,34 @@ proc unrouted_instance_nets {name} {
 # double one (design review RV-17). The rule is therefore taken off every
 # net for the ECO's route and put back after it: a clock net that the router
 # routes again keeps the default rule where it was rerouted; the stage
-# counts the nets of the rule whose wire length the route changed.
+# counts the nets of the rule whose wire the route changed, by the points
+# and vias of the wire (the rule's width is the default one, so these give
+# its shapes).
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch -- $opcode {
+      0 - 1 - 2 - 3 { append text " L[[$decoder getLayer] getName]" }
+      4 { append text " [$decoder getPoint]" }
+      5 { append text " [$decoder getPoint_ext]" }
+      6 { append text " V[[$decoder getVia] getName]" }
+      7 { append text " V[[$decoder getTechVia] getName]" }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return [zlib crc32 $text]
+}
 set rule_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
-    set wire [$net getWire]
-    lappend rule_nets [list $net $rule [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]]
+    lappend rule_nets [list $net $rule [wire_signature $net]]
     $net setNonDefaultRule NULL
   }
 }
@@ -203,14 +224,13 @@ if {$markers} {
 
 set rerouted 0
 foreach entry $rule_nets {
-  lassign $entry net rule length
-  set wire [$net getWire]
-  if {($wire eq "NULL" ? -1 : [$wire getLength]) != $length} {
+  lassign $entry net rule signature
+  if {[wire_signature $net] ne $signature} {
     incr rerouted
   }
   $net setNonDefaultRule $rule
 }
-puts "ECO: rule put back on [llength $rule_nets] nets, $rerouted of them with a changed wire length"
+puts "ECO: rule put back on [llength $rule_nets] nets, $rerouted of them with a changed wire"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
