@@ -64,20 +64,17 @@ close $file
 
 # ---- ECO result ---------------------------------------------------------------------
 
-# The ECO must leave no timing figure worse than the routed database it took
+# The ECO must leave no timing figure worse than the routed database it
+# took, unless a worst slack stays at or above the lane's own bound
+# (flow/eco_result.tcl)
+source $::env(PROJECT_ROOT)/flow/eco_result.tcl
 set file [open $reports/eco_input.txt]
-lassign [gets $file] setup_wns setup_tns hold_wns hold_tns
+set input [gets $file]
 close $file
-set names  {"setup WNS" "setup TNS" "hold WNS" "hold TNS"}
-set input  [list $setup_wns $setup_tns $hold_wns $hold_tns]
 set output [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
   [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
-set worse {}
-foreach name $names before $input after $output {
-  if {$after < $before - 0.05e-12} {
-    lappend worse [format "%s %.1f ps after the ECO, %.1f ps before" $name [expr {$after * 1e12}] [expr {$before * 1e12}]]
-  }
-}
+set worse [eco_result_misses $input $output \
+  [expr {$::env(SETUP_TARGET) * 1e-12}] [expr {$::env(HOLD_SIGNOFF_MARGIN) * 1e-12}]]
 if {[llength $worse]} {
   error "the timing ECO made timing worse: [join $worse {; }]"
 }

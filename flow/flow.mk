@@ -77,8 +77,8 @@ $(STAMPS)/extract.hash: $(BUILD)/5_route.odb $(STAGE_COMMON) flow/extract.tcl FO
 $(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAGE_COMMON) flow/eco.tcl flow/router_markers.tcl flow/endpoint_slacks.tcl flow/hold_margins.tcl FORCE
 	$(call stamp,eco,Design|Routing|Timing ECO,$(THREADS))
 
-$(STAMPS)/final.hash: $(BUILD)/5_eco.odb $(STAGE_COMMON) flow/final.tcl FORCE
-	$(call stamp,final,Design|Routing,$(THREADS))
+$(STAMPS)/final.hash: $(BUILD)/5_eco.odb $(STAGE_COMMON) flow/final.tcl flow/eco_result.tcl FORCE
+	$(call stamp,final,Design|Routing|Timing ECO,$(THREADS))
 
 .PHONY: FORCE
 FORCE:
