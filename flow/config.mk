@@ -202,3 +202,7 @@ export HOLD_SIGNOFF_MARGIN = 6
 export ECO_HOLD_MARGIN  = 8
 export ECO_SETUP_MARGIN = 2
 export ECO_SLEW_MARGIN  = 10
+
+# Buffer that takes the far half of the loads of a net still slow at its
+# loads after the repair (the placement buffer of R23's net4975)
+export ECO_SPLIT_BUFFER = BUFx10_ASAP7_75t_L

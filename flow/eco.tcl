@@ -56,6 +56,78 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
+# The repair judges a net by its driver, and a net whose driver is fast
+# can still be slow at its far loads on the extracted wires: in R23,
+# net4975 (a BUFx10 from placement, 49 XOR and XNOR loads within 37 by
+# 18 um) had 83 ps at its driver and up to 329 ps at its loads at FF, over
+# the 320 ps limit, and the repair left it. Each net that still has a load
+# pin over the limit at any corner is therefore split: the half of its
+# loads farthest from its driver get a buffer of their own at their
+# centroid, driven from the net.
+proc slow_load_nets {} {
+  set file [file join $::env(LOG_DIR) eco_slew_violators.txt]
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set sta_pin [get_pins -quiet $pin]
+    if {![llength $sta_pin]} {
+      error "ECO: slew violator $pin is not a pin"
+    }
+    lappend nets [get_full_name [get_nets -of_objects $sta_pin]]
+  }
+  set count [regexp -all -line {\(VIOLATED\)} $text]
+  if {$count != [llength $nets]} {
+    error "ECO: read [llength $nets] of $count slew violators in $file"
+  }
+  return [lsort -unique $nets]
+}
+set split 0
+foreach name [slow_load_nets] {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    error "ECO: net $name is slow at its loads but has [llength $loads] loads and driver '$driver'"
+  }
+  lassign $driver dx dy
+  set by_distance {}
+  foreach load $loads {
+    lassign $load pin x y
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $by_distance] [expr {[llength $loads] / 2}] end]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach load $far {
+    lassign $load distance pin x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [string map {\\ {}} $pin]
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set location [list [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]]
+  set sta_pins [get_pins -quiet $pins]
+  if {[llength $sta_pins] != [llength $pins]} {
+    error "ECO: found [llength $sta_pins] of the [llength $pins] far loads of $name"
+  }
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [get_nets $name] -load_pins $sta_pins \
+    -location $location -buffer_name eco_split_$split -net_name eco_split_net_$split
+  puts "ECO: $name split, [llength $far] of its [llength $loads] loads on eco_split_$split at $location um"
+  incr split
+}
+
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
