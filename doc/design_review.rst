@@ -801,7 +801,7 @@ below. The ECO's runs are recorded in ``runs/``.
 The plan of release 1.5 (specification, section 15) was reviewed before the
 work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
 RV-11, the first CI run of the folded lane gave RV-12, trial R21 gave
-RV-13 to RV-16, and release run R22 gave RV-17. The runs that cover them are recorded in ``runs/``; a finding whose
+RV-13 to RV-16, release run R22 gave RV-17, and release run R23 gave RV-18 and RV-19. The runs that cover them are recorded in ``runs/``; a finding whose
 covering run has not been made says so.
 
 .. list-table::
@@ -825,8 +825,9 @@ covering run has not been made says so.
        that class on a routed and extracted trial. The SLVT cells stay as
        they are.
      - The guard bands in the trial's record, and setup at SS in the
-       release run's sign-off (R22 stopped before its sign-off: +20.5 ps
-       extracted, with FIR gaps up to 48 ps against the 10 ps band)
+       release run's sign-off: R23 +24.8 ps (FIR gaps up to 26 ps against
+       the 10 ps band; R22 up to 48 ps). Power recovery stays off (R21
+       record, section 3.5), so no path is downsized to the floor
    * - PR-2
      - Hold margins applied at the tree and global route, with downsizing
        after them, let a flop whose load is downsized get a shorter
@@ -838,8 +839,10 @@ covering run has not been made says so.
        setup floor, all before detailed routing; class margins measured
        on a routed and extracted trial of the new tree.
      - Hold at FF in both modes in the trial and the release run, with the
-       hold buffer count (R22: -0.04 ps extracted, 13 scan-in endpoints
-       under +6 ps, 2,070 hold buffers; no sign-off yet)
+       hold buffer count: R23 +4.24 ps extracted before the ECO (2 scan-in
+       endpoints under +6 ps; R22: 13), +6.75 ps signed off after it,
+       3,368 hold buffer cells. Not covered in full: the lane still
+       needed post-route repair
    * - PR-3
      - Rebuilding the tree and its balance chain can add or remove a stage
        (about 20 ps at SS) at the framer or DAC port registers while every
@@ -850,8 +853,8 @@ covering run has not been made says so.
        held within 10 ps of R20's at SS, TT and FF, and those branches are
        built first.
      - The layout check's insertion figures against R20's in the release
-       record, and the integration trial on the new views (R22 stopped
-       before both; on the tree stage's estimate 509.6 and 494.0 ps)
+       record: R23 within 8.0 ps at SS, TT and FF (R23 record, section 6),
+       and the integration trial on the new views (R23 record, section 7)
    * - PR-4
      - The bench lock left out the model and the case generator, so
        regenerating the cases could rewrite the workload that sets the
@@ -871,8 +874,10 @@ covering run has not been made says so.
      - Minor
      - With the register in the RTL it is clocked like the other
        configuration registers by the flow's tree.
-     - The release record's arrival of ``u_config.phase_invert`` and the
-       layout check's skew (R22 stopped before the layout check)
+     - The release record's arrival of ``u_config.phase_invert``: R23
+       494.9 ps at SS and 294.5 ps at FF on its own gated clock, 22.8 and
+       12.7 ps after the register mean; the layout check's skew failed for
+       other registers (RV-18)
    * - RV-10
      - R20's release run started from bd1f385 and was fast-forwarded to
        f7ca807 during its base detailed route. No base stage read the
@@ -880,7 +885,8 @@ covering run has not been made says so.
      - Minor
      - Release 1.5's run is one commit from start to end.
      - R22 ran ef6d118 unchanged from start to end, but stopped at the
-       timing ECO, so release 1.5's run is still to be made
+       timing ECO; R23 was continued from its final stage with a corrected
+       check (RV-19), so release 1.5's run is still to be made
    * - RV-11
      - The ECO's ``nets_rerouted`` goal was set at 370 from R18's trial
        and raised to 500 after R19's trial read 471, when the route method
@@ -972,3 +978,29 @@ covering run has not been made says so.
        The global route stage also repairs hold once more after its full
        route, so that the routed lane needs the ECO less often.
      - R23 record
+   * - RV-18
+     - R23 signed off R21's new tree for the first time: the ``clk_dsp``
+       port skew at SS is 60.3 ps against 47.05 ps (a tap bank register
+       outside the ``frm_*`` and ``dac_*`` groups that the tree holds to
+       the port window, 60 ps after the mean), the clock slew at TT 70.6 ps
+       against 60 ps on 16 ``clk_ring`` pins, and the layout check's
+       ``clk_dsp`` skew 100.6 ps against 90 ps, with 79 registers on the
+       leaf of the data path clock gate's enable registers. R21's trial
+       measured the tree on the placement estimate only.
+     - Serious
+     - Open: the tree stage is to hold every port register of the
+       sign-off's set, keep the enable registers' leaf to themselves and
+       size the ``clk_ring`` leaves for the slew limit; then a new release
+       run.
+     - R23 record, sections 5 and 9
+   * - RV-19
+     - The final stage failed R23's timing ECO for losing setup (+28.8 to
+       +24.8 ps) although both figures are above the +18 ps target: its
+       check, written for R08's ECO, allowed no loss at all. It now fails
+       a worst slack only when it falls and ends under the lane's own
+       bound, and any worse total; the release run was continued in its
+       clone from the final stage with the corrected check.
+     - Minor
+     - ``flow/eco_result.tcl`` (61010e9), seen to fail on made-up figures;
+       the next release run is to be one commit from start to end.
+     - R23 record, section 2

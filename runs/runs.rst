@@ -305,3 +305,18 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        the ECO's route
      - 13,275 (global route, the flow's count)
      - r22_release.rst
+   * - R23
+     - 4a3a2b3 (release run: a clean clone; continued in it from the final
+       stage with 61010e9's final-stage check)
+     - release 1.5: the lane from its RTL through the timing ECO (routed
+       clean without the tree's rule) and sign-off: SIGNOFF FAIL on the
+       new tree's port skew and clock slew and one net's slew at FF;
+       power 97.0 mW and cell area met
+     - +24.8
+     - 0.0
+     - +6.75
+     - 0
+     - 0 router violations after the route and the ECO's route; sign-off
+       routing and drc passed
+     - 13,148 (sign-off)
+     - r23_release.rst

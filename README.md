@@ -22,37 +22,52 @@ as release 1.4's patched copy had them, and `make signoff` builds and signs off 
 `rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
 `cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
 
-**Release 1.5 is not released.** Its release run, R22 (`runs/r22_release.rst`), was one `make
-signoff` on 8 threads from a clean clone of ef6d118 with `build/` empty (09:59:49 UTC), unchanged
-from start to end. It built the lane through detailed route with no router violation and extracted
-it, then stopped in the timing ECO after 3 h 10 min (exit status 2): the ECO's route of 37 hold and
-5 slew buffers ended with 303 markers, nearly all between clock nets (the tap bank's gated clocks,
-the balance chain) and the rails, so no sign-off, release bars, views or integration trials ran.
-The ECO had removed no clock wire and the routed lane held none of these markers before it: its
-route ripped up double-spaced clock nets that it was not asked to route (design review RV-17).
-What R22 shows up to there, against release 1.4 (R20) and release 1.5's targets:
+**Release 1.5 is not released.** Its release run R23 (`runs/r23_release.rst`) was `make signoff` on
+8 threads from a clean clone of 4a3a2b3 with `build/` empty (13:57:08 UTC). It routed the lane with no
+router violation, and its timing ECO (3 hold and 3 slew buffers) routed clean, since the ECO now routes
+without the clock tree's non-default rule (design review RV-17). The final stage then stopped on its own
+check that the ECO may not lose setup (+28.8 to +24.8 ps, both above the +18 ps target); with that
+check corrected (61010e9: a worst slack may fall as long as it stays at or above the lane's bound)
+`make signoff` was run again in the same clone, keeping the stages up to the ECO, so **the release
+run is not one commit from start to end**. The sign-off then gave **SIGNOFF FAIL** on three items, every
+other check passing, the power and area goals among them:
 
-| figure | release 1.4 (R20) | target | R22 (ef6d118) |
+- `clocks`: the `clk_dsp` port skew at SS is 60.3 ps against 47.05 ps (a tap bank register outside
+  the `frm_*` and `dac_*` groups that the tree holds to the port window), and the clock slew at TT is
+  70.6 ps against 60 ps on 16 `clk_ring` pins;
+- `electrical`: 8 loads of one net are over the slew limit at FF by up to 9.1 ps (its driver reads
+  83 ps; the ECO's repair judges a net by its driver, and now splits such nets, 0c37106);
+- the project's layout check fails its clock tree check (skew 100.6 ps at SS against 90, and the
+  data path clock gate's enable registers share their leaf with 77 others).
+
+These are misses of the new clock tree, which no run had signed off before; the next release run
+needs a changed tree stage. The release bars failed on the same items, and the hand-off views were
+written but 127 of their pins stand on other tracks than release 1.4's (the pin placer chose them
+within their windows from the new placement), so the pin comparison failed and the integration trials
+did not run; the pins are to be placed at release 1.4's locations. R23 against release 1.4 (R20) and release 1.5's targets:
+
+| figure | release 1.4 (R20) | target | R23 |
 |---|---|---|---|
-| setup at SS, functional | +18.7 ps | at least +18.0 ps | +20.5 ps extracted, before the ECO |
-| hold at FF without post-route repair | +10.7 ps | at least +6 ps | -0.04 ps extracted; 13 scan-in endpoints under +6 ps |
-| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 2,070 at global route and 37 in the ECO (2,881 cells routed) |
-| cell area | 13,445 um2 (sign-off) | at most 13,250 um2 | 13,275 um2 in the flow's count at global route (R20's base: 13,597 in that count) |
-| clock tree | 2,541 cells, 465.7 um2 | | 587 cells, 111.9 um2, 5.6 mW at SS (tree stage) |
-| `frm_*` and `dac_*` mean insertion | R20's at SS, TT and FF | within 10 ps | 509.6 and 494.0 ps at SS on the tree stage's estimate (targets 508.5 and 494.5); not measured extracted |
-| power at TT over the workload | 105.9 mW | at most 102.5 mW | not measured |
-| router markers | 0 | 0 | 0 after the detailed route, 303 after the ECO's route |
+| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.0 mW** (goal passed; the tree 6.2 mW against 14.9) |
+| cell area | 13,445 um2 | at most 13,250 um2 | **13,148.4 um2** (goal passed) |
+| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 3,338 at global route and 3 in the ECO (3,368 cells): missed, in `signoff/pending` |
+| setup at SS, functional | +18.7 ps | at least +18.0 ps | **+24.8 ps** |
+| hold at FF, both modes | +10.7 ps | at least +6 ps | **+6.75 ps**; +4.24 ps before the ECO (2 scan-in endpoints under +6): missed without post-route repair |
+| clock slew at TT | 43.0 ps | at most 55 ps | 70.6 ps: missed |
+| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | 470.4 / 354.9 / 289.0 ps |
+| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | 458.6 / 352.9 / 293.2 ps |
+| `clk_dsp` port skew at SS | 11.4 ps | within 47.05 ps | 60.3 ps: missed |
+| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | 1.90% VDD, 2.33% VSS |
+| router markers | 0 | 0 | 0 after the route and after the ECO's route |
+| abstract's pins and size | release 1.4's | identical | size identical; 127 pins on other tracks within their windows: missed |
 
-The global route stage of ef6d118 (R21 record, section 3.5) repairs setup to a floor of +18 ps plus
-a 10 ps band, taken off the max-delay bounds too; repairs hold in two passes with margins measured
-apart for data and scan-in pins on trial R21; routes the lane again in full after the hold buffers'
-legalization; and then repairs setup to the floor again by threshold swaps, since a route of the
-same netlist moves single endpoints by up to 33 ps. Power recovery is off: it gave no power at the
-slow corner and cost hold buffers and area. The hold buffer target is listed in `signoff/pending`
-after three attempts: the scan-in pass alone inserts 1,558 buffers for chain hops between leaves
-of different arrival. Before release 1.5 can be released, the ECO's route must hold the nets that
-it does not route (the method of specification, section 14.3) and end clean, or the routed lane must
-pass the ECO unchanged (hold of 6 ps and no slew miss after extraction).
+The global route stage repairs setup to a floor of +18 ps plus a 10 ps band; repairs hold in two
+passes with margins by class and register over the routed runs R21 and R22, apart for data and
+scan-in pins; routes the lane again in full; touches setup up by threshold swaps; and repairs hold
+once more where the full route reads an endpoint under its margin (specification, section 11.1).
+Power recovery is off. The hold buffer target is listed in `signoff/pending` after three attempts.
+Release run R22 (`runs/r22_release.rst`, ef6d118) had stopped in the timing ECO, whose route left 303
+markers at the tree's vias beside the rails.
 
 Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
 clean checkout with `build/` empty:
