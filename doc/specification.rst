@@ -783,6 +783,11 @@ tied) on 33.6 um, which needs 5.2 um, so the delay pair spans
 113 um below the keep-out. Macros, pins and regions are placed by script
 with objects found by query, and the macro halos, channel widths and column
 widths are set from the pin density of each macro edge and the logic area.
+From release 1.5 on, every signal pin stands at its location in release
+1.4's abstract (``runs/r20_abstract_pins.txt``): the pin placer chose
+other tracks within the same windows for the new netlist (run R23: 127 of
+200 pins moved), and the eight copies drop into the top only with the
+abstract unchanged.
 
 9 Clock distribution
 ====================

@@ -91,6 +91,57 @@ proc pin_constraints {} {
 proc place_io {} {
   pin_constraints
   place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.2
+  place_released_pins $::env(PIN_LOCATIONS)
+}
+
+# Every signal pin at its location in a pin list written by
+# scripts/pins_match.py --write (one LAYER and one RECT a pin, in microns
+# from the die's origin). The list must name every signal port of the
+# lane and no other; a pin with other shapes, or a line that can't be
+# read, stops the stage.
+proc place_released_pins {file} {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set layers [dict create]
+  set rects  [dict create]
+  set uses   [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^#} $line] || [regexp {^SIZE } $line] || [string trim $line] eq ""} continue
+    if {![regexp {^PIN (\S+) \| (.*)$} $line -> name rest]} {
+      error "released pins: can't read '$line' in $file"
+    }
+    if {[regexp {^USE (\S+) ;$} $rest -> use]} {
+      dict set uses $name $use
+    } elseif {[regexp {^LAYER (\S+) ;$} $rest -> layer]} {
+      dict lappend layers $name $layer
+    } elseif {[regexp {^RECT (\S+) (\S+) (\S+) (\S+) ;$} $rest -> x1 y1 x2 y2]} {
+      dict lappend rects $name [list $x1 $y1 $x2 $y2]
+    } elseif {![regexp {^(DIRECTION \S+ ;|PORT|END)$} $rest]} {
+      error "released pins: can't read '$line' in $file"
+    }
+  }
+  close $handle
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $uses $name] || [dict get $uses $name] ne "SIGNAL"} {
+      error "released pins: port $name is not a signal pin of $file"
+    }
+    if {[llength [dict get $layers $name]] != 1 || [llength [dict get $rects $name]] != 1} {
+      error "released pins: $name has [llength [dict get $layers $name]] layers and [llength [dict get $rects $name]] shapes in $file"
+    }
+    lassign [lindex [dict get $rects $name] 0] x1 y1 x2 y2
+    place_pin -pin_name $name -layer [dict get $layers $name] \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -placed_status
+    incr placed
+  }
+  set signals [llength [lsearch -all -exact [dict values $uses] SIGNAL]]
+  if {$placed != $signals} {
+    error "released pins: placed $placed ports, $file lists $signals signal pins"
+  }
+  puts "released pins: $placed signal pins placed from $file"
 }
 
 # ---- Reports ------------------------------------------------------------------

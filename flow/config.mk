@@ -56,6 +56,12 @@ export CORE_ASPECT        = 1.5
 export CORE_MARGIN        = 2.16
 export KEEPOUT_SIZE       = 30
 
+# Signal pins at the released abstract's own locations (release 1.4, run
+# R20): the pin placer chose other tracks within the same windows for the
+# netlist of release 1.5 (R23: 127 of 200 pins moved), and eight copies
+# drop into the top only with the abstract's pins unchanged
+export PIN_LOCATIONS = $(PROJECT_ROOT)/runs/r20_abstract_pins.txt
+
 # Cell area from the scan netlist to the routed layout (clock tree, hold
 # buffers at the SRAM pins and on shift paths, repair)
 export CELL_GROWTH = 1.15

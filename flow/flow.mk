@@ -50,13 +50,13 @@ STAGE_COMMON := flow/common.tcl constraints/func.sdc
 $(STAMPS)/synth.hash: $(RTL_FILES) constraints/func.sdc FORCE
 	$(call stamp,synth,Design|Synthesis,$(DONT_USE) $(abspath $(RTL_FILES)))
 
-$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v $(STAGE_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/polar_groups.tcl FORCE
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v $(STAGE_COMMON) flow/floorplan.tcl runs/r20_abstract_pins.txt flow/scan_replace.tcl flow/polar_groups.tcl FORCE
 	$(call stamp,floorplan,Design|Floorplan,$(THREADS)$(if $(TABLE_LANE_ORDER), tables $(TABLE_LANE_ORDER)))
 
 $(STAMPS)/pdn.hash: $(BUILD)/2_floorplan.odb $(STAGE_COMMON) flow/pdn.tcl flow/pdn_grid.tcl FORCE
 	$(call stamp,pdn,Design|Floorplan|Power grid,$(THREADS))
 
-$(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_global.tcl flow/polar_groups.tcl flow/polar_anchors.tcl FORCE
+$(STAMPS)/place_global.hash: $(BUILD)/3_pdn.odb $(STAGE_COMMON) flow/place_global.tcl runs/r20_abstract_pins.txt flow/polar_groups.tcl flow/polar_anchors.tcl FORCE
 	$(call stamp,place_global,Design|Floorplan|Placement,$(THREADS)$(if $(POLAR_ANCHORS), anchors $(POLAR_ANCHORS)))
 
 $(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.tcl FORCE
