@@ -982,16 +982,18 @@ covering run has not been made says so.
      - R23 signed off R21's new tree for the first time: the ``clk_dsp``
        port skew at SS is 60.3 ps against 47.05 ps (a tap bank register
        outside the ``frm_*`` and ``dac_*`` groups that the tree holds to
-       the port window, 60 ps after the mean), the clock slew at TT 70.6 ps
+       the port window, 60 ps after the mean: the tail of scan chain 0,
+       since the sign-off counts the chains' heads and tails among the
+       port registers), the clock slew at TT 70.6 ps
        against 60 ps on 16 ``clk_ring`` pins, and the layout check's
        ``clk_dsp`` skew 100.6 ps against 90 ps, with 79 registers on the
        leaf of the data path clock gate's enable registers. R21's trial
        measured the tree on the placement estimate only.
      - Serious
      - Open: the tree stage is to hold every port register of the
-       sign-off's set, keep the enable registers' leaf to themselves and
-       size the ``clk_ring`` leaves for the slew limit; then a new release
-       run.
+       sign-off's set (the scan chains' heads and tails too), give the
+       data path clock gate a net of its own and size the ``clk_ring``
+       leaves for the slew limit; then a new release run.
      - R23 record, sections 5 and 9
    * - RV-19
      - The final stage failed R23's timing ECO for losing setup (+28.8 to

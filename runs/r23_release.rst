@@ -462,12 +462,32 @@ was not read.
 - Pins: the floorplan is to place every signal pin at release 1.4's
   location (``runs/r20_abstract_pins.txt``) instead of letting the pin
   placer choose within the windows.
-- The tree: hold every port register of the sign-off's set, not only the
-  ``frm_*`` and ``dac_*`` groups, to the port window; give the
-  ``clk_ring`` leaves the drive or cluster size that keeps the clock slew
-  under 55 ps at TT; keep the data path clock gate's enable registers on
-  a leaf of their own (specification, section 5.1). Each needs a new tree
-  stage and everything after it.
+- The tree. Read after the run on its final database:
+
+  - The sign-off counts 165 ``clk_dsp`` port registers; the flow's own
+    list (``flow/port_registers.tcl``, which leaves the scan ports out)
+    has 153: the 24 ``frm_*`` and 128 ``dac_*`` registers and the reset
+    synchronizer's first stage. The twelve others are the heads and
+    tails of the scan chains: the worst register,
+    ``u_tap_bank.g_tap[4].triple_q[7]``, is the tail of chain 0, which
+    drives ``scan_out[0]``, and the two scan-in endpoints under +6 ps of
+    hold in section 4 are the heads of chains 3 and 1 (the class script
+    counts them as port registers too). The tree stage is to hold the
+    chain heads and tails to the port window as well, or the scan stitch
+    is to end chains on registers near the mean.
+  - ``clk_ring``: 112 registers on 9 buffers in 2 levels, 30 sinks a leaf
+    at most; the clock slew at TT reads 70.6 ps in the sign-off. Its
+    leaves need more drive or fewer sinks, to stay under 55 ps at TT.
+  - The data path clock gate's clock pin shares its leaf net
+    (``clknet_leaf_10_clk_dsp``) with 77 registers, which the layout
+    check therefore counts as early registers; the two enable registers
+    on their own buffer read 255 ps ahead of the mean at SS and 144 ps
+    at FF, inside their windows. The gate is to have a net of its own.
+  - ``clk_dsp`` skew in the layout check: 100.6 ps at SS over 10,462
+    registers, the latest the tap bank's gated registers (535.5 ps,
+    ``g_tap[4].value_q[4]``), the earliest polar (434.8 ps).
+
+  Each needs a new tree stage and everything after it.
 - The ECO now splits a net that is slow at its loads (0c37106), tried on
   R23's final database up to the insertion; it has not been routed in a
   run.

@@ -32,8 +32,8 @@ check corrected (61010e9: a worst slack may fall as long as it stays at or above
 run is not one commit from start to end**. The sign-off then gave **SIGNOFF FAIL** on three items, every
 other check passing, the power and area goals among them:
 
-- `clocks`: the `clk_dsp` port skew at SS is 60.3 ps against 47.05 ps (a tap bank register outside
-  the `frm_*` and `dac_*` groups that the tree holds to the port window), and the clock slew at TT is
+- `clocks`: the `clk_dsp` port skew at SS is 60.3 ps against 47.05 ps (the tail of a scan chain,
+  which the sign-off counts among the port registers and the tree does not hold to the port window), and the clock slew at TT is
   70.6 ps against 60 ps on 16 `clk_ring` pins;
 - `electrical`: 8 loads of one net are over the slew limit at FF by up to 9.1 ps (its driver reads
   83 ps; the ECO's repair judges a net by its driver, and now splits such nets, 0c37106);
