@@ -459,9 +459,11 @@ was not read.
   SS, clock slew at TT) and ``electrical`` (slew at FF on one net), the
   layout check's clock tree check, and the abstract's pins (127 moved).
   The run is not one commit from start to end (section 2).
-- Pins: the floorplan is to place every signal pin at release 1.4's
-  location (``runs/r20_abstract_pins.txt``) instead of letting the pin
-  placer choose within the windows.
+- Pins: the floorplan now places every signal pin at release 1.4's
+  location (``runs/r20_abstract_pins.txt``) after the pin placer
+  (7bf8546); on R23's netlist the floorplan database then holds all 200
+  signal pins at release 1.4's layer and shape. The abstract of a run
+  with it has not been written yet.
 - The tree. Read after the run on its final database:
 
   - The sign-off counts 165 ``clk_dsp`` port registers; the flow's own

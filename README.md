@@ -38,13 +38,14 @@ other check passing, the power and area goals among them:
 - `electrical`: 8 loads of one net are over the slew limit at FF by up to 9.1 ps (its driver reads
   83 ps; the ECO's repair judges a net by its driver, and now splits such nets, 0c37106);
 - the project's layout check fails its clock tree check (skew 100.6 ps at SS against 90, and the
-  data path clock gate's enable registers share their leaf with 77 others).
+  data path clock gate's clock pin shares its leaf net with 77 registers, which the check then takes
+  for early registers).
 
 These are misses of the new clock tree, which no run had signed off before; the next release run
 needs a changed tree stage. The release bars failed on the same items, and the hand-off views were
 written but 127 of their pins stand on other tracks than release 1.4's (the pin placer chose them
 within their windows from the new placement), so the pin comparison failed and the integration trials
-did not run; the pins are to be placed at release 1.4's locations. R23 against release 1.4 (R20) and release 1.5's targets:
+did not run; the floorplan now places every signal pin at release 1.4's location (7bf8546). R23 against release 1.4 (R20) and release 1.5's targets:
 
 | figure | release 1.4 (R20) | target | R23 |
 |---|---|---|---|
