@@ -462,8 +462,13 @@ was not read.
 - Pins: the floorplan now places every signal pin at release 1.4's
   location (``runs/r20_abstract_pins.txt``) after the pin placer
   (7bf8546); on R23's netlist the floorplan database then holds all 200
-  signal pins at release 1.4's layer and shape. The abstract of a run
-  with it has not been written yet.
+  signal pins at release 1.4's layer and shape. A trial of 7bf8546 from
+  synthesis to the tree stage (8 threads, ``build/`` of its own) kept all
+  200 pins there after global placement and the tree, and ended the tree
+  stage at 92,307 cells, 13,060.7 um2 and +5.1 ps of setup on the
+  estimate (R23: 92,363 cells, 13,063.8 um2, +2.2 ps), with the ``frm_*``
+  leaves on 4 buffers and the ``dac_*`` leaves on 12. The abstract of a
+  run with it has not been written yet.
 - The tree. Read after the run on its final database:
 
   - The sign-off counts 165 ``clk_dsp`` port registers; the flow's own
