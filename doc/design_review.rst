@@ -985,14 +985,16 @@ covering run has not been made says so.
        the port window, 60 ps after the mean: the tail of scan chain 0,
        since the sign-off counts the chains' heads and tails among the
        port registers), the clock slew at TT 70.6 ps
-       against 60 ps on 16 ``clk_ring`` pins, and the layout check's
-       ``clk_dsp`` skew 100.6 ps against 90 ps, with 79 registers on the
-       leaf of the data path clock gate's enable registers. R21's trial
+       against 60 ps on 16 clock pins (the worst in ``clk_ring``), and the layout check's
+       ``clk_dsp`` skew 100.6 ps against 90 ps, with 79 early registers,
+       since the data path clock gate's net also drives a register and
+       the balance chain. R21's trial
        measured the tree on the placement estimate only.
      - Serious
      - Open: the tree stage is to hold every port register of the
        sign-off's set (the scan chains' heads and tails too), give the
-       data path clock gate a net of its own and size the ``clk_ring``
+       data path clock gate a net of its own (the balance chain on
+       another tap) and size the ``clk_ring``
        leaves for the slew limit; then a new release run.
      - R23 record, sections 5 and 9
    * - RV-19

@@ -189,7 +189,7 @@ then the project's checks) on the final database:
   constrained.
 - ``clocks``: the ``clk_dsp`` port skew at SS is 60.3 ps against 47.05 ps
   (5% of the period): ``u_tap_bank.g_tap[4].triple_q[7]`` at 501.8 ps
-  against the port registers' mean of 441.5 ps, 3 of 165 port registers
+  against the sign-off's mean ``clk_dsp`` arrival of 441.5 ps, 3 of 165 port registers
   over; and the clock slew at TT is 70.6 ps against 60 ps at
   ``u_ring_node.bist_pass_held[2]`` (``clk_ring``), 16 of 10,653 clock
   pins over, in both modes.
@@ -259,7 +259,7 @@ final database, against R20 (release 1.4) and release 1.5's targets.
    * - clock slew at TT (sign-off)
      - 43.0 ps
      - at most 55 ps
-     - 70.6 ps, 16 ``clk_ring`` pins over the sign-off's 60 ps; missed
+     - 70.6 ps, 16 clock pins over the sign-off's 60 ps, the worst in ``clk_ring``; missed
    * - mean arrival at the ``frm_*`` registers, SS / TT / FF
      - 471.6 / 355.7 / 289.6 ps
      - within 10 ps of R20
@@ -482,14 +482,19 @@ was not read.
     counts them as port registers too). The tree stage is to hold the
     chain heads and tails to the port window as well, or the scan stitch
     is to end chains on registers near the mean.
-  - ``clk_ring``: 112 registers on 9 buffers in 2 levels, 30 sinks a leaf
-    at most; the clock slew at TT reads 70.6 ps in the sign-off. Its
-    leaves need more drive or fewer sinks, to stay under 55 ps at TT.
-  - The data path clock gate's clock pin shares its leaf net
-    (``clknet_leaf_10_clk_dsp``) with 77 registers, which the layout
-    check therefore counts as early registers; the two enable registers
-    on their own buffer read 255 ps ahead of the mean at SS and 144 ps
-    at FF, inside their windows. The gate is to have a net of its own.
+  - ``clk_ring``: 112 registers on a BUFx12 root and 8 BUFx8 leaves of 8
+    to 24 sinks; the clock slew at TT reads 70.6 ps in the sign-off at
+    ``bist_pass_held[2]``. Which leaf and wire give it was not read; the
+    leaves need more drive, fewer sinks or a smaller diameter to stay
+    under 55 ps at TT.
+  - The data path clock gate's clock net (``clknet_leaf_10_clk_dsp``)
+    also drives a register and the first buffer of the balance chain
+    (``delaybuf_0_clk_dsp``), so the layout check counts the registers
+    behind them among the early registers, 79 in all; the two enable
+    registers on their own buffer read 255 ps ahead of the mean at SS and
+    144 ps at FF, inside their windows. The tree trial of 7bf8546 has the
+    same shape (``clknet_leaf_7_clk_dsp``). The gate is to have a net of
+    its own, and the chain another tap.
   - ``clk_dsp`` skew in the layout check: 100.6 ps at SS over 10,462
     registers, the latest the tap bank's gated registers (535.5 ps,
     ``g_tap[4].value_q[4]``), the earliest polar (434.8 ps).

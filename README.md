@@ -34,12 +34,12 @@ other check passing, the power and area goals among them:
 
 - `clocks`: the `clk_dsp` port skew at SS is 60.3 ps against 47.05 ps (the tail of a scan chain,
   which the sign-off counts among the port registers and the tree does not hold to the port window), and the clock slew at TT is
-  70.6 ps against 60 ps on 16 `clk_ring` pins;
+  70.6 ps against 60 ps on 16 clock pins, the worst in `clk_ring`;
 - `electrical`: 8 loads of one net are over the slew limit at FF by up to 9.1 ps (its driver reads
   83 ps; the ECO's repair judges a net by its driver, and now splits such nets, 0c37106);
 - the project's layout check fails its clock tree check (skew 100.6 ps at SS against 90, and the
-  data path clock gate's clock pin shares its leaf net with 77 registers, which the check then takes
-  for early registers).
+  data path clock gate's clock net also drives a register and the balance chain, whose registers the
+  check then takes for early registers).
 
 These are misses of the new clock tree, which no run had signed off before; the next release run
 needs a changed tree stage. The release bars failed on the same items, and the hand-off views were
