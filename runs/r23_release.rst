@@ -207,6 +207,10 @@ then the project's checks) on the final database:
   21.1 ps at FF against 20 ps. The port register insertion against R20's
   (``runs/r20_port_insertion.txt``) passed at every corner.
 
+The sign-off's ``--record`` wrote the run's figures to ``runs/signoff.csv``
+in the clone; the repository's copy keeps release 1.4's base figures
+(R20) until a release 1.5 run passes.
+
 The tree that this run built is R21's trial K, which no run had signed
 off before: R21's trial and R22 never reached the sign-off. Its three
 misses are the tree's: a port register outside the ``frm_*`` and
