@@ -208,8 +208,8 @@ then the project's checks) on the final database:
   (``runs/r20_port_insertion.txt``) passed at every corner.
 
 The sign-off's ``--record`` wrote the run's figures to ``runs/signoff.csv``
-in the clone; the repository's copy keeps release 1.4's base figures
-(R20) until a release 1.5 run passes.
+in the clone; the repository's copy keeps the figures of R20's base lane
+until a release 1.5 run passes.
 
 The tree that this run built is R21's trial K, which no run had signed
 off before: R21's trial and R22 never reached the sign-off. Its three
