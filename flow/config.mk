@@ -115,15 +115,17 @@ export PLACE_CONGESTION = 1
 # ---- Clock tree ---------------------------------------------------------------
 
 # The tree's power is mostly its buffers' own (R20: 12.2 of 14.9 mW, with
-# 2.2 mW in 1,035 dummy loads that balance the branches' loads). Sinks are
-# clustered 30 to a leaf buffer within 60 um, the trunk and the balance chain
-# use BUFx12 and no dummy load is placed, which at the tree stage halves the
-# tree's power and cuts its area by three quarters for the same worst clock
-# slew (run R21, tree trials).
+# 2.2 mW in 1,035 dummy loads that balance the branches' loads). The trunk
+# and the balance chain use BUFx12 and no dummy load is placed, which at the
+# tree stage halves the tree's power and cuts its area by three quarters for
+# the same worst clock slew (run R21, tree trials). Sinks are clustered 24
+# to a leaf buffer within 60 um: with 30, R23's worst data path leaf (30
+# registers, 33 ps at its driver) read 58.6 ps of clock slew at TT after
+# routing, over the lane's 55 ps.
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
 export CTS_SRAM_BUFFER      = BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_DUMMY_LOADS      = 0
 
@@ -139,6 +141,10 @@ export HOLD_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_
 # rounds
 export SRAM_CLOCK_ADVANCE = 40
 export SRAM_CLOCK_ROUNDS  = 8
+# Each sink is measured in its round with the others on other nets; the
+# choices are then settled, each measured where it hangs with the others in
+# place, until none changes, at most this many times
+export SRAM_CLOCK_SETTLE  = 4
 
 # Mean clock arrival (ps) at the dac_* and at the frm_* port registers to
 # which their subtrees are tapped: release 1.4's tree at this stage (R17's

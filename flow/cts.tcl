@@ -83,6 +83,56 @@ if {!$::env(CTS_DUMMY_LOADS)} {
 }
 clock_tree_synthesis {*}$tree_options
 
+# ---- clk_ring leaves at their loads ------------------------------------------------
+
+# The ring's few sinks get an H-tree whose last buffers stand at the branch
+# points, not at their registers: in R23 one BUFx8 drove 16 registers from
+# 20 to 30 um away, and its far registers read 70.6 ps of clock slew at TT
+# after routing, over the sign-off's 60 ps. Each buffer of the clk_ring tree
+# that drives registers only is moved to the centre of its loads; the repair
+# below legalizes it.
+proc move_leaves_to_loads {root_net} {
+  set moved {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers_only 1
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set registers_only 0
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+        continue
+      }
+      if {![[$inst getMaster] isSequential]} {
+        set registers_only 0
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set driver [$net getFirstOutput]
+    if {!$registers_only || ![llength $xs] || $driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    lassign [$leaf getLocation] x0 y0
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $leaf setLocation $x $y
+    lappend moved [format "%s %.1f um" [$leaf getName] \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  }
+  return $moved
+}
+set ring_leaves [move_leaves_to_loads [[$block findBTerm clk_ring] getNet]]
+puts "clk_ring leaves moved to the centre of their registers: [join $ring_leaves {, }]"
+
 # ---- SRAMs on the register tree ---------------------------------------------------
 
 # Reading the SDC sources the platform's wire estimate again
@@ -119,6 +169,22 @@ proc tree_nets {root} {
   }
   return $free_nets
 }
+# Registers clocked from a net through buffers and inverters (clock gates
+# and SRAMs not followed)
+proc registers_below {root} {
+  set registers {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
 set free_nets [free_tree_nets]
 puts "free clk_dsp tree nets: [llength $free_nets]"
 
@@ -131,6 +197,38 @@ puts "free clk_dsp tree nets: [llength $free_nets]"
 # and capture only short control paths.
 set path_gate   [$block findInst u_path_gate.u_icg]
 set gate_clock  [[$path_gate findITerm CLK] getNet]
+
+# The tree builder may hang the gate on a leaf net that also starts the
+# balance chain or clocks registers (R23: the chain's first buffer and a
+# register), which then sit on the gate's net with its early enable
+# registers. The gate gets a net of its own, driven by a buffer of the
+# leaf's size from the leaf's input net, so it stays at the leaf's level.
+set gate_sharers {}
+foreach iterm [$gate_clock getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $path_gate} {
+    lappend gate_sharers [[$iterm getInst] getName]
+  }
+}
+if {[llength $gate_sharers]} {
+  set gate_leaf [$gate_clock getFirstOutput]
+  if {$gate_leaf eq "NULL" || [[$gate_leaf getInst] findITerm A] eq "NULL"} {
+    error "cts: the data path gate's clock net [$gate_clock getName] is not driven by a buffer"
+  }
+  set gate_leaf [$gate_leaf getInst]
+  set gate_buffer [odb::dbInst_create $block [$gate_leaf getMaster] path_gate_clkbuf]
+  set gate_net    [odb::dbNet_create $block path_gate_clkbuf_net]
+  $gate_net setSigType CLOCK
+  lassign [$path_gate getLocation] gate_x gate_y
+  $gate_buffer setLocation $gate_x $gate_y
+  $gate_buffer setPlacementStatus PLACED
+  [$gate_buffer findITerm A] connect [[$gate_leaf findITerm A] getNet]
+  [$gate_buffer findITerm Y] connect $gate_net
+  [$path_gate findITerm CLK] disconnect
+  [$path_gate findITerm CLK] connect $gate_net
+  puts "Data path gate moved from [$gate_clock getName], shared with [join $gate_sharers {, }], to a net of its own"
+  set gate_clock $gate_net
+  estimate_parasitics -placement
+}
 set enable_registers {}
 foreach startpoint [get_fanin -to [get_pins u_path_gate.u_icg/ENA] -flat -startpoints_only -only_cells] {
   set inst [sta::sta_to_db_inst $startpoint]
@@ -208,8 +306,8 @@ foreach entry $sram_clock_pins {
   incr index
 }
 
-proc connect_source {buffer net} {
-  set input [$buffer findITerm A]
+proc connect_source {buffer net {pin A}} {
+  set input [$buffer findITerm $pin]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
@@ -221,11 +319,16 @@ proc connect_source {buffer net} {
 # wire), and each round measures one more net for every pin at once. From
 # the second round on, each pin's model is corrected by the mean error of
 # the nets measured for it, since a fixed model can miss by tens of ps.
-# A sink may carry its own target after its place, and the names of the nets
-# it may hang on
+# A sink may carry its own target after its place, the names of the nets it
+# may hang on, and the input pin to hang (A by default)
 proc sink_target {sink target} {
   set own [lindex $sink 4]
   return [expr {$own eq "" ? $target : $own}]
+}
+
+proc sink_pin {sink} {
+  set pin [lindex $sink 6]
+  return [expr {$pin eq "" ? "A" : $pin}]
 }
 
 proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
@@ -284,7 +387,7 @@ proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
         }
       }
       if {$choice ne ""} {
-        connect_source [lindex $sink 1] $choice
+        connect_source [lindex $sink 1] $choice [sink_pin $sink]
       }
       incr position
     }
@@ -293,30 +396,54 @@ proc hang_sram_clocks {sinks nets target rounds {excluded {}}} {
     set position 0
     foreach sink $sinks {
       set tried [lindex $measured $position]
-      set net [[[lindex $sink 1] findITerm A] getNet]
+      set net [[[lindex $sink 1] findITerm [sink_pin $sink]] getNet]
       dict set tried $net [get_property [sta::find_pin [lindex $sink 0]] arrival_max_rise]
       lset measured $position $tried
       incr position
     }
   }
 
+  # Each sink was measured with the others on other nets, so the choices are
+  # settled: all hang on their best net, each is measured where it hangs and
+  # that net's figure renewed, until no choice changes (at most SETTLE times)
+  set choices {}
+  for {set settle 0} {$settle <= $::env(SRAM_CLOCK_SETTLE)} {incr settle} {
+    set previous $choices
+    set choices {}
+    set position 0
+    foreach sink $sinks {
+      set choice ""
+      set best 1e30
+      set goal [sink_target $sink $target]
+      dict for {net arrival} [lindex $measured $position] {
+        if {abs($arrival - $goal) < abs($best)} {
+          set best [expr {$arrival - $goal}]
+          set choice $net
+        }
+      }
+      connect_source [lindex $sink 1] $choice [sink_pin $sink]
+      lappend choices $choice
+      incr position
+    }
+    estimate_parasitics -placement
+    set position 0
+    foreach sink $sinks choice $choices {
+      set tried [lindex $measured $position]
+      dict set tried $choice [get_property [sta::find_pin [lindex $sink 0]] arrival_max_rise]
+      lset measured $position $tried
+      incr position
+    }
+    if {$choices eq $previous} break
+  }
+
   set result {}
   set position 0
-  foreach sink $sinks {
-    set choice ""
-    set best 1e30
+  foreach sink $sinks choice $choices {
     set goal [sink_target $sink $target]
-    dict for {net arrival} [lindex $measured $position] {
-      if {abs($arrival - $goal) < abs($best)} {
-        set best [expr {$arrival - $goal}]
-        set choice $net
-      }
-    }
-    connect_source [lindex $sink 1] $choice
-    lappend result [list [lindex $sink 0] [$choice getName] $best]
+    lappend result [list [lindex $sink 0] [$choice getName] \
+      [expr {[dict get [lindex $measured $position] $choice] - $goal}]]
     incr position
   }
-  estimate_parasitics -placement
   return $result
 }
 
@@ -330,6 +457,94 @@ foreach entry [hang_sram_clocks $sram_sinks $free_nets $sram_target $::env(SRAM_
   puts [format "%s: buffer from %s, %+.1f ps from its target" $pin $net $error]
 }
 global_connect
+
+# ---- Clock gates of the free tree ------------------------------------------------------
+
+# The tree builder balances a clock gate's clock pin as a sink, so the gate's
+# delay and its own subtree come on top: on the trial of 7bf8546 every
+# configuration, MBIST and tap gate's registers arrived 30 to 68 ps after the
+# mean of the data path gate's registers (slow corner, placement estimate),
+# and in R23 the tap bank's were the latest registers of the lane (clk_dsp
+# skew 100.6 ps at SS, a scan chain's tail 60.3 ps after the mean). The gates
+# of each unit (tap bank, configuration, MBIST) get one buffer of their own,
+# which is hung, by measurement as the SRAM clock buffers are, on the free
+# tree net that brings the unit's gated registers nearest the mean of the
+# data path gate's registers. Hanging each gate by itself loaded the balance
+# chain with some 45 gate wires and slowed every branch behind it by up to
+# 80 ps (trial of the same placement), so a unit adds one buffer's load.
+proc gated_mean {gates} {
+  set arrivals {}
+  foreach gate $gates {
+    foreach register [registers_below [[$gate findITerm GCLK] getNet]] {
+      lappend arrivals [get_property [sta::find_pin "[$register getName]/CLK"] arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+set path_registers [registers_below [[$path_gate findITerm GCLK] getNet]]
+set path_mean [mean [lmap inst $path_registers {get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise}]]
+set gate_units [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $path_gate} continue
+  if {![llength [registers_below [[$inst findITerm GCLK] getNet]]]} continue
+  dict lappend gate_units [lindex [split [$inst getName] .] 0] $inst
+}
+set gate_lines [list [format "data path gate's registers %d, mean %.1f ps (slow, placement estimate)" \
+  [llength $path_registers] $path_mean]]
+set unit_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set gate_sinks {}
+dict for {unit gates} $gate_units {
+  set xs {}
+  set ys {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  set before [gated_mean $gates]
+  set source [[[lindex $gates 0] findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $unit_master ${unit}_gates_clkbuf]
+  set output [odb::dbNet_create $block ${unit}_gates_clkbuf_net]
+  $output setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $output
+  }
+  dict set gate_units $unit [list $gates $buffer $before]
+}
+estimate_parasitics -placement
+dict for {unit entry} $gate_units {
+  lassign $entry gates buffer before
+  set probe "[[lindex $gates 0] getName]/CLK"
+  set offset [expr {[gated_mean $gates] - $path_mean}]
+  lassign [$buffer getLocation] x y
+  lappend gate_sinks [list $probe $buffer $x $y \
+    [expr {[get_property [sta::find_pin $probe] arrival_max_rise] - $offset}]]
+  lappend gate_lines [format "%-10s %2d gates, registers %+6.1f ps from the mean on the tree's nets, %+6.1f ps on their own buffer" \
+    $unit [llength $gates] [expr {$before - $path_mean}] $offset]
+}
+set gate_nets [lmap net [free_tree_nets] {
+  if {$net eq $gate_clock || [$net getName] eq "enable_clkbuf_net" || [string match *_gates_clkbuf_net [$net getName]]} continue
+  set net
+}]
+foreach entry [hang_sram_clocks $gate_sinks $gate_nets 0 $::env(SRAM_CLOCK_ROUNDS)] {
+  lassign $entry pin net error
+  lappend gate_lines [format "  buffer of %-44s hung on %-28s %+6.1f ps from its target" $pin $net $error]
+}
+dict for {unit entry} $gate_units {
+  lappend gate_lines [format "%-10s after the hang: registers %+6.1f ps from the mean" $unit \
+    [expr {[gated_mean [lindex $entry 0]] - $path_mean}]]
+}
+puts [join $gate_lines \n]
+set file [open $reports/cts.gates.rpt w]
+puts $file [join $gate_lines \n]
+close $file
 
 # ---- Port register branches ----------------------------------------------------------
 
@@ -404,7 +619,8 @@ foreach {domain nets} [list free $free_nets path $path_nets] {
   foreach net $nets {
     set drives_registers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
         set drives_registers 1
         break
       }
@@ -460,7 +676,8 @@ foreach sink $sram_sinks {
   lappend all_sinks [concat $sink $sram_target [list [dict get $domains free.all]]]
 }
 set sram_lines [list [format "register mean %.1f ps at SS (placement estimate), SRAM target %.1f ps" $register_mean $sram_target]]
-foreach entry [hang_sram_clocks $all_sinks [concat $free_nets $path_nets] 0 $::env(SRAM_CLOCK_ROUNDS) $leaf_names] {
+set gate_buffers [lmap {unit entry} $gate_units {[lindex $entry 1] getName}]
+foreach entry [hang_sram_clocks $all_sinks [concat $free_nets $path_nets] 0 $::env(SRAM_CLOCK_ROUNDS) [concat $leaf_names $gate_buffers]] {
   lassign $entry pin net error
   if {[string match *macro* $pin]} {
     lappend sram_lines [format "%-45s from %-28s %+6.1f ps from its target" $pin $net $error]
@@ -559,6 +776,34 @@ set file [open $reports/cts.port_skew.rpt w]
 puts $file [format "clk_dsp port registers %d\nfarthest from the register mean before the hang %+.1f ps\nafter the hang %+.1f ps\nleaf buffers hung %d\nbuffers removed %d" \
   [llength $dsp_port_registers] $port_skew_before $port_skew_after [llength $leaf_names] $removed_buffers]
 puts $file [join $tap_lines \n]
+
+# The sign-off counts the scan chains' first and last flops as port
+# registers too (scan_in and scan_out), held to the same window of the mean
+# of their clock's registers
+set chain_ends [dict create]
+set handle [open $::env(BUILD)/scan_chains.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+    if {$position == 0} {
+      dict set chain_ends $chain head $name
+    }
+    dict set chain_ends $chain tail $name
+  }
+}
+close $handle
+set clock_means [dict create]
+foreach clock {clk_dsp clk_ring} {
+  dict set clock_means $clock [mean [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]]
+}
+dict for {chain ends} $chain_ends {
+  foreach end {head tail} {
+    set name  [dict get $ends $end]
+    set pin   [sta::find_pin "$name/CLK"]
+    set clock [sta::get_full_name [lindex [get_property $pin clocks] 0]]
+    puts $file [format "scan chain %d %s %-50s %+6.1f ps from the %s mean with the estimate's offset" $chain $end $name \
+      [expr {[get_property $pin arrival_max_rise] - [dict get $clock_means $clock] + $::env(CTS_PORT_SKEW_OFFSET)}] $clock]
+  }
+}
 close $file
 
 
