@@ -991,12 +991,17 @@ covering run has not been made says so.
        the balance chain. R21's trial
        measured the tree on the placement estimate only.
      - Serious
-     - Open: the tree stage is to hold every port register of the
-       sign-off's set (the scan chains' heads and tails too), give the
-       data path clock gate a net of its own (the balance chain on
-       another tap) and size the ``clk_ring``
-       leaves for the slew limit; then a new release run.
-     - R23 record, sections 5 and 9
+     - The late registers were the tap bank's, configuration's and
+       MBIST's, 30 to 68 ps after the data path registers' mean on the
+       tree trial (the builder balances a gate's clock pin as a register).
+       The tree stage (550eaa0) gives each of these units' gates one
+       buffer, hung by measurement so the unit's registers meet the mean,
+       gives the data path gate a net of its own, settles the hung sinks
+       with each measured where it hangs, moves the ``clk_ring`` leaves to
+       their registers' centre and clusters 24 sinks a leaf. On the tree
+       trial the scan chains' ends read within +25 ps of the mean with the
+       estimate's offset, the port registers within +36.8 ps.
+     - R23 record, sections 5 and 9; release run R24
    * - RV-19
      - The final stage failed R23's timing ECO for losing setup (+28.8 to
        +24.8 ps) although both figures are above the +18 ps target: its

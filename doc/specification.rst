@@ -799,13 +799,33 @@ on a separate macro tree, so that the table read and its register see the
 same insertion delay. The ``clk_ring`` tree serves only the control strip.
 
 The tree draws its power mostly in its own buffers, so from release 1.5 on it
-is built with fewer and smaller ones. Registers are clustered up to 30 to a
+is built with fewer and smaller ones. Registers are clustered up to 24 to a
 leaf buffer within 60 um, leaf buffers are BUFx4 or BUFx8, the root, trunk
 and balance chain use BUFx12, and the builder places no dummy loads to even
 out branch loads. At the tree stage this takes the tree from 2,541 cells
 (465.7 um2) to 589 (112.2 um2) and halves its power for the same worst
 clock slew at the registers, about 66 ps at the slow corner on the
-placement estimate (run R21, section 2).
+placement estimate (run R21, section 2, with 30 to a leaf; R23's worst
+leaf of 30 read 58.6 ps at TT after routing, over the lane's 55 ps).
+
+The builder balances a clock gate's clock pin as if it were a register, so
+each gated branch arrives a gate and a subtree after the mean. After the
+builder, the tree stage therefore:
+
+- gives the data path clock gate a clock net of its own, driven from its
+  leaf's input net, so that only the gate and the buffer of its two enable
+  registers hang on it;
+- gives the configuration gates, the MBIST gate and the tap bank's gates
+  one buffer a unit, and hangs each such buffer on the free tree net that
+  brings the unit's registers nearest the mean of the data path gate's
+  registers. Hanging each gate by itself loaded the balance chain with
+  about 45 gate wires and made the branches behind it up to 80 ps later;
+- hangs the SRAM clock buffers and the ``frm_*`` and ``dac_*`` port
+  register leaves by measurement, as before, and settles the choices with
+  every sink measured where it hangs;
+- moves each ``clk_ring`` buffer that drives registers only to the centre
+  of its registers, since the ring's H-tree leaves its last buffers at the
+  branch points (R23: 20 to 30 um from their registers).
 
 10 Power grid
 =============
