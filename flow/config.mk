@@ -131,6 +131,12 @@ export CTS_DUMMY_LOADS      = 0
 
 # Sizes that may trim the port register leaves' insertion, tried at most
 # this many times a group (each trial is a parasitic estimate of the lane)
+# The placement estimate reads each unit's gated registers this much (ps)
+# early against the extracted lane at SS, after the data path registers'
+# mean (R24: tap bank -0.3 ps on the estimate and +14.2 extracted,
+# configuration +10.6 and +32.0, MBIST -2.3 and +0.9)
+export CTS_GATE_OFFSETS = u_tap_bank 14.5 u_config 21.4 u_mbist 3.2
+
 export CTS_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_TRIM_TRIALS  = 8
 
@@ -148,11 +154,15 @@ export SRAM_CLOCK_SETTLE  = 4
 
 # Mean clock arrival (ps) at the dac_* and at the frm_* port registers to
 # which their subtrees are tapped: release 1.4's tree at this stage (R17's
-# 5_cts database, slow corner, placement estimate). The placement estimate
+# 5_cts database, slow corner, placement estimate: 494.5 and 508.5), plus
+# 8 and 10 ps, since R24's tree, hung to those figures, read the groups 12.5
+# and 16.6 ps before release 1.4's at SS after extraction (8.8 and 15.0 at
+# TT, 8.0 and 14.1 at FF), with the frm_* registers up to 25 ps after the
+# register mean. The placement estimate
 # reads the port registers about this much (ps) early against the sign-off,
 # which the report of the farthest port register adds.
-export CTS_DAC_INSERTION    = 494.5
-export CTS_FRM_INSERTION    = 508.5
+export CTS_DAC_INSERTION    = 502.5
+export CTS_FRM_INSERTION    = 518.5
 export CTS_PORT_SKEW_OFFSET = 14
 
 # ---- Routing ------------------------------------------------------------------

@@ -487,7 +487,18 @@ set gate_units [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $path_gate} continue
   if {![llength [registers_below [[$inst findITerm GCLK] getNet]]]} continue
-  dict lappend gate_units [lindex [split [$inst getName] .] 0] $inst
+  # A gate that clocks its registers directly arrives a buffer earlier than
+  # one with leaf buffers (R24: the run and output control registers 38 ps
+  # before the mean, the other configuration registers 22 to 50 ps after),
+  # so the two kinds are separate units
+  set direct 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      set direct 1
+    }
+  }
+  dict lappend gate_units [lindex [split [$inst getName] .] 0][expr {$direct ? "_direct" : ""}] $inst
 }
 set gate_lines [list [format "data path gate's registers %d, mean %.1f ps (slow, placement estimate)" \
   [llength $path_registers] $path_mean]]
@@ -523,9 +534,17 @@ dict for {unit entry} $gate_units {
   lassign $entry gates buffer before
   set probe "[[lindex $gates 0] getName]/CLK"
   set offset [expr {[gated_mean $gates] - $path_mean}]
+  # The placement estimate reads a unit's registers early against the
+  # extracted lane by the unit's own amount (R24, slow corner), which the
+  # target takes off
+  regsub {_direct$} $unit {} base
+  if {![dict exists $::env(CTS_GATE_OFFSETS) $base]} {
+    error "cts: no estimate offset for the gates of $base in CTS_GATE_OFFSETS"
+  }
+  set late [dict get $::env(CTS_GATE_OFFSETS) $base]
   lassign [$buffer getLocation] x y
   lappend gate_sinks [list $probe $buffer $x $y \
-    [expr {[get_property [sta::find_pin $probe] arrival_max_rise] - $offset}]]
+    [expr {[get_property [sta::find_pin $probe] arrival_max_rise] - $offset - $late}]]
   lappend gate_lines [format "%-10s %2d gates, registers %+6.1f ps from the mean on the tree's nets, %+6.1f ps on their own buffer" \
     $unit [llength $gates] [expr {$before - $path_mean}] $offset]
 }
@@ -671,6 +690,37 @@ dict for {group sinks} $port_leaves {
 # mean that the leaves leave, since every buffer hung on a chain net slows
 # the chain for the others. They stay on the free tree, as in the RTL.
 set register_mean [clock_register_mean]
+
+# The free tree's other register leaves are hung to the register mean in the
+# same rounds: the builder balances them with the gates' clock pins, and in
+# R24 their 45 registers arrived 46 ps after the mean (slow corner, extracted)
+set free_leaves {}
+foreach net [free_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {[$leaf getName] in $leaf_names || [regexp {^(sram_clkbuf_|enable_clkbuf|path_gate_clkbuf)} [$leaf getName]]
+      || [string match *_gates_clkbuf [$leaf getName]]} continue
+  if {[$leaf findITerm A] eq "NULL" || [[[$leaf findITerm A] getNet] getName] ni [dict get $domains free.all]} continue
+  # A leaf clocks registers only: a chain buffer keeps its place
+  set probe ""
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      set probe "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    } else {
+      set registers_only 0
+    }
+  }
+  if {$probe eq "" || !$registers_only} continue
+  lappend free_leaves [list $probe $leaf {*}[$leaf getLocation] $register_mean [dict get $domains free]]
+  lappend leaf_names [$leaf getName]
+}
+lappend tap_lines "other free tree register leaves hung to the register mean: [llength $free_leaves]"
+lappend all_sinks {*}$free_leaves
+
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
 foreach sink $sram_sinks {
   lappend all_sinks [concat $sink $sram_target [list [dict get $domains free.all]]]
@@ -750,6 +800,44 @@ foreach group [dict keys $port_groups] {
     [expr {[group_arrival [dict get $port_groups $group]] - [dict get $port_targets $group]}]]
 }
 puts [join $tap_lines \n]
+
+# A register that the builder hung on a trunk net, beside buffers, arrives a
+# level early (R24: one polar register 54 ps before the mean at SS). It is
+# moved to the output of the nearest buffer on that net, a level down.
+set lowered {}
+foreach net [concat [free_tree_nets] [tree_nets [[$path_gate findITerm GCLK] getNet]]] {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^BUF} [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend buffers $inst
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 1e30
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $buffer
+      }
+    }
+    set below [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $below
+    lappend lowered "[[$iterm getInst] getName] from [$net getName] to [$below getName]"
+  }
+}
+lappend tap_lines "registers moved off trunk nets: [llength $lowered]" {*}[lmap line $lowered {format "  %s" $line}]
 
 # Chain buffers left without a load
 set removed_buffers 0
