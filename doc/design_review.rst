@@ -826,8 +826,9 @@ covering run has not been made says so.
        they are.
      - The guard bands in the trial's record, and setup at SS in the
        release run's sign-off: R23 +24.8 ps (FIR gaps up to 26 ps against
-       the 10 ps band; R22 up to 48 ps). Power recovery stays off (R21
-       record, section 3.5), so no path is downsized to the floor
+       the 10 ps band; R22 up to 48 ps); R24 +13.1 ps on a FIR path (gap
+       31.8 ps), so the band is not yet covered. Power recovery stays off
+       (R21 record, section 3.5), so no path is downsized to the floor
    * - PR-2
      - Hold margins applied at the tree and global route, with downsizing
        after them, let a flop whose load is downsized get a shorter
@@ -841,8 +842,9 @@ covering run has not been made says so.
      - Hold at FF in both modes in the trial and the release run, with the
        hold buffer count: R23 +4.24 ps extracted before the ECO (2 scan-in
        endpoints under +6 ps; R22: 13), +6.75 ps signed off after it,
-       3,368 hold buffer cells. Not covered in full: the lane still
-       needed post-route repair
+       3,368 hold buffer cells; R24 -6.9 ps before the ECO (46 endpoints,
+       its margins measured on the previous tree), +8.0 ps after it, 2,382
+       cells. Not covered in full: the lane still needed post-route repair
    * - PR-3
      - Rebuilding the tree and its balance chain can add or remove a stage
        (about 20 ps at SS) at the framer or DAC port registers while every
@@ -853,8 +855,10 @@ covering run has not been made says so.
        held within 10 ps of R20's at SS, TT and FF, and those branches are
        built first.
      - The layout check's insertion figures against R20's in the release
-       record: R23 within 8.0 ps at SS, TT and FF (R23 record, section 6),
-       and the integration trial on the new views (R23 record, section 7)
+       record: R23 within 8.0 ps at SS, TT and FF (R23 record, section 6);
+       R24 missed, ``frm_*`` 16.6 ps early at SS and ``dac_*`` 12.5 ps
+       (R24 record, section 7; the targets moved in 39c8ca0). The
+       integration trial passed on R24's views
    * - PR-4
      - The bench lock left out the model and the case generator, so
        regenerating the cases could rewrite the workload that sets the
@@ -877,7 +881,9 @@ covering run has not been made says so.
      - The release record's arrival of ``u_config.phase_invert``: R23
        494.9 ps at SS and 294.5 ps at FF on its own gated clock, 22.8 and
        12.7 ps after the register mean; the layout check's skew failed for
-       other registers (RV-18)
+       other registers (RV-18). R24: 413.4 ps at SS, 38.1 ps before the
+       mean, since its gate clocks it directly; such gates are their own
+       unit from 39c8ca0
    * - RV-10
      - R20's release run started from bd1f385 and was fast-forwarded to
        f7ca807 during its base detailed route. No base stage read the
@@ -886,7 +892,7 @@ covering run has not been made says so.
      - Release 1.5's run is one commit from start to end.
      - R22 ran ef6d118 unchanged from start to end, but stopped at the
        timing ECO; R23 was continued from its final stage with a corrected
-       check (RV-19), so release 1.5's run is still to be made
+       check (RV-19). R24 ran 550eaa0 unchanged from start to end
    * - RV-11
      - The ECO's ``nets_rerouted`` goal was set at 370 from R18's trial
        and raised to 500 after R19's trial read 471, when the route method
@@ -1001,7 +1007,10 @@ covering run has not been made says so.
        their registers' centre and clusters 24 sinks a leaf. On the tree
        trial the scan chains' ends read within +25 ps of the mean with the
        estimate's offset, the port registers within +36.8 ps.
-     - R23 record, sections 5 and 9; release run R24
+     - R24: port skew 29.6 ps at SS, clock slew 47.1 ps at TT, 2 early
+       registers, ``clk_ring`` skew 10.4 ps; the layout check's
+       ``clk_dsp`` skew 114.3 ps at SS is still over (R24 record, section
+       7; 39c8ca0)
    * - RV-19
      - The final stage failed R23's timing ECO for losing setup (+28.8 to
        +24.8 ps) although both figures are above the +18 ps target: its

@@ -320,3 +320,18 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        routing and drc passed
      - 13,148 (sign-off)
      - r23_release.rst
+   * - R24
+     - 550eaa0 (release run: a clean clone, one commit from start to end)
+     - release 1.5: the lane from its RTL through the timing ECO, sign-off,
+       release bars, views (pins equal to release 1.4's) and integration:
+       SIGNOFF FAIL only on three stale pending rows, whose items passed;
+       power 97.1 mW and cell area met; setup target, hold before the ECO,
+       port register insertion and the layout check's clk_dsp skew missed
+     - +13.1
+     - 0.0
+     - +8.0
+     - 0
+     - 0 router violations after the route and the ECO's route; sign-off
+       routing and drc passed
+     - 13,083 (sign-off)
+     - r24_release.rst

@@ -258,10 +258,12 @@ def assign_units(layout):
     for number, name in enumerate(names):
         if sinks[number] is not None:
             continue
-        if name.startswith("u_"):
-            end_mask[number] = bit[module_unit(name)]
-        elif layout["clock"][number]:
+        # A clock cell may carry a unit's name (the tree stage's gate unit
+        # buffers, u_tap_bank_gates_clkbuf and the like) and is clock tree
+        if layout["clock"][number]:
             end_mask[number] = bit["clock tree"]
+        elif name.startswith("u_"):
+            end_mask[number] = bit[module_unit(name)]
         elif not layout["physical"][number]:
             fail(f"{name}: a macro without a module name")
 

@@ -22,53 +22,45 @@ as release 1.4's patched copy had them, and `make signoff` builds and signs off 
 `rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
 `cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
 
-**Release 1.5 is not released.** Its release run R23 (`runs/r23_release.rst`) was `make signoff` on
-8 threads from a clean clone of 4a3a2b3 with `build/` empty (13:57:08 UTC). It routed the lane with no
-router violation, and its timing ECO (3 hold and 3 slew buffers) routed clean, since the ECO now routes
-without the clock tree's non-default rule (design review RV-17). The final stage then stopped on its own
-check that the ECO may not lose setup (+28.8 to +24.8 ps, both above the +18 ps target); with that
-check corrected (61010e9: a worst slack may fall as long as it stays at or above the lane's bound)
-`make signoff` was run again in the same clone, keeping the stages up to the ECO, so **the release
-run is not one commit from start to end**. The sign-off then gave **SIGNOFF FAIL** on three items, every
-other check passing, the power and area goals among them:
+**Release 1.5 is not released.** Its release run R24 (`runs/r24_release.rst`) was one `make signoff`
+on 8 threads from a clean clone of 550eaa0 with `build/` empty (20:03:35 UTC), one commit from start to
+end. It routed the lane with no router violation, its timing ECO routed clean, and the sign-off gave
+**SIGNOFF FAIL** only on three rows of `signoff/pending` that R23 had needed and that had nothing failing
+under them: the `clk_dsp` port skew (29.6 ps at SS against 47.05 ps), the clock slew at TT (47.1 ps
+against 60 ps) and the slew at FF (0 pins over) all passed. Those rows are removed; no sign-off has been
+run on R24's database without them. Every other check of the sign-off passed, the power and area goals
+among them. The views' pins and size equal release 1.4's abstract, and the integration trial passed on
+them. The project's rows that stay open are in `signoff/pending`: the setup target, hold at FF before the
+ECO, the hold buffer count, the layout check's `clk_dsp` skew and the port register insertion against
+release 1.4. The tree stage has since been changed for these (39c8ca0, tried to the tree stage only); the
+next release run starts from the landed commit with `build/` empty. R24 against release 1.4 (R20) and
+release 1.5's targets:
 
-- `clocks`: the `clk_dsp` port skew at SS is 60.3 ps against 47.05 ps (the tail of a scan chain,
-  which the sign-off counts among the port registers and the tree does not hold to the port window), and the clock slew at TT is
-  70.6 ps against 60 ps on 16 clock pins, the worst in `clk_ring`;
-- `electrical`: 8 loads of one net are over the slew limit at FF by up to 9.1 ps (its driver reads
-  83 ps; the ECO's repair judges a net by its driver, and now splits such nets, 0c37106);
-- the project's layout check fails its clock tree check (skew 100.6 ps at SS against 90, and the
-  data path clock gate's clock net also drives a register and the balance chain, whose registers the
-  check then takes for early registers).
-
-These are misses of the new clock tree, which no run had signed off before; the next release run
-needs a changed tree stage. The release bars failed on the same items, and the hand-off views were
-written but 127 of their pins stand on other tracks than release 1.4's (the pin placer chose them
-within their windows from the new placement), so the pin comparison failed and the integration trials
-did not run; the floorplan now places every signal pin at release 1.4's location (7bf8546). R23 against release 1.4 (R20) and release 1.5's targets:
-
-| figure | release 1.4 (R20) | target | R23 |
+| figure | release 1.4 (R20) | target | R24 |
 |---|---|---|---|
-| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.0 mW** (goal passed; the tree 6.2 mW against 14.9) |
-| cell area | 13,445 um2 | at most 13,250 um2 | **13,148.4 um2** (goal passed) |
-| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 3,338 at global route and 3 in the ECO (3,368 cells): missed, in `signoff/pending` |
-| setup at SS, functional | +18.7 ps | at least +18.0 ps | **+24.8 ps** |
-| hold at FF, both modes | +10.7 ps | at least +6 ps | **+6.75 ps**; +4.24 ps before the ECO (2 scan-in endpoints under +6): missed without post-route repair |
-| clock slew at TT | 43.0 ps | at most 55 ps | 70.6 ps: missed |
-| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | 470.4 / 354.9 / 289.0 ps |
-| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | 458.6 / 352.9 / 293.2 ps |
-| `clk_dsp` port skew at SS | 11.4 ps | within 47.05 ps | 60.3 ps: missed |
-| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | 1.90% VDD, 2.33% VSS |
-| router markers | 0 | 0 | 0 after the route and after the ECO's route |
-| abstract's pins and size | release 1.4's | identical | size identical; 127 pins on other tracks within their windows: missed |
+| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.1 mW** (goal passed; the tree 6.5 mW against 14.9) |
+| cell area | 13,445 um2 | at most 13,250 um2 | **13,082.6 um2** (goal passed) |
+| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 2,305 at global route and 77 in the ECO (2,382 cells): missed, in `signoff/pending` |
+| setup at SS, functional | +18.7 ps | at least +18.0 ps | +13.1 ps on a FIR path: missed, in `signoff/pending` |
+| hold at FF, both modes | +10.7 ps | at least +6 ps | **+8.0 ps**; -6.9 ps before the ECO (46 endpoints under +6): missed without post-route repair |
+| clock slew at TT | 43.0 ps | at most 55 ps | **47.1 ps** |
+| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | 454.9 / 340.8 / 275.5 ps: missed |
+| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | 448.1 / 338.7 / 277.2 ps: SS missed |
+| `clk_dsp` port skew at SS | 11.4 ps | within 47.05 ps | **29.6 ps** |
+| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | 114.3 ps (45.6 ps from the 1st to the 99th percentile): missed |
+| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | 1.96% VDD, 2.46% VSS |
+| router markers | 0 | 0 | **0** after the route and after the ECO's route |
+| abstract's pins and size | release 1.4's | identical | **identical** (`make pins-match`) |
 
-The global route stage repairs setup to a floor of +18 ps plus a 10 ps band; repairs hold in two
-passes with margins by class and register over the routed runs R21 and R22, apart for data and
-scan-in pins; routes the lane again in full; touches setup up by threshold swaps; and repairs hold
-once more where the full route reads an endpoint under its margin (specification, section 11.1).
-Power recovery is off. The hold buffer target is listed in `signoff/pending` after three attempts.
-Release run R22 (`runs/r22_release.rst`, ef6d118) had stopped in the timing ECO, whose route left 303
-markers at the tree's vias beside the rails.
+The tree stage (specification, section 9) gives the data path clock gate a net of its own, hangs each
+unit's clock gates (tap bank, configuration, MBIST) on one buffer at the register mean, hangs the SRAM
+clock buffers and port register leaves by measurement and settles them, and places the `clk_ring`
+leaves at their registers. The global route stage repairs setup to a floor of +18 ps plus a 10 ps band;
+repairs hold in two passes with margins by class and register over the routed runs R21 and R22, apart
+for data and scan-in pins; routes the lane again in full; touches setup up by threshold swaps; and
+repairs hold once more where the full route reads an endpoint under its margin (specification, section
+11.1). Power recovery is off. The hold buffer target is listed in `signoff/pending` after three
+attempts. Release run R23 (`runs/r23_release.rst`, 4a3a2b3) had failed the sign-off on the previous tree.
 
 Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
 clean checkout with `build/` empty:
