@@ -200,11 +200,17 @@ export SETUP_GUARD_BANDS      = default 10
 # extracted 13 scan-in endpoints under the sign-off margin at FF (10 in the
 # ungated tap bank and DAC registers, 3 in the polar unit), the worst at
 # -0.04 ps, each on a register whose gap in R22 was above its class's 90th
-# percentile, so the register file now holds both runs' worst gaps.
+# percentile, so the register file held both runs' worst gaps. Release run
+# R24, on the tree that hangs the gate units to the mean, extracted 46
+# endpoints under +6 ps with those margins (43 scan-in pins of the ungated
+# class), so the register file now holds the worst gaps of R22, R23 and R24
+# (1,835 registers), and each class margin is the larger of the earlier one
+# and the three runs' (ungated scan-in pins 9 to 10 ps; R24 alone read the
+# others at or under the earlier ones).
 export HOLD_CLASS_MARGINS    = default 6 gated_delay 7 gated_fir 5 gated_polar 8 gated_unwrap 6 \
                               ring 9 ungated 21 port 10
 export HOLD_SCAN_MARGINS     = default 5 gated_delay 5 gated_fir 5 gated_polar 5 gated_unwrap 5 \
-                              ring 7 ungated 9 port 18
+                              ring 7 ungated 10 port 18
 export HOLD_REGISTER_MARGINS = $(PROJECT_ROOT)/flow/hold_register_margins.txt
 
 # Slew and load margin (%) of the repair after the power recovery. With the

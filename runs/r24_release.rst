@@ -510,8 +510,13 @@ endpoints (before the ECO):
   5, port 13, ring 4, ungated 10, with 144 data and 656 scan registers
   above them.
 
-The margins that R24 used are R21's and R22's (R23 record, section 8);
-the flow does not take R24's yet.
+The margins that R24 used are R21's and R22's (R23 record, section 8).
+After R24 the register file holds the worst gaps of R22, R23 and R24
+(1,835 registers, 334 on data pins and 1,501 on scan-in pins above their
+class's 90th percentile, against 1,352), and the ungated class's scan-in
+margin is 10 ps (9); no run has used them yet. The FIR setup band stays
+10 ps: over R22 to R24 its worst gap is 49 ps, and a floor of +67 ps on
+the FIR has not been tried.
 
 9 The tree stage after R24
 ==========================
@@ -547,4 +552,5 @@ Whether these figures hold after routing is for the next release run.
 - The ECO's net split did not run in R24 (no net was slow at its loads
   after the slew repair); on R23's routed database it split ``net4975``
   and the ECO routed clean (0 violations).
-- The hold margins and setup guard bands were not renewed from R24.
+- The setup guard bands were not renewed from R24; the hold margins were,
+  after the run, and are untried.
