@@ -209,8 +209,13 @@ again (listed in ``signoff/pending``).
     pins over;
   - slew at FF: 0 pins over, the worst 299.9 ps against 320 ps.
 
-  The rows are removed, so the same database would now be judged without
-  them; no sign-off has been run on it with the corrected list.
+  The rows are removed. After the run, ``signoff run
+  signoff/dpc_lane.toml -j 6 --out build/signoff_r24_rows`` ran in the
+  clone on R24's database with the corrected ``signoff/pending`` copied in
+  (the clone's file was restored afterwards): **SIGNOFF PASS**, 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults. That
+  is a sign-off of R24's database, not the release run's own verdict,
+  which stays SIGNOFF FAIL.
 - Goals: power 97.14 mW (at most 102.5), cell area 13,082.6 um2 (at most
   13,250), die area, samples a cycle and latency passed.
 - The project's checks: scan shift (8 chains) and the four-state check
@@ -233,7 +238,13 @@ has passed.
 - Integration trial on the views: "No problem found" at both corners,
   worst setup slack of the hops +6,939.0 ps at SS and worst hold slack
   +331.1 ps at FF.
-- Flat timing of eight copies: see the closing lines of the run's log.
+- Flat timing of eight copies on the views' netlist and parasitics: "No
+  problem found" at both corners; setup inside every copy +13.1 ps and on
+  the ring hops +6,928.5 ps at SS (631 s, 7.1 GB), hold inside every copy
+  +8.0 ps and on the hops +309.9 ps at FF (616 s, 7.3 GB).
+- ``make signoff`` ended at 23:45:34 UTC, 13,319 s after its start, with
+  "dpc_lane FAILED, release bars FAILED, views and integration passed"
+  (exit status 2).
 
 7 Figures against release 1.4 and the targets
 =============================================
@@ -543,8 +554,9 @@ Whether these figures hold after routing is for the next release run.
 10 What failed or went unchecked
 ================================
 
-- The sign-off failed only on three stale pending rows; it has not been
-  run on R24's database without them.
+- The release run's sign-off failed only on three stale pending rows; run
+  again on R24's database without them it passed (section 5), outside the
+  release run.
 - Setup at SS +13.1 ps, hold at FF before the ECO -6.9 ps, the hold
   buffer count, the ``clk_dsp`` skew of the layout check and the port
   register insertion against release 1.4 are missed and listed in
