@@ -1317,14 +1317,19 @@ the amounts by which global route read hold better than extraction in its
 class, and a register's own worst amount plus 2 ps where that is larger.
 Scan-in pins and the other (data) pins are measured and repaired apart,
 since a scan-in path is the chain's short wire from the previous flop and
-its gaps are smaller. The margins come from the routed runs R21 and R22,
-the larger of the two for each class and register, and are listed with the
-settings of the flow. After the hold repair the lane is routed globally
-again in full; endpoints that this route reads under their margin are
-repaired once more, with the same margins and floor, and only their nets
-are routed again. No resize follows, and the routed lane passes the timing
-ECO unchanged only with extracted hold of 6 ps or more and no slew or load
-miss. Where the ECO does repair, its router works without the clock tree's
+its gaps are smaller. The margins come from the routed runs R22, R23 and
+R24, the largest for each class and register, and the guard bands from
+R24 (FIR 32 ps, the other ungated sinks 16 ps, 10 ps for the classes that
+read extraction better); both are listed with the settings of the flow.
+After the hold repair the lane is routed globally again in full, and setup
+is touched up to the floor by threshold swaps; endpoints that this route
+reads under their hold margin are repaired once more, with the same
+margins and floor, and only their nets are routed again. Since that
+legalization and route can read paths slower again, setup is touched up
+by threshold swaps once more at the end. A threshold swap keeps the cell's
+footprint and pins, so no cell moves and no net is routed again. No other
+resize follows, and the routed lane passes the timing ECO unchanged only
+with extracted hold of 6 ps or more and no slew or load miss. Where the ECO does repair, its router works without the clock tree's
 non-default rule, which is put back on the nets afterwards: with the rule,
 the router marks the tree's vias at the cells' pins, which stand at the
 default spacing from the rails, and can't clear them (design review,

@@ -180,12 +180,16 @@ export CTS_PORT_SKEW_OFFSET = 14
 # more cell area than without either (R21 record, section 3.5).
 export POWER_RECOVERY_PERCENT = 0
 export SETUP_TARGET           = 18
-export SETUP_GUARD_BANDS      = default 10
+export SETUP_GUARD_BANDS      = default 10 gated_fir 32 ungated 16
 
-# The guard bands stay provisional: trial R21 read FIR and ungated gaps of 39
-# and 30 ps, on paths that the incremental route had detoured and that the
-# full route after the hold repair no longer detours. The release run
-# measures them again.
+# The guard bands are release run R24's worst gaps (scripts/class_margins.py
+# on its global-route and extracted endpoints, those under 60 ps): FIR 31.8
+# and ungated 15.5 ps; the other classes read extraction better than global
+# route and keep the default 10 ps. With the FIR at 10 ps, R24 extracted a
+# FIR path at +8.5 ps (signed off at +13.1 ps after the ECO). On R24's tree
+# these bands took 54 resizes at the first setup repair (+0.0% area), left 8
+# FIR endpoints under +50 ps at global route against 37, and with the last
+# setup touch-up the worst setup slack there was +28.0 ps (grt.tcl).
 #
 # Hold uncertainty (ps) added to the constraints' 8 ps during the hold repair,
 # which repairs to the sign-off margin (HOLD_SIGNOFF_MARGIN) on top: each

@@ -121,6 +121,28 @@ puts [format "Hold touch-up: worst hold slack %s ps before, %s ps after; worst s
   [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
   [sta::format_time [sta::worst_slack_cmd max] 1]]
 
+# ---- Last setup touch-up ----------------------------------------------------------
+
+# The hold touch-up's legalization and incremental route read some paths
+# slower again, and nothing after it repaired setup: in a trial on R24's
+# tree (FIR guard band 32 ps) one FIR endpoint fell from the 50 ps floor to
+# +13.1 ps, and R24 itself ended global route with FIR endpoints at +23.6 ps
+# under their 28 ps floor. Setup is therefore touched up once more by
+# threshold swaps alone, which move no cell and route no net again. In the
+# trial this took the worst setup slack from +13.1 to +28.0 ps with 24
+# swaps, and the worst hold slack stayed at +7.4 ps. The endpoints before
+# it are written for the record.
+write_endpoint_slacks $reports/grt_before_last.endpoints.tsv
+set hold_before [sta::worst_slack_cmd min]
+set setup_before [sta::worst_slack_cmd max]
+apply_setup_floor
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal
+remove_setup_floor
+puts [format "Last setup touch-up: worst setup slack %s ps before, %s ps after; worst hold slack %s ps before, %s ps after" \
+  [sta::format_time $setup_before 1] [sta::format_time [sta::worst_slack_cmd max] 1] \
+  [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+
 # ---- Reports ----------------------------------------------------------------------
 
 write_endpoint_slacks $reports/grt.endpoints.tsv
