@@ -1319,8 +1319,10 @@ Scan-in pins and the other (data) pins are measured and repaired apart,
 since a scan-in path is the chain's short wire from the previous flop and
 its gaps are smaller. The margins come from the routed runs R22, R23 and
 R24, the largest for each class and register, and the guard bands from
-R24 (FIR 32 ps, the other ungated sinks 16 ps, 10 ps for the classes that
-read extraction better); both are listed with the settings of the flow.
+R24 and R25 (FIR 32 ps, the crossing bounds 26 ps, 10 ps for the classes
+that read extraction better); both are listed with the settings of the
+flow. The crossing bounds carry no clock uncertainty, so their band is
+taken off each bound, like the floor.
 After the hold repair the lane is routed globally again in full, and setup
 is touched up to the floor by threshold swaps; endpoints that this route
 reads under their hold margin are repaired once more, with the same

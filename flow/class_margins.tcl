@@ -62,8 +62,9 @@ proc apply_setup_floor {} {
   # The bounds on the crossings between the clocks and on the reset inputs
   # carry no clock uncertainty (R21: the clk_ring requests fell to -10.2 ps
   # at global route under a floor that did not reach them), so the floor is
-  # taken off each bound itself
-  set floor [expr {$::env(SETUP_TARGET) + [class_value $bands default]}]
+  # taken off each bound itself, with the band of its own (max_delay) or
+  # the default
+  set floor [expr {$::env(SETUP_TARGET) + [class_value $bands max_delay]}]
   foreach {bound value} [max_delay_bounds] {
     set_max_delay -ignore_clock_latency [expr {$value - $floor}] {*}$bound
   }

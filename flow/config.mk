@@ -180,16 +180,22 @@ export CTS_PORT_SKEW_OFFSET = 14
 # more cell area than without either (R21 record, section 3.5).
 export POWER_RECOVERY_PERCENT = 0
 export SETUP_TARGET           = 18
-export SETUP_GUARD_BANDS      = default 10 gated_fir 32 ungated 16
+export SETUP_GUARD_BANDS      = default 10 gated_fir 32 max_delay 26
 
-# The guard bands are release run R24's worst gaps (scripts/class_margins.py
-# on its global-route and extracted endpoints, those under 60 ps): FIR 31.8
-# and ungated 15.5 ps; the other classes read extraction better than global
-# route and keep the default 10 ps. With the FIR at 10 ps, R24 extracted a
-# FIR path at +8.5 ps (signed off at +13.1 ps after the ECO). On R24's tree
-# these bands took 54 resizes at the first setup repair (+0.0% area), left 8
-# FIR endpoints under +50 ps at global route against 37, and with the last
-# setup touch-up the worst setup slack there was +28.0 ps (grt.tcl).
+# The guard bands are the worst gaps of release runs R24 and R25
+# (scripts/class_margins.py on their global-route and extracted endpoints,
+# those under 60 ps): FIR 31.8 and 23.1 ps. The ungated class's near
+# endpoints were all u_handshake.result_fetch_value registers, whose
+# clk_ring requests are bounded by the crossing's max delay, which carries
+# no clock uncertainty: their gaps (15.5 and 25.5 ps) are the band of the
+# bounds (max_delay), and they were the worst extracted setup of both runs
+# (+8.5 and +1.3 ps before the ECO) under the default band of 10 ps. The
+# other classes read extraction better than global route and keep the
+# default 10 ps. With the FIR at 10 ps, R24 extracted a FIR path at +8.5 ps.
+# On R24's tree the FIR band took 54 resizes at the first setup repair
+# (+0.0% area), left 8 FIR endpoints under +50 ps at global route against
+# 37, and with the last setup touch-up the worst setup slack there was
+# +28.0 ps (grt.tcl); the max_delay band is untried.
 #
 # Hold uncertainty (ps) added to the constraints' 8 ps during the hold repair,
 # which repairs to the sign-off margin (HOLD_SIGNOFF_MARGIN) on top: each
