@@ -35,6 +35,24 @@ proc load_stage {database} {
   read_constraints
 }
 
+# ---- Clock cells -------------------------------------------------------------
+
+# A register, clock gate, or a cell that drives a clock net: legalization
+# after a late repair keeps these where they are, so that no clock net is
+# routed again
+proc clock_cell {inst} {
+  if {[[$inst getMaster] isSequential] || [$inst findITerm CLK] ne "NULL"} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ---- Keep-out and pins ----------------------------------------------------------
 
 # Keep-out box in microns, {x1 y1 x2 y2}, at the north-east corner of the core

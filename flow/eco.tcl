@@ -138,19 +138,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 # cells (registers, clock gates, clock buffers and inverters) that the repair
 # left as they were stay locked: R10's ECO moved some, and their clock nets,
 # routed again with the double-spacing rule, left 235 router markers against
-# the rails.
-proc clock_cell {inst} {
-  if {[[$inst getMaster] isSequential] || [$inst findITerm CLK] ne "NULL"} {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
+# the rails. (clock_cell is in common.tcl.)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

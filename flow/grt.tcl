@@ -113,7 +113,23 @@ foreach pin_kind {data scan} {
 }
 restore_dont_use
 remove_setup_floor
+
+# The new buffers are legalized with the clock cells locked, so that no
+# clock net is routed again and shifts the sinks on it: in R25 this step's
+# legalization and route took the worst hold slack from +6.4 to -1.3 ps and
+# the worst setup slack from the floor to -2.9 ps, which no repair adds
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [clock_cell $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Hold touch-up: [llength $locked] clock cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $reports/grt.congestion_touch.rpt
 estimate_parasitics -global_routing
