@@ -213,10 +213,12 @@ export SETUP_GUARD_BANDS      = default 10 gated_fir 32 max_delay 26
 # percentile, so the register file held both runs' worst gaps. Release run
 # R24, on the tree that hangs the gate units to the mean, extracted 46
 # endpoints under +6 ps with those margins (43 scan-in pins of the ungated
-# class), so the register file now holds the worst gaps of R22, R23 and R24
-# (1,835 registers), and each class margin is the larger of the earlier one
-# and the three runs' (ungated scan-in pins 9 to 10 ps; R24 alone read the
-# others at or under the earlier ones).
+# class), and release run R25, with the worst gaps of R22 to R24 (1,835
+# registers), 8 (all ungated DAC registers, the worst at -1.4 ps), so the
+# register file now holds the worst gaps of R22 to R25 (2,117 registers),
+# and each class margin is the larger of the earlier one and the runs'
+# (ungated scan-in pins 9 to 10 ps after R24; the four runs read every class
+# at or under the margins below).
 export HOLD_CLASS_MARGINS    = default 6 gated_delay 7 gated_fir 5 gated_polar 8 gated_unwrap 6 \
                               ring 9 ungated 21 port 10
 export HOLD_SCAN_MARGINS     = default 5 gated_delay 5 gated_fir 5 gated_polar 5 gated_unwrap 5 \
