@@ -801,7 +801,8 @@ below. The ECO's runs are recorded in ``runs/``.
 The plan of release 1.5 (specification, section 15) was reviewed before the
 work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
 RV-11, the first CI run of the folded lane gave RV-12, trial R21 gave
-RV-13 to RV-16, release run R22 gave RV-17, and release run R23 gave RV-18 and RV-19. The runs that cover them are recorded in ``runs/``; a finding whose
+RV-13 to RV-16, release run R22 gave RV-17, release run R23 gave RV-18 and RV-19, and
+release run R25 gave RV-20 and RV-21. The runs that cover them are recorded in ``runs/``; a finding whose
 covering run has not been made says so.
 
 .. list-table::
@@ -827,8 +828,12 @@ covering run has not been made says so.
      - The guard bands in the trial's record, and setup at SS in the
        release run's sign-off: R23 +24.8 ps (FIR gaps up to 26 ps against
        the 10 ps band; R22 up to 48 ps); R24 +13.1 ps on a FIR path (gap
-       31.8 ps), so the band is not yet covered. Power recovery stays off
-       (R21 record, section 3.5), so no path is downsized to the floor
+       31.8 ps); R25 +6.0 ps on the crossing's bound, whose gap (25.5
+       ps) the default band had covered, and +13.1 ps on a FIR path. The
+       bands of 408d004 and de0af76 (FIR 32 ps, the bounds 26 ps) are
+       tried to global route only, so the band is not yet covered. Power
+       recovery stays off (R21 record, section 3.5), so no path is
+       downsized to the floor
    * - PR-2
      - Hold margins applied at the tree and global route, with downsizing
        after them, let a flop whose load is downsized get a shorter
@@ -844,7 +849,9 @@ covering run has not been made says so.
        endpoints under +6 ps; R22: 13), +6.75 ps signed off after it,
        3,368 hold buffer cells; R24 -6.9 ps before the ECO (46 endpoints,
        its margins measured on the previous tree), +8.0 ps after it, 2,382
-       cells. Not covered in full: the lane still needed post-route repair
+       cells; R25 -1.4 ps before the ECO (8 endpoints), +8.1 ps after it,
+       2,383 cells (RV-20). Not covered in full: the lane still needed
+       post-route repair
    * - PR-3
      - Rebuilding the tree and its balance chain can add or remove a stage
        (about 20 ps at SS) at the framer or DAC port registers while every
@@ -857,8 +864,10 @@ covering run has not been made says so.
      - The layout check's insertion figures against R20's in the release
        record: R23 within 8.0 ps at SS, TT and FF (R23 record, section 6);
        R24 missed, ``frm_*`` 16.6 ps early at SS and ``dac_*`` 12.5 ps
-       (R24 record, section 7; the targets moved in 39c8ca0). The
-       integration trial passed on R24's views
+       (R24 record, section 7; the targets moved in 39c8ca0); R25 within
+       9.9 ps at SS, TT and FF (``frm_*`` +5.9, +8.9, +9.9 ps, ``dac_*``
+       +4.0, +2.0, +0.3 ps; R25 record, section 7). The integration trial
+       passed on R24's and R25's views
    * - PR-4
      - The bench lock left out the model and the case generator, so
        regenerating the cases could rewrite the workload that sets the
@@ -883,7 +892,8 @@ covering run has not been made says so.
        12.7 ps after the register mean; the layout check's skew failed for
        other registers (RV-18). R24: 413.4 ps at SS, 38.1 ps before the
        mean, since its gate clocks it directly; such gates are their own
-       unit from 39c8ca0
+       unit from 39c8ca0. R25: 427.6 ps at SS, 26.0 ps before the mean,
+       the earliest register, with the layout check's skew 60.0 ps
    * - RV-10
      - R20's release run started from bd1f385 and was fast-forwarded to
        f7ca807 during its base detailed route. No base stage read the
@@ -892,7 +902,8 @@ covering run has not been made says so.
      - Release 1.5's run is one commit from start to end.
      - R22 ran ef6d118 unchanged from start to end, but stopped at the
        timing ECO; R23 was continued from its final stage with a corrected
-       check (RV-19). R24 ran 550eaa0 unchanged from start to end
+       check (RV-19). R24 ran 550eaa0 and R25 3b4ab8f unchanged from start
+       to end
    * - RV-11
      - The ECO's ``nets_rerouted`` goal was set at 370 from R18's trial
        and raised to 500 after R19's trial read 471, when the route method
@@ -1010,7 +1021,9 @@ covering run has not been made says so.
      - R24: port skew 29.6 ps at SS, clock slew 47.1 ps at TT, 2 early
        registers, ``clk_ring`` skew 10.4 ps; the layout check's
        ``clk_dsp`` skew 114.3 ps at SS is still over (R24 record, section
-       7; 39c8ca0)
+       7; 39c8ca0). R25: port skew 29.0, 33.2 and 35.0 ps at SS, TT and FF,
+       clock slew 45.5 ps at TT, the layout check's ``clk_dsp`` skew 60.0
+       ps at SS and 50.3 ps at FF (R25 record, section 3)
    * - RV-19
      - The final stage failed R23's timing ECO for losing setup (+28.8 to
        +24.8 ps) although both figures are above the +18 ps target: its
@@ -1022,3 +1035,37 @@ covering run has not been made says so.
      - ``flow/eco_result.tcl`` (61010e9), seen to fail on made-up figures;
        the next release run is to be one commit from start to end.
      - R23 record, section 2
+   * - RV-20
+     - In R25 the global route stage's hold touch-up added 61 buffers and
+       legalized with every cell free to move (273 um of moves, at most
+       3 um); its incremental route of 423 nets took the worst hold slack
+       from +6.4 to -1.3 ps and setup under the floor (-2.9 ps), and no
+       repair followed. Extraction then read 8 endpoints under +6 ps at
+       FF. A register or clock buffer that the legalization moves has its
+       clock net routed again, which moves every sink on that net; whether
+       it moved one in R25 was not read.
+     - Moderate
+     - Setup is touched up by threshold swaps once more after it
+       (408d004), which brought setup back to the floor in the trials. The
+       touch-up also locks the clock cells (registers, clock gates, clock
+       buffers) for its legalization, as the timing ECO does (9a445d3), but
+       in a trial on R25's tree the worst hold still fell from +8.3 to
+       +0.1 ps with them locked, so the cause of the hold loss is not
+       found; the stage now writes the endpoints before and after the
+       touch-up to find it.
+     - Open: the hold loss (R25 record, section 8); the setup touch-up is
+       tried to global route only
+   * - RV-21
+     - The setup floor is clock uncertainty on each class's sinks, and the
+       crossing's max-delay bounds, which carry none, had only the default
+       10 ps taken off them. Extraction read the ``clk_ring`` requests into
+       ``u_handshake.result_fetch_value`` 15.5 and 25.5 ps worse than
+       global route in R24 and R25, and they were the worst extracted
+       setup of both runs (+8.5 and +1.3 ps), and R25's signed-off setup
+       (+6.0 ps). The measured "ungated" band of R24 was on those
+       endpoints, where it had no effect.
+     - Moderate
+     - The bounds get a band of their own (``max_delay``, 26 ps) in
+       SETUP_GUARD_BANDS, taken off each bound (de0af76).
+     - Tried to global route only (R25 record, section 8); the next
+       release run

@@ -1317,8 +1317,8 @@ the amounts by which global route read hold better than extraction in its
 class, and a register's own worst amount plus 2 ps where that is larger.
 Scan-in pins and the other (data) pins are measured and repaired apart,
 since a scan-in path is the chain's short wire from the previous flop and
-its gaps are smaller. The margins come from the routed runs R22, R23 and
-R24, the largest for each class and register, and the guard bands from
+its gaps are smaller. The margins come from the routed runs R22 to R25,
+the largest for each class and register, and the guard bands from
 R24 and R25 (FIR 32 ps, the crossing bounds 26 ps, 10 ps for the classes
 that read extraction better); both are listed with the settings of the
 flow. The crossing bounds carry no clock uncertainty, so their band is
@@ -1326,7 +1326,8 @@ taken off each bound, like the floor.
 After the hold repair the lane is routed globally again in full, and setup
 is touched up to the floor by threshold swaps; endpoints that this route
 reads under their hold margin are repaired once more, with the same
-margins and floor, and only their nets are routed again. Since that
+margins and floor, with the clock cells locked in its legalization, and
+only their nets are routed again. Since that
 legalization and route can read paths slower again, setup is touched up
 by threshold swaps once more at the end. A threshold swap keeps the cell's
 footprint and pins, so no cell moves and no net is routed again. No other

@@ -103,6 +103,7 @@ puts [format "Setup touch-up: worst hold slack %s ps before, %s ps after" \
 # margins and setup floor, and only the nets of the new buffers and of the
 # cells that legalization moves are routed again.
 set hold_before [sta::worst_slack_cmd min]
+write_endpoint_slacks $reports/grt_before_touch.endpoints.tsv
 global_route -start_incremental
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 apply_setup_floor
@@ -115,9 +116,12 @@ restore_dont_use
 remove_setup_floor
 
 # The new buffers are legalized with the clock cells locked, so that no
-# clock net is routed again and shifts the sinks on it: in R25 this step's
+# clock net is routed again and shifts the sinks on it. In R25 this step's
 # legalization and route took the worst hold slack from +6.4 to -1.3 ps and
-# the worst setup slack from the floor to -2.9 ps, which no repair adds
+# the worst setup slack from the floor to -2.9 ps; in a trial on R25's tree
+# with the clock cells locked, hold still fell from +8.3 to +0.1 ps, so the
+# cause is elsewhere and not yet found. The endpoints before the touch-up
+# are written, to compare with those after it (grt_before_last).
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [clock_cell $inst]} {
@@ -146,7 +150,7 @@ puts [format "Hold touch-up: worst hold slack %s ps before, %s ps after; worst s
 # under their 28 ps floor. Setup is therefore touched up once more by
 # threshold swaps alone, which move no cell and route no net again. In the
 # trial this took the worst setup slack from +13.1 to +28.0 ps with 24
-# swaps, and the worst hold slack stayed at +7.4 ps. The endpoints before
+# resizes, and the worst hold slack stayed at +7.4 ps. The endpoints before
 # it are written for the record.
 write_endpoint_slacks $reports/grt_before_last.endpoints.tsv
 set hold_before [sta::worst_slack_cmd min]

@@ -335,3 +335,20 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        routing and drc passed
      - 13,083 (sign-off)
      - r24_release.rst
+   * - R25
+     - 3b4ab8f (release run: a clean clone, one commit from start to end)
+     - release 1.5: the lane from its RTL through the timing ECO, sign-off,
+       release bars, views (pins equal to release 1.4's) and integration:
+       SIGNOFF PASS and the release bars passed, every project check
+       passed (layout check's skew 60.0 ps, port register insertion within
+       10 ps of release 1.4's); power 97.2 mW and cell area met; setup
+       target (+6.0 ps on the crossing's bound), hold before the ECO and
+       the hold buffer count missed
+     - +6.0
+     - 0.0
+     - +8.1
+     - 0
+     - 0 router violations after the route and the ECO's route; sign-off
+       routing and drc passed
+     - 13,084 (sign-off)
+     - r25_release.rst

@@ -22,46 +22,49 @@ as release 1.4's patched copy had them, and `make signoff` builds and signs off 
 `rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
 `cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
 
-**Release 1.5 is not released.** Its release run R24 (`runs/r24_release.rst`) was one `make signoff`
-on 8 threads from a clean clone of 550eaa0 with `build/` empty (20:03:35 UTC), one commit from start to
-end. It routed the lane with no router violation, its timing ECO routed clean, and the sign-off gave
-**SIGNOFF FAIL** only on three rows of `signoff/pending` that R23 had needed and that had nothing failing
-under them: the `clk_dsp` port skew (29.6 ps at SS against 47.05 ps), the clock slew at TT (47.1 ps
-against 60 ps) and the slew at FF (0 pins over) all passed. Those rows are removed, and the sign-off run again
-afterwards on R24's database with the corrected list gave SIGNOFF PASS (29 passed), which is not the release
-run's own verdict. Every other check of the sign-off passed, the power and area goals
-among them. The views' pins and size equal release 1.4's abstract, and the integration trial and the flat timing
-of eight copies passed on them. `make signoff` took 3 h 42 min. The project's rows that stay open are in `signoff/pending`: the setup target, hold at FF before the
-ECO, the hold buffer count, the layout check's `clk_dsp` skew and the port register insertion against
-release 1.4. The tree stage has since been changed for these (39c8ca0, tried to the tree stage only); the
-next release run starts from the landed commit with `build/` empty. R24 against release 1.4 (R20) and
-release 1.5's targets:
+**Release 1.5 is signed off but not released.** Its release run R25 (`runs/r25_release.rst`) was one
+`make signoff` on 8 threads from a clean clone of 3b4ab8f with `build/` empty (00:30:27 UTC), one commit
+from start to end; the same command at that commit rebuilds it. It routed the lane with no router violation, its timing ECO routed clean, and the
+sign-off gave **SIGNOFF PASS** (28 checks) and `signoff run --release` **SIGNOFF PASS** (29 checks), the
+power and area goals among them. Every project check passed: scan shift, the four-state check and the
+layout check, whose `clk_dsp` skew (60.0 ps at SS) and port register insertion (within 10 ps of release
+1.4's at SS, TT and FF) R24 had failed. The views' pins and size equal release 1.4's abstract, and the
+integration trial and the flat timing of eight copies passed on them (setup +6.0 ps and hold +8.3 ps inside every copy). `make signoff` took 4 h 4 min and ended with exit status 0. `runs/signoff.csv` holds R25's
+figures. Release 1.5 is not released because two of its targets are missed: setup at SS (+6.0 ps against
++18.0 ps) and hold at FF before the timing ECO (-1.4 ps against +6 ps), both in `signoff/pending` with the
+hold buffer count. The flow has since been changed for both (408d004, de0af76, 9a445d3: a guard band for
+the crossing's bounds, the FIR band, a last setup touch-up, R25's hold margins, the hold touch-up with
+the clock cells locked), tried to global route only; the next release run starts from the landed commit
+with `build/` empty. R25 against release 1.4 (R20) and release 1.5's targets:
 
-| figure | release 1.4 (R20) | target | R24 |
+| figure | release 1.4 (R20) | target | R25 |
 |---|---|---|---|
-| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.1 mW** (goal passed; the tree 6.5 mW against 14.9) |
-| cell area | 13,445 um2 | at most 13,250 um2 | **13,082.6 um2** (goal passed) |
-| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 2,305 at global route and 77 in the ECO (2,382 cells): missed, in `signoff/pending` |
-| setup at SS, functional | +18.7 ps | at least +18.0 ps | +13.1 ps on a FIR path: missed, in `signoff/pending` |
-| hold at FF, both modes | +10.7 ps | at least +6 ps | **+8.0 ps**; -6.9 ps before the ECO (46 endpoints under +6): missed without post-route repair |
-| clock slew at TT | 43.0 ps | at most 55 ps | **47.1 ps** |
-| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | 454.9 / 340.8 / 275.5 ps: missed |
-| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | 448.1 / 338.7 / 277.2 ps: SS missed |
-| `clk_dsp` port skew at SS | 11.4 ps | within 47.05 ps | **29.6 ps** |
-| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | 114.3 ps (45.6 ps from the 1st to the 99th percentile): missed |
-| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | 1.96% VDD, 2.46% VSS |
+| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.2 mW** (goal passed; the tree 6.5 mW against 14.9) |
+| cell area | 13,445 um2 | at most 13,250 um2 | **13,083.6 um2** (goal passed) |
+| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 2,339 at global route and 25 in the ECO (2,383 cells): missed, in `signoff/pending` |
+| setup at SS, functional | +18.7 ps | at least +18.0 ps | +6.0 ps on the `clk_ring` to `clk_dsp` crossing, +13.1 ps on a FIR path: missed, in `signoff/pending` |
+| hold at FF, both modes | +10.7 ps | at least +6 ps | **+8.1 ps**; -1.4 ps before the ECO (8 endpoints under +6): missed without post-route repair |
+| clock slew at TT | 43.0 ps | at most 55 ps | **45.5 ps** |
+| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | **477.5 / 364.6 / 299.5 ps** |
+| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | **464.5 / 349.5 / 285.5 ps** |
+| `clk_dsp` port skew at SS / TT / FF | 11.4 / 9.3 / 6.2 ps | within 47.05 ps | **29.0 / 33.2 / 35.0 ps** |
+| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | **60.0 ps** (50.3 ps at FF against 60) |
+| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | **1.94% VDD, 2.43% VSS** |
 | router markers | 0 | 0 | **0** after the route and after the ECO's route |
 | abstract's pins and size | release 1.4's | identical | **identical** (`make pins-match`) |
 
 The tree stage (specification, section 9) gives the data path clock gate a net of its own, hangs each
-unit's clock gates (tap bank, configuration, MBIST) on one buffer at the register mean, hangs the SRAM
-clock buffers and port register leaves by measurement and settles them, and places the `clk_ring`
-leaves at their registers. The global route stage repairs setup to a floor of +18 ps plus a 10 ps band;
-repairs hold in two passes with margins by class and register over the routed runs R21 and R22, apart
-for data and scan-in pins; routes the lane again in full; touches setup up by threshold swaps; and
-repairs hold once more where the full route reads an endpoint under its margin (specification, section
-11.1). Power recovery is off. The hold buffer target is listed in `signoff/pending` after three
-attempts. Release run R23 (`runs/r23_release.rst`, 4a3a2b3) had failed the sign-off on the previous tree.
+unit's clock gates (tap bank, configuration, MBIST, and the gates that clock registers directly) on one
+buffer at the register mean, moves a register off a trunk net, hangs the SRAM clock buffers, the port
+register leaves and the free tree's other leaves by measurement and settles them, and places the
+`clk_ring` leaves at their registers. The global route stage repairs setup to a floor of +18 ps plus a
+guard band by class and on the crossings' bounds; repairs hold in two passes with margins by class and
+register over the routed runs R22 to R25, apart for data and scan-in pins; routes the lane again in
+full; touches setup up by threshold swaps; repairs hold once more where the full route reads an
+endpoint under its margin, with the clock cells locked; and touches setup up once more (specification,
+section 11.1). Power recovery is off. The hold buffer target is listed in `signoff/pending` after three
+attempts. Release runs R24 (`runs/r24_release.rst`, 550eaa0) and R23 (`runs/r23_release.rst`, 4a3a2b3)
+had failed the sign-off, R24 only on stale pending rows.
 
 Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
 clean checkout with `build/` empty:
