@@ -541,13 +541,19 @@ tree-stage database; figures from the stage's log and reports):
      - none
      - -1.3 ps
 
-In the last trial the FIR endpoints end global route at +50.6 ps or more
-(R25: -1.2 ps) and the polar at +28.1 ps, but the crossing's requests at
-+31.3 ps, under their floor of +44 ps: they met it at the first setup
-repair and lost about 13 ps in the hold repair and the full route, which
-threshold swaps cannot make up (R25 lost 10 ps the same way under its
-+28 ps floor). With R25's gap of 25.5 ps they would extract at about
-+6 ps.
+In the trial on R25's tree (the flow of the landed commit, 9a445d3's
+margins and lock included) the FIR endpoints end global route at +50.6 ps
+or more (R25: -1.2 ps), the crossing's requests at +47.0 ps or more
+against their floor of +44 ps (R25: +17.6 ps against +28 ps), the polar
+at +28.1 ps, and the worst ungated endpoint is ``u_config.start`` at
++31.3 ps, which extraction read 12.4 ps better than global route in R25.
+With R25's gaps (FIR 23.1, crossing 25.5 ps) those figures would extract
+at about +27 and +21.5 ps (with R24's FIR gap of 31.8 ps, +18.8 ps). One more trial on R25's tree with a crossing
+band of 39 ps put the requests at +59.6 ps or more, with the same hold
+buffers and hold figures (458, 1,844; 10, 42; +0.1 ps); the flow keeps the
+measured 26 ps. Hold at global route ends at +0.1 ps with 21 endpoints
+under +6 ps (R25: 16), so the hold figure before the ECO is not expected
+to be met by these changes.
 The bands add no cell area at global route (+0.0% in every repair); the
 hold register margins of R25 add hold buffers, which keeps that target
 out of reach (section 10).

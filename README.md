@@ -22,7 +22,7 @@ as release 1.4's patched copy had them, and `make signoff` builds and signs off 
 `rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
 `cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
 
-**Release 1.5 is signed off but not released.** Its release run R25 (`runs/r25_release.rst`) was one
+**Release 1.5 is not released; its release run R25 is signed off.** R25 (`runs/r25_release.rst`) was one
 `make signoff` on 8 threads from a clean clone of 3b4ab8f with `build/` empty (00:30:27 UTC), one commit
 from start to end; the same command at that commit rebuilds it. It routed the lane with no router violation, its timing ECO routed clean, and the
 sign-off gave **SIGNOFF PASS** (28 checks) and `signoff run --release` **SIGNOFF PASS** (29 checks), the
@@ -32,10 +32,12 @@ layout check, whose `clk_dsp` skew (60.0 ps at SS) and port register insertion (
 integration trial and the flat timing of eight copies passed on them (setup +6.0 ps and hold +8.3 ps inside every copy). `make signoff` took 4 h 4 min and ended with exit status 0. `runs/signoff.csv` holds R25's
 figures. Release 1.5 is not released because two of its targets are missed: setup at SS (+6.0 ps against
 +18.0 ps) and hold at FF before the timing ECO (-1.4 ps against +6 ps), both in `signoff/pending` with the
-hold buffer count. The flow has since been changed for both (408d004, de0af76, 9a445d3: a guard band for
-the crossing's bounds, the FIR band, a last setup touch-up, R25's hold margins, the hold touch-up with
-the clock cells locked), tried to global route only; the next release run starts from the landed commit
-with `build/` empty. R25 against release 1.4 (R20) and release 1.5's targets:
+hold buffer count. The flow has since been changed (408d004, de0af76, 9a445d3: a guard band for the
+crossing's bounds, the FIR band, a last setup touch-up, R25's hold margins, the hold touch-up with the
+clock cells locked). Tried to global route on R25's tree, the FIR and the crossing's requests end at
++50.6 and +47.0 ps against their floors of +50 and +44 ps, but hold still falls in the hold touch-up
+(+8.3 to +0.1 ps, design review RV-20), so the hold figure before the ECO is not expected to be met. The
+next release run starts from the landed commit with `build/` empty. R25 against release 1.4 (R20) and release 1.5's targets:
 
 | figure | release 1.4 (R20) | target | R25 |
 |---|---|---|---|
