@@ -1051,8 +1051,11 @@ covering run has not been made says so.
        buffers) for its legalization, as the timing ECO does (9a445d3), but
        in a trial on R25's tree the worst hold still fell from +8.3 to
        +0.1 ps with them locked, so the cause of the hold loss is not
-       found; the stage now writes the endpoints before and after the
-       touch-up to find it.
+       found. The stage now writes the endpoints before and after the
+       touch-up: in that trial 347 nets were routed again, yet the hold
+       slack of 6,991 endpoints fell and of 5,870 rose by more than 2 ps
+       in every unit, so the step changes the estimate far beyond the
+       nets it touches (R25 record, section 8).
      - Open: the hold loss (R25 record, section 8); the setup touch-up is
        tried to global route only
    * - RV-21

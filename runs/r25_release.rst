@@ -554,6 +554,15 @@ buffers and hold figures (458, 1,844; 10, 42; +0.1 ps); the flow keeps the
 measured 26 ps. Hold at global route ends at +0.1 ps with 21 endpoints
 under +6 ps (R25: 16), so the hold figure before the ECO is not expected
 to be met by these changes.
+
+A last run of the same trial wrote the endpoints before and after the
+hold touch-up (``grt_before_touch`` and ``grt_before_last``). The
+touch-up added 51 buffers and routed 347 nets again, yet between the two
+files the hold slack of 6,991 endpoints fell and of 5,870 rose by more
+than 2 ps, in every unit (by -32.7 to +22.2 ps within a unit, means
+between -6.6 and +5.8 ps), and setup moved likewise. So the step changes
+the estimate of far more than the nets that it touches; why has not been
+found (design review, RV-20).
 The bands add no cell area at global route (+0.0% in every repair); the
 hold register margins of R25 add hold buffers, which keeps that target
 out of reach (section 10).
