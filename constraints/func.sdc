@@ -23,9 +23,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Functional mode: scan shift is off, so every clock gate follows its enable.
 # The flow leaves scan_en free instead, so that its net to every scan flop is
-# buffered and the shift paths get hold repair. It is static in each mode, and
-# the shift mode's own sign-off times it against the 10 ns shift clock, so the
-# flow gives its paths no setup check at the functional period.
+# buffered and the shift paths get hold repair. scan_en is static in each
+# mode: this mode holds it at 0 and the shift mode at 1, both by case
+# analysis, so no mode times a change of scan_en. The change between shift
+# and capture is left to the test sequence, which waits the settle time
+# given in the integration notes (section 5) before the next clock edge, so
+# the flow gives its paths no setup check at the functional period.
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
   set_input_delay {*}[at_mean_arrival clk_dsp] 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
@@ -123,9 +126,11 @@ set_multicycle_path -hold  1 -from $config_registers -to $path_data_pins
 
 # ---- Crossings between clk_dsp and clk_ring -----------------------------------
 
-# The handshake holds address and data stable until the synchronized acknowledge
-# returns, and status words are qualified by a synchronized done bit, so a
-# crossing needs only a bound, one clk_dsp period, instead of a setup check
+# The request words are held until the synchronized acknowledge returns. The
+# result words change only when a request is served and the BIST pass flags
+# only when done rises, a clk_dsp reset clearing neither, and each is loaded
+# only after its synchronized qualifier. A crossing therefore needs only a
+# bound, one clk_dsp period, instead of a setup check
 set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_dsp]  -to [get_clocks clk_ring]
 

@@ -54,7 +54,7 @@ foreach round {1 2 3} {
       set worst [expr {min($worst, [get_property $pin slack_max])}]
     }
     if {$worst > $margin} {
-      lappend candidates [list $worst [$inst getName] [string range $name 0 end-1]]
+      lappend candidates [list $worst [$inst getName] [regsub {_SL$} $name _L]]
     }
   }
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {

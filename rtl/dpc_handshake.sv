@@ -99,12 +99,14 @@ module dpc_handshake (
     end
   end
 
-  // Result, stable while acknowledge is high
+  // Result words, loaded only when a request is served and cleared by no
+  // reset. clk_ring loads them on the synchronized acknowledge, which can
+  // still read high for two ring cycles after a clk_dsp reset has cleared
+  // acknowledge, and the next serve needs a new request, which the ring half
+  // raises only after that load. So the words are stable whenever clk_ring
+  // can load them, through a clk_dsp reset as well.
   always_ff @(posedge clk_dsp) begin
-    if (reset_dsp) begin
-      result_rejected    <= 1'b0;
-      result_fetch_value <= 16'd0;
-    end else if (serve) begin
+    if (serve && !reset_dsp) begin
       result_rejected    <= serve_rejected;
       result_fetch_value <= serve_fetch_value;
     end

@@ -111,11 +111,15 @@ module dpc_mbist (
   // Sequencer
   // --------------------------------------------------------------------------
 
+  // The pass flags are loaded only at the end of a test, at the edge that
+  // raises done, and cleared neither by a reset nor by a start, so that they
+  // are stable whenever clk_ring can capture them. A reset or a start clears
+  // done, and clk_ring shows no result while its synchronized done is low.
+
   always_ff @(posedge gated_clk) begin
     if (reset_dsp) begin
       busy             <= 1'b0;
       done             <= 1'b0;
-      pass             <= 10'd0;
       element          <= UP_W0;
       address          <= 8'd0;
       write_phase      <= 1'b0;
@@ -125,7 +129,6 @@ module dpc_mbist (
     end else if (start) begin
       busy             <= 1'b1;
       done             <= 1'b0;
-      pass             <= 10'd0;
       element          <= UP_W0;
       address          <= 8'd0;
       write_phase      <= 1'b0;

@@ -56,6 +56,8 @@ module dpc_ring_node (
   logic        bist_done_previous;
   logic        bist_done_held;
   logic [9:0]  bist_pass_held;
+  logic        bist_done_shown;
+  logic [9:0]  bist_pass_shown;
 
   logic        overrun;
   logic        rejected;
@@ -119,9 +121,11 @@ module dpc_ring_node (
     .data_out (bist_done_seen)
   );
 
-  // BIST results are captured on the rising edge of the synchronized done,
-  // when the clk_dsp copies have been stable for two ring cycles, and read
-  // as zero while done is low.
+  // BIST results are captured one ring cycle after the synchronized done
+  // rises, when the clk_dsp pass flags, which change only at the edge that
+  // raises done, have been stable for at least one ring cycle. The results
+  // read as zero while the synchronized done is low, from the cycle in which
+  // it falls.
   always_ff @(posedge clk_ring) begin
     if (reset_ring) begin
       bist_done_previous <= 1'b0;
@@ -138,6 +142,9 @@ module dpc_ring_node (
       end
     end
   end
+
+  assign bist_done_shown = bist_done_held && bist_done_seen;
+  assign bist_pass_shown = bist_done_shown ? bist_pass_held : 10'd0;
 
   // --------------------------------------------------------------------------
   // Header decode and rewrite
@@ -227,16 +234,16 @@ module dpc_ring_node (
         ring_read_value[3] = fetch_valid;
         ring_read_value[4] = dsp_reset_seen;
         ring_read_value[5] = bist_busy_seen;
-        ring_read_value[6] = bist_done_held;
-        ring_read_value[7] = bist_done_held && (&bist_pass_held);
+        ring_read_value[6] = bist_done_shown;
+        ring_read_value[7] = bist_done_shown && (&bist_pass_shown);
         ring_read_value[8] = run_seen;
         ring_read_value[9] = transfer_busy;
       end
       ADDRESS_BIST_DONE: begin
-        ring_read_value[9:0] = {10{bist_done_held}};
+        ring_read_value[9:0] = {10{bist_done_shown}};
       end
       ADDRESS_BIST_PASS: begin
-        ring_read_value[9:0] = bist_pass_held;
+        ring_read_value[9:0] = bist_pass_shown;
       end
       ADDRESS_FETCH_DATA: begin
         ring_read_value = fetch_data;

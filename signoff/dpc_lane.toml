@@ -124,13 +124,13 @@ reason = "request words are held from the raised request until the acknowledge r
 scheme = "qualified"
 from   = ["u_handshake.result_rejected", "u_handshake.result_fetch_value"]
 to     = ["u_ring_node.rejected", "u_ring_node.fetch_data"]
-reason = "result words are held until the next request, and clk_ring loads them only after the synchronized acknowledge"
+reason = "result words are loaded only when a request is served and are cleared by no reset, and clk_ring loads them on the synchronized acknowledge of that serve, before it raises the next request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.pass"]
 to     = ["u_ring_node.bist_pass_held"]
-reason = "the pass flags are held once the test ends, and clk_ring loads them only after the synchronized done"
+reason = "the pass flags change only at the edge that raises done and are cleared by no reset or start, and clk_ring loads them one cycle after the synchronized done rises"
 
 # ----------------------------------------------------------------------------
 # Goals of release 1.5 (specification, section 15): power and area recovered

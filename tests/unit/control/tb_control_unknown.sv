@@ -61,9 +61,15 @@ module tb_control_unknown;
     expect_known({lane.tap_write, lane.tap_index, lane.tap_is_q, lane.tap_data, lane.table_write,
                   lane.table_addr}, "tap and table strobes");
     expect_known(lane.table_data, "table data");
-    expect_known({lane.bist_start, lane.bist_busy, lane.bist_done, lane.bist_pass, lane.bist_active,
+    expect_known({lane.bist_start, lane.bist_busy, lane.bist_done, lane.bist_active,
                   lane.table_bist_write, lane.table_bist_read, lane.table_bist_check, lane.delay_bist_write,
                   lane.delay_bist_read, lane.delay_bist_check, lane.bist_fail}, "BIST");
+
+    // The pass flags and the transfer result words are loaded only at the end
+    // of a test and on a served request, so they stay unknown until then. The
+    // ring shows them only through these registers.
+    expect_known({lane.u_ring_node.bist_done_shown, lane.u_ring_node.bist_pass_shown,
+                  lane.u_ring_node.bist_pass_held}, "BIST results in clk_ring");
     expect_known({lane.status_dsp_reset, lane.status_run, lane.status_bist_busy, lane.status_bist_done},
                  "status");
     if (errors != 0) begin
