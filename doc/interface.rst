@@ -212,7 +212,7 @@ The header bits are given below.
      - set by the lane that acted on the frame
    * - 12:4
      - reserved
-     - sent as zero and forwarded as received
+     - sent as zero, ignored by the lane and forwarded as received
    * - 3:0
      - hop
      - number of lanes still to pass before the addressed lane
@@ -256,7 +256,8 @@ every other address and data word is forwarded as received.
 
 A lane takes a header only in the first valid word after a cycle of valid
 low. A fourth consecutive valid word, and every valid word after it until
-valid is low again, is forwarded unchanged and not acted on.
+valid is low again, is forwarded unchanged and not acted on, and the first
+three words are acted on as a frame.
 
 4.4 Address ranges
 ------------------
@@ -307,7 +308,8 @@ below. Unused bits read 0 and are ignored on write.
    * - 0x0002
      - SLOPE_LIMIT
      - [8:0]
-     - slope limit L, a write above 256 is rejected
+     - slope limit L, bits 15:9 are ignored and a write whose bits 8:0
+       exceed 256 is rejected
    * - 0x0003
      - DELAY_CYCLES
      - [6:0]
@@ -395,8 +397,8 @@ domain and are read or written in the frame itself. Their map is given below.
 Bit m of BIST_DONE and BIST_PASS belongs to macro m: bits 0 to 7 are the
 table SRAMs of sample positions 0 to 7 and bits 8 and 9 the delay SRAMs 0
 and 1. The ten macros are tested in step, so the ten done bits are equal. A
-write to a read-only register has no effect, and a read of an unlisted
-address in this range returns 0. The STATUS bits are given below.
+write to a read-only register has no effect, and a read of STATUS_CLEAR or
+of an unlisted address in this range returns 0. The STATUS bits are given below.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +524,10 @@ half loads the address, the data and the kind (write or fetch) into held
 registers and raises req. The ``clk_dsp`` half synchronizes req, performs
 the transfer, and raises ack with a held accepted or rejected flag. For a
 write it accepts or rejects the write and applies it. For a fetch it captures
-the addressed register into a held register. The ring half synchronizes ack,
+the addressed register into a held register. The flag and the fetched value
+are loaded only when a request is served and are not cleared by a reset, so
+they keep the result of a transfer until the next one is served, which needs
+a new req. The ring half synchronizes ack,
 drops req, sets rejected for a rejected write, and for a fetch loads
 FETCH_DATA from the held value and sets fetch_valid. The ``clk_dsp`` half
 drops ack when it sees req low. The transfer is in flight from the raising of
@@ -591,19 +596,26 @@ that accepts it, and both buses carry code 0 from the next edge.
 
 The ``clk_dsp`` signals dsp_reset, run, bist_busy and bist_done pass
 ``dpc_sync`` into ``clk_ring`` continuously and appear in STATUS two to
-three ``clk_ring`` cycles after they change. The per-macro pass bits are held
-stable in ``clk_dsp`` from the end of BIST. They are sampled into BIST_PASS
-in the cycle after the synchronized bist_done rises, and STATUS.bist_done is
-set in the same cycle. While the synchronized bist_done is low, STATUS bits 6
-and 7, BIST_DONE and BIST_PASS read 0.
+three ``clk_ring`` cycles after they change. The per-macro pass bits change
+only at the end of a BIST, at the edge that raises bist_done, and neither a
+BIST start nor a ``clk_dsp`` reset clears them. Both clear bist_done instead.
+The pass bits are sampled into BIST_PASS in the cycle after the synchronized
+bist_done rises, and STATUS.bist_done is set in the same cycle. While the
+synchronized bist_done is low, STATUS bits 6 and 7, BIST_DONE and BIST_PASS
+read 0. After a ``clk_dsp`` reset they therefore read 0 from the cycle in
+which dsp_reset appears, and a reset can make the results of a BIST vanish
+but never show them as failed.
 
 8 Resets
 ========
 
 The two resets are asynchronous inputs, each synchronized in its own domain
 by two flops. Their minimum lengths are given in the dpc_lane specification,
-section 5. A reset clears every register of its own domain, and no port
-accepts a transfer while the logic behind it is in reset. The outcome of each
+section 5. A reset clears every register of its own domain except the
+transfer result words and the BIST pass bits of ``clk_dsp``, which are loaded
+only when a request is served and when a BIST ends (sections 6.1 and 7), so
+that they stay stable while ``clk_ring`` can load them. No port accepts a
+transfer while the logic behind it is in reset. The outcome of each
 reset alone and of both together is given in section 9.
 
 9 Outcomes where requests meet
@@ -722,16 +734,19 @@ The outcome of each reset is given below.
    * - ``rst_dsp_n`` alone
      - Every ``clk_dsp`` register is cleared (run 0, taps 0, TABLE_ADDR 0,
        Dc, Ds and mu 0, FIR_SHIFT 0, SLOPE_LIMIT 0, phase_invert 0 in
-       release 1.4, BIST idle and its results cleared) and ack drops. The
+       release 1.4, BIST idle and bist_done cleared, so that its results
+       read 0) and ack drops. The transfer result words are kept. The
        data path is cleared, ``frm_*`` are ignored and both buses carry
        code 0. The tables keep their contents.
        The ``clk_dsp`` half serves no request until 2 cycles after the reset
        and until it has seen req low, and STATUS.dsp_reset is 1 until then.
        On the synchronized dsp_reset the ring half drops req and sets lost
-       if a transfer was in flight, even if its ack was already seen in the
-       same cycle. A lost fetch leaves fetch_valid at 0 and FETCH_DATA as it
-       was. A write is applied once or not at all, never twice or in part,
-       and a write applied just before the reset is then cleared by it.
+       if req is still high, even if its ack was seen in the same cycle. A
+       transfer whose ack was seen first completes with its own result, and
+       is not reported lost, even while its ack is still being synchronized
+       low. A lost fetch leaves fetch_valid at 0 and FETCH_DATA as it was.
+       A write is applied once or not at all, never twice or in part, and a
+       write applied just before the reset is then cleared by it.
    * - ``rst_ring_n`` alone
      - The sticky bits, fetch_valid, FETCH_DATA, req, the spacing count and
        the node's framing state are cleared. ``ring_out_valid`` and
@@ -763,8 +778,9 @@ The outcome of each reset is given below.
      - After ``rst_ring_n`` the first frame that follows a cycle of valid
        low is served. After ``rst_dsp_n`` rises, a frame that needs a
        transfer is served once the synchronized dsp_reset is 0. A frame
-       whose data word arrives at the first ``clk_ring`` edge after the rise
-       is dropped with lost, and one whose data word arrives at the fourth
-       edge or later is served, whatever the phase of the clocks.
+       whose data word arrives at the first or second ``clk_ring`` edge
+       after the rise is dropped with lost, one at the third edge is dropped
+       with lost or served depending on the phase of the clocks, and one at
+       the fourth edge or later is served.
        ``frm_data`` is used from the first cycle after a start (dpc_lane
        specification, section 7).
