@@ -467,8 +467,10 @@ and 1: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It is
 started by CONTROL.bist_start while the lane is stopped. The ten macros are
 stepped together over 256 addresses, and the delay SRAMs take part only at
 addresses 0 to 127, so BIST is busy for 2,562 ``clk_dsp`` cycles (2.41 us),
-the last two for the final compare and the capture of the results. The done and pass bits of each macro are held until the
-next BIST start or a ``clk_dsp`` reset. BIST destroys the table contents.
+the last two for the final compare and the capture of the results. The pass
+bits of each macro are loaded at the edge that raises done and held until
+the next BIST ends. Done is held until the next BIST start or a ``clk_dsp``
+reset. BIST destroys the table contents.
 
 The macro Liberty views are typical only, so the table read is taken as its
 clock-to-output of 218 ps derated by 10%, 240 ps. Every figure that rests on
@@ -575,7 +577,8 @@ the slow corner).
 ----------
 
 Every flop has a synchronous reset or clear, because no ASAP7 scan flop has
-an asynchronous one. Each reset input passes ``dpc_reset_sync`` (two flops)
+an asynchronous one, except the 27 ``clk_dsp`` flops that the ring half
+loads across the crossing (section 5.3). Each reset input passes ``dpc_reset_sync`` (two flops)
 in its own domain, and the synchronized reset is ORed into the enable of
 every clock gate of that domain, so it reaches every register.
 
@@ -599,8 +602,8 @@ The minimum lengths are given below.
      - the synchronizer (2 cycles), the gate latency (1 cycle) and one
        reset cycle of every ``clk_ring`` register
 
-A ``clk_dsp`` reset alone clears every ``clk_dsp`` register, the data path and
-BIST, and leaves the tables as they are. The crossing's ``clk_dsp`` half then
+A ``clk_dsp`` reset alone clears every other ``clk_dsp`` register, the data
+path and BIST, and leaves the tables as they are. The crossing's ``clk_dsp`` half then
 waits until it has seen the request low, so that no request is served twice. A ``clk_ring`` reset alone clears the ring
 node, the status registers and the ring half of the crossing, and the data
 path runs on. The outcome at the ports is given in the dpc_lane interface,
@@ -611,7 +614,12 @@ section 9.8.
 
 Signals cross between the domains only through ``dpc_sync`` (two flops) and
 the four-phase handshake of the dpc_lane interface, section 6, whose address
-and data are held stable while the request is high.
+and data are held stable while the request is high. The handshake's result
+(the rejected flag and the 16-bit fetched value) is loaded only when a
+request is served, and the ten BIST pass bits only at the edge that raises
+done. No reset clears these 27 flops, so they are stable whenever the ring
+half can load them: on the synchronized ack before it raises the next
+request, and one cycle after the synchronized done rises.
 
 6 Control
 =========
@@ -1388,8 +1396,11 @@ functional mode has, because a shift at 10 ns needs no exception.
    * - ``clk_ring`` to ``clk_dsp`` and back
      - ``set_max_delay`` 941 ps, hold false
      - The handshake holds address and data stable until the synchronized
-       ack returns, and status words are qualified by a synchronized done
-       bit, so a crossing needs a bound and not a setup check.
+       ack returns. The result words and the BIST pass bits change only
+       when a request is served and when done rises, a ``clk_dsp`` reset
+       clearing neither, and each is loaded only after its synchronized
+       qualifier (section 5.3). A crossing therefore needs a bound and not a
+       setup check.
    * - ``rst_dsp_n``
      - ``set_max_delay`` 941 ps, hold false
      - The input feeds only the first stage of its synchronizer.

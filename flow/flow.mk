@@ -250,3 +250,13 @@ integration-flat:
 	$(call integration_flat_corner,slow,ss)
 	$(call integration_flat_corner,fast,ff)
 	@sed -n '/^Copies/,/^Design/p' $(FLAT)/integration_flat_ss.rpt $(FLAT)/integration_flat_ff.rpt
+
+# ---- Scan enable settle time --------------------------------------------------------
+
+# Neither mode times a change of scan_en, so the test sequence waits for it.
+# The wait is the latest scan_en arrival at SS on the final database, taken
+# as it stands like the flat trial's files.
+.PHONY: scan-en-settle
+scan-en-settle:
+	$(call stage,scan_en_settle)
+	@tail -1 $(BUILD)/reports/scan_en_settle.txt
