@@ -48,6 +48,7 @@ source_chain() {
   python3 -m pytest -q model/tests || failed=1
   python3 scripts/make_cases.py --check || failed=1
   bash tests/four_state/run.sh || failed=1
+  BUILD_DIR=build/ci/unit/control bash tests/unit/control/run.sh || failed=1
   return ${failed}
 }
 

@@ -31,7 +31,9 @@ run() {
     echo "PASS $name: $(grep -h '^PHASES' "$log")"
   else
     echo "FAIL $name (log $log)"
-    grep -h -E "ERROR|FAILED|%Error" "$log" | head -20
+    # head closes the pipe early on a long log, which pipefail would turn
+    # into an exit of the whole script
+    grep -h -E "ERROR|FAILED|%Error" "$log" | head -20 || true
     status=1
   fi
   grep -h "^RESULT" "$log" || true
@@ -45,6 +47,9 @@ done
 # clk_dsp reset while the request is still high and exercise the wait for
 # the request to fall
 run "short_reset" +verilator+seed+11 +only=reset +dsp_reset_ps=8000 "$@"
+# clk_dsp reset races against transfers and the end of BIST, swept in ring
+# time, so one seed covers every clk_dsp phase
+run "race" +verilator+seed+5 +only=race "$@"
 # Four-state check under Icarus of every control output after reset
 if iverilog -g2012 -o "$build/unknown.vvp" -s tb_control_unknown \
   "$rtl/dpc_sync.sv" "$rtl/dpc_reset_sync.sv" "$rtl/dpc_clock_gate.sv" \

@@ -160,6 +160,19 @@ module tb_control;
     end
   end
 
+  // End of BIST and synchronized done of lane 0
+  longint      bist_done_rise_ps;
+  logic        synced_done_ahead;
+
+  always @(posedge lane0.u_mbist.done) begin
+    bist_done_rise_ps = $time;
+  end
+
+  // Taken between ring edges, so it holds the value the next edge samples
+  always @(negedge clk_ring) begin
+    synced_done_ahead = lane0.u_ring_node.bist_done_seen;
+  end
+
   // Handshake timing of lane 0, in ring cycles from the edge that raises req
   int transfer_edge;
   int mark_request;
@@ -723,6 +736,18 @@ module tb_control;
   task automatic test_reset_clears();
     logic [15:0] value;
     logic [15:0] status;
+    int polls;
+
+    // BIST results for the reset to clear
+    write_lane(0, CONTROL, 16'h0002);
+    polls = 0;
+    read_status(0, status);
+    while (!status[6] && polls < 200) begin
+      polls++;
+      read_status(0, status);
+    end
+    check(status[7:6] == 2'b11, $sformatf("BIST done and passed before the reset (STATUS %h)", status));
+
     write_lane(0, FIR_SHIFT, 16'h0007);
     write_lane(0, SLOPE_LIMIT, 16'h0100);
     write_lane(0, DELAY_CYCLES, 16'h007F);
@@ -746,10 +771,16 @@ module tb_control;
     check(lane0.u_config.run == 1'b0 && lane0.u_config.fir_shift == 3'd0 && lane0.u_config.slope_limit == 9'd0
           && lane0.u_config.delay_cycles == 7'd0 && lane0.u_config.delay_samples == 3'd0
           && lane0.u_config.delay_fraction == 8'd0 && lane0.u_config.table_addr == 8'd0
-          && lane0.u_config.table_data == 32'd0 && !lane0.u_mbist.done && lane0.u_mbist.pass == 10'd0,
+          && lane0.u_config.table_data == 32'd0 && !lane0.u_mbist.done,
           "clk_dsp reset clears every configuration register");
     idle(4);
     wait_dsp_ready(0);
+    read_lane(0, BIST_DONE, value);
+    check(value == 16'd0, $sformatf("BIST_DONE %h after a clk_dsp reset", value));
+    read_lane(0, BIST_PASS, value);
+    check(value == 16'd0, $sformatf("BIST_PASS %h after a clk_dsp reset", value));
+    read_status(0, status);
+    check(status[7:6] == 2'b00, $sformatf("BIST results in STATUS after a clk_dsp reset (STATUS %h)", status));
     expect_fetch(0, DELAY_CYCLES, 16'h0000);
     expect_fetch(0, TABLE_DATA_LO, 16'h0000);
 
@@ -918,6 +949,288 @@ module tb_control;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // clk_dsp reset races
+  // --------------------------------------------------------------------------
+
+  // Returns on the ring edge that samples the data word of the next frame,
+  // called while the bench drives valid low
+  task automatic wait_data_word();
+    int words;
+    words = 0;
+    while (words < 3) begin
+      @(posedge clk_ring);
+      if (in_valid) begin
+        words++;
+      end
+    end
+  endtask
+
+  task automatic pulse_dsp_reset(input int delay_ps);
+    #(delay_ps);
+    rst_dsp_n_0 = 1'b0;
+    #(dsp_reset_ps);
+    rst_dsp_n_0 = 1'b1;
+  endtask
+
+  // Reads a lane 0 ring register in a frame of the shortest spacing that
+  // still returns its data word
+  task automatic read_close(input logic [15:0] address, output logic [15:0] value);
+    logic [15:0] middle_word;
+    logic [15:0] out_word;
+    frame(header(1'b0, 1'b0, 0), address, 16'h5A5A, 6, middle_word, out_word);
+    check(out_word == middle_word, "lane 1 forwards a done read unchanged");
+    value = middle_word;
+  endtask
+
+  // A fetch and a rejected write of lane 0 with rst_dsp_n falling 0 to 30 ns
+  // after the ring edge that samples the data word. Each transfer either ends
+  // with its own result or is reported lost, never both and never neither.
+  task automatic test_transfer_reset_race();
+    logic [15:0] status;
+    logic [15:0] value;
+    int count_fetched;
+    int count_fetch_lost;
+    int count_rejected;
+    int count_write_lost;
+    count_fetched    = 0;
+    count_fetch_lost = 0;
+    count_rejected   = 0;
+    count_write_lost = 0;
+    wait_dsp_ready(0);
+
+    // Fetch of DELAY_FRACTION on a stopped lane
+    for (int offset_ps = 0; offset_ps <= 30000; offset_ps += 250) begin
+      write_lane(0, CONTROL, 16'h0000);
+      write_lane(0, DELAY_FRACTION, 16'h00A5);
+      expect_fetch(0, 16'h0006, 16'h0000);
+      clear_status(0);
+      fork
+        read_lane(0, DELAY_FRACTION, value);
+        begin
+          wait_data_word();
+          pulse_dsp_reset(offset_ps);
+        end
+      join
+      check(value == 16'd0, $sformatf("fetch frame data word %h, expected 0", value));
+      wait_dsp_ready(0);
+      read_status(0, status);
+      read_lane(0, FETCH_DATA, value);
+      if (status[3] && !status[2] && value == 16'h00A5) begin
+        count_fetched++;
+      end else if (status[2] && !status[3] && value == 16'h0000) begin
+        count_fetch_lost++;
+      end else begin
+        check(1'b0, $sformatf("fetch raced by a clk_dsp reset %0d ps after its data word: STATUS %h, FETCH_DATA %h",
+                              offset_ps, status, value));
+      end
+    end
+
+    // Write of FIR_SHIFT on a running lane
+    for (int offset_ps = 0; offset_ps <= 30000; offset_ps += 250) begin
+      write_lane(0, CONTROL, 16'h0001);
+      clear_status(0);
+      read_status(0, status);
+      check(status[8] && status[2:0] == 3'b000, $sformatf("lane 0 running with sticky bits clear (STATUS %h)", status));
+      fork
+        write_lane(0, FIR_SHIFT, 16'h0003);
+        begin
+          wait_data_word();
+          pulse_dsp_reset(offset_ps);
+        end
+      join
+      wait_dsp_ready(0);
+      read_status(0, status);
+      if (status[1] && !status[2]) begin
+        count_rejected++;
+      end else if (status[2] && !status[1]) begin
+        count_write_lost++;
+      end else begin
+        check(1'b0, $sformatf("write while running raced by a clk_dsp reset %0d ps after its data word: STATUS %h",
+                              offset_ps, status));
+      end
+    end
+
+    $display("RESULT transfer reset race: fetch served %0d, fetch lost %0d, write rejected %0d, write lost %0d",
+             count_fetched, count_fetch_lost, count_rejected, count_write_lost);
+  endtask
+
+  // BIST of lane 0 with rst_dsp_n falling 2,390 to 2,450 ns after the start
+  // word, around the end of BIST, and STATUS, BIST_DONE and BIST_PASS read in
+  // close frames across the reset. While done reads 1 the results are those
+  // of the passing BIST, and they read 0 while the synchronized done is 0.
+  task automatic test_bist_end_reset_race();
+    logic [15:0] order [4];
+    logic [15:0] status;
+    logic [15:0] value;
+    logic        done_synced;
+    logic        results;
+    logic        shown;
+    longint      start_ps;
+    longint      done_min_ps;
+    longint      done_max_ps;
+    int          offset_ps;
+    int          count_shown;
+    int          count_cut;
+    int          count_reads_done;
+    order = '{STATUS, BIST_DONE, STATUS, BIST_PASS};
+    count_shown      = 0;
+    count_cut        = 0;
+    count_reads_done = 0;
+    done_min_ps      = 64'd1 << 40;
+    done_max_ps      = 0;
+    write_lane(0, CONTROL, 16'h0000);
+    wait_dsp_ready(0);
+    clear_status(0);
+
+    for (int step = 0; step <= 240; step++) begin
+      offset_ps = 2390000 + 250 * step;
+      bist_done_rise_ps = 0;
+      shown = 1'b0;
+
+      // The first read moves by a ring cycle each step, so that over 24 steps
+      // every register is read at every ring cycle after the end of BIST.
+      fork
+        begin
+          write_lane(0, CONTROL, 16'h0002);
+          idle(272 + step % 24);
+          for (int i = 0; i < 20; i++) begin
+            fork
+              read_close(order[i % 4], value);
+              begin
+                wait_data_word();
+                done_synced = synced_done_ahead;
+              end
+            join
+            case (order[i % 4])
+              STATUS: begin
+                results = value[6] || value[7];
+                shown   = shown || value[6];
+                count_reads_done += int'(value[6]);
+                check(value[7] == value[6], $sformatf("reset %0d ps after BIST start: STATUS %h, bist_pass differs from bist_done",
+                                                      offset_ps, value));
+                check(!(value[4] && value[6]), $sformatf("reset %0d ps after BIST start: STATUS %h shows dsp_reset with bist_done",
+                                                         offset_ps, value));
+              end
+              BIST_DONE: begin
+                results = (value != 16'd0);
+                shown   = shown || results;
+                count_reads_done += int'(results);
+                check(value == 16'd0 || value == 16'h03FF, $sformatf("reset %0d ps after BIST start: BIST_DONE %h", offset_ps, value));
+              end
+              default: begin
+                results = (value != 16'd0);
+                check(value == 16'd0 || value == 16'h03FF, $sformatf("reset %0d ps after BIST start: BIST_PASS %h", offset_ps, value));
+              end
+            endcase
+            check(done_synced || !results, $sformatf("reset %0d ps after BIST start: register %h reads %h with the synchronized done at 0",
+                                                     offset_ps, order[i % 4], value));
+          end
+        end
+        begin
+          wait_data_word();
+          start_ps = $time;
+          pulse_dsp_reset(offset_ps);
+        end
+      join
+
+      if (shown) begin
+        count_shown++;
+      end else begin
+        count_cut++;
+      end
+      if (bist_done_rise_ps != 0) begin
+        done_min_ps = (bist_done_rise_ps - start_ps < done_min_ps) ? bist_done_rise_ps - start_ps : done_min_ps;
+        done_max_ps = (bist_done_rise_ps - start_ps > done_max_ps) ? bist_done_rise_ps - start_ps : done_max_ps;
+      end
+
+      wait_dsp_ready(0);
+      read_status(0, status);
+      check(status[7:6] == 2'b00, $sformatf("reset %0d ps after BIST start: STATUS %h once out of reset", offset_ps, status));
+      read_lane(0, BIST_DONE, value);
+      check(value == 16'd0, $sformatf("reset %0d ps after BIST start: BIST_DONE %h once out of reset", offset_ps, value));
+      read_lane(0, BIST_PASS, value);
+      check(value == 16'd0, $sformatf("reset %0d ps after BIST start: BIST_PASS %h once out of reset", offset_ps, value));
+    end
+
+    $display("RESULT BIST end reset race: results read in %0d steps, cut before read in %0d, %0d reads of done 1, done rose %0d to %0d ps after the start word",
+             count_shown, count_cut, count_reads_done, done_min_ps, done_max_ps);
+  endtask
+
+  // BIST of lane 0 run to done, then rst_dsp_n falling 0 to 40 ns ahead of the
+  // data word of one read of STATUS, BIST_DONE or BIST_PASS. No read shows
+  // results in a cycle in which STATUS shows dsp_reset.
+  task automatic test_bist_result_reset_race();
+    logic [15:0] order [3];
+    logic [15:0] status;
+    logic [15:0] value;
+    logic        reset_seen;
+    int          polls;
+    int          count_results;
+    int          count_reset;
+    int          count_neither;
+    order = '{STATUS, BIST_DONE, BIST_PASS};
+    count_results = 0;
+    count_reset   = 0;
+    count_neither = 0;
+    write_lane(0, CONTROL, 16'h0000);
+    wait_dsp_ready(0);
+    clear_status(0);
+
+    for (int target = 0; target < 3; target++) begin
+      for (int offset_ps = 0; offset_ps <= 40000; offset_ps += 250) begin
+        write_lane(0, CONTROL, 16'h0002);
+        polls = 0;
+        read_status(0, status);
+        while (!status[6] && polls < 200) begin
+          polls++;
+          read_status(0, status);
+        end
+        check(status[7:4] == 4'b1100, $sformatf("BIST done and passed before the reset (STATUS %h)", status));
+
+        // The data word is sampled five ring edges after the first one below
+        reset_seen = 1'b0;
+        fork
+          begin
+            idle(2);
+            read_lane(0, order[target], value);
+          end
+          begin
+            @(posedge clk_ring);
+            pulse_dsp_reset(10 * RING_HALF_PS - offset_ps);
+          end
+          begin
+            @(posedge clk_ring);
+            #(10 * RING_HALF_PS - 1);
+            reset_seen = lane0.dsp_reset_seen;
+            check(in_valid && in_data == 16'h5A5A, "read data word on the ring edge after the sample");
+          end
+        join
+
+        if (order[target] == STATUS) begin
+          check(value[4] == reset_seen, $sformatf("STATUS %h against the sampled dsp_reset %0d", value, reset_seen));
+          check(!(value[4] && (value[6] || value[7])),
+                $sformatf("reset %0d ps ahead of the read: STATUS %h shows dsp_reset with BIST results", offset_ps, value));
+        end else begin
+          check(!(reset_seen && value != 16'd0),
+                $sformatf("reset %0d ps ahead of the read: register %h reads %h while STATUS shows dsp_reset",
+                          offset_ps, order[target], value));
+        end
+        if (reset_seen) begin
+          count_reset++;
+        end else if ((order[target] == STATUS) ? value[6] : (value != 16'd0)) begin
+          count_results++;
+        end else begin
+          count_neither++;
+        end
+        wait_dsp_ready(0);
+      end
+    end
+
+    $display("RESULT BIST results reset race: results read %0d, dsp_reset read %0d, neither %0d",
+             count_results, count_reset, count_neither);
+  endtask
+
   task automatic report_handshake_timing();
     logic [15:0] value;
     frame(header(1'b1, 1'b0, 0), FIR_SHIFT, 16'h0001, GAP, value, value);
@@ -961,6 +1274,13 @@ module tb_control;
     if (only == "all" || only == "bist") begin
       test_bist();
       test_bist_stuck_bit();
+    end
+
+    // Long sweeps, run on their own
+    if (only == "race") begin
+      test_transfer_reset_race();
+      test_bist_end_reset_race();
+      test_bist_result_reset_race();
     end
 
     if (errors != 0) begin
