@@ -103,18 +103,32 @@ proc hold_margin_table {pin_kind} {
   return [dict get [list data $::env(HOLD_CLASS_MARGINS) scan $::env(HOLD_SCAN_MARGINS)] $pin_kind]
 }
 
+# A register by its RTL name, without the cell type that synthesis appends
+# ($_SDFFE_PP0P_ and the like), which changes with the reset and enable that
+# it infers while the register stays where it was
+proc register_name {cell} {
+  return [regsub {\$_[A-Z0-9]+_[A-Z0-9]+_$} $cell ""]
+}
+
 proc apply_hold_margins {pin_kind} {
   set table [hold_margin_table $pin_kind]
   set ::hold_pins [class_clock_pins]
   set base [constraint_uncertainty hold]
   set lines {}
   set by_cell [dict create]
+  set cell_of [dict create]
   dict for {class pins} $::hold_pins {
     set value [expr {$base + [class_value $table $class]}]
     set_clock_uncertainty -hold $value $pins
     lappend lines [format "%-14s %6d sinks, hold uncertainty %5.1f ps" $class [llength $pins] $value]
     foreach pin $pins {
-      dict set by_cell [get_full_name [get_cells -of_objects $pin]] $pin
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set register [register_name $cell]
+      if {[dict exists $cell_of $register] && [dict get $cell_of $register] ne $cell} {
+        error "class margins: $cell and [dict get $cell_of $register] are both register $register"
+      }
+      dict set cell_of $register $cell
+      dict set by_cell $register $pin
     }
   }
 
@@ -128,6 +142,7 @@ proc apply_hold_margins {pin_kind} {
       error "class margins: unreadable line in $::env(HOLD_REGISTER_MARGINS): $line"
     }
     lassign $line cell kind margin
+    set cell [register_name $cell]
     if {![dict exists $by_cell $cell]} {
       error "class margins: $cell of $::env(HOLD_REGISTER_MARGINS) is no clocked sink of this lane"
     }
