@@ -4,17 +4,24 @@
 
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
+# The port budgets are set against the register nearest the mean clock
+# arrival (at_mean_arrival), chosen from the timing at the moment the
+# constraints are read, so the parasitics are read first. Read ahead of them,
+# the choice fell on a register 69 ps later at SS than the sign-off's, and
+# R26's ECO left a scan-in hold path that it read at +14.5 ps at -8.7 ps.
 set ::clock_tree_built 1
-load_stage 5_route.odb
+read_libraries
+read_db $build/5_route.odb
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_route.spef
+}
+read_constraints
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # ---- Extracted timing -------------------------------------------------------------
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_route.spef
-}
 timing_report eco_before
 source $::env(PROJECT_ROOT)/flow/endpoint_slacks.tcl
 write_endpoint_slacks $reports/eco_before.endpoints.tsv

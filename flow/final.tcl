@@ -5,7 +5,8 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_eco.odb
+read_libraries
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 set final $build/final
 file mkdir $final
@@ -26,9 +27,11 @@ write_spef $final/6_final.spef
 
 # ---- Timing -------------------------------------------------------------------------
 
+# Constraints after the parasitics, as in the ECO stage
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $final/6_final.spef
 }
+read_constraints
 # Fill cells left out of the count and the area
 set dbu2   [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set cells  0

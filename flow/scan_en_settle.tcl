@@ -15,22 +15,28 @@ read_db $build/final/6_final.odb
 read_spef -corner slow $build/final/6_final.spef
 
 # scan_en left free and launched at 0 ps from its port, so that an arrival is
-# the time from a change at the port to the pin
+# the time from a change at the port to the pin. The mode's false path from
+# it leaves no latest arrival, so it is taken off.
 set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_input_delay 0 -clock clk_dsp [get_ports scan_en]
 
 # ---- Enable pins --------------------------------------------------------------
 
+proc finite {value} {
+  return [expr {[string is double -strict $value] && $value > -1e30 && $value < 1e30}]
+}
+
 # Every SE pin of a scan flop or clock gate on the scan_en tree
 set rows {}
 foreach pin [get_pins -hierarchical */SE] {
-  set cell [get_property [get_property $pin cell] ref_name]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {![string match SDF* $cell] && ![string match ICG* $cell]} continue
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
-  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+  if {![finite $rise] || ![finite $fall]} {
     error "scan_en settle: no arrival at [get_full_name $pin] ($rise, $fall)"
   }
   lappend rows [list [expr {max($rise, $fall)}] $rise $fall [get_full_name $pin] $cell]
