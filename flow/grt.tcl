@@ -86,10 +86,14 @@ global_route -verbose -congestion_iterations 30 -congestion_report_file $reports
 # cell moves and no net is routed again. Hold before and after is logged.
 estimate_parasitics -global_routing
 set hold_before [sta::worst_slack_cmd min]
+set hold_buffers [get_cells -quiet hold*]
+puts "Setup touch-up: [llength $hold_buffers] hold buffers kept as they are"
+set_dont_touch $hold_buffers
 apply_setup_floor
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal
 remove_setup_floor
+unset_dont_touch $hold_buffers
 puts [format "Setup touch-up: worst hold slack %s ps before, %s ps after" \
   [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
 
@@ -152,13 +156,24 @@ puts [format "Hold touch-up: worst hold slack %s ps before, %s ps after; worst s
 # trial this took the worst setup slack from +13.1 to +28.0 ps with 24
 # resizes, and the worst hold slack stayed at +7.4 ps. The endpoints before
 # it are written for the record.
+#
+# The hold buffers are kept out of the swaps, as in the first touch-up. In
+# R26, before they were, the swaps took five hold buffers on the synchronized
+# clk_dsp reset to SLVT, since its paths are setup critical as well, and the
+# hold slack of 808 endpoints fell by more than 2 ps, to -25.6 ps at the
+# worst on that reset. Kept out, a trial on R26's tree ended the step with
+# setup at +28.1 ps and hold at +6.5 ps, as before it.
 write_endpoint_slacks $reports/grt_before_last.endpoints.tsv
 set hold_before [sta::worst_slack_cmd min]
 set setup_before [sta::worst_slack_cmd max]
+set hold_buffers [get_cells -quiet hold*]
+puts "Last setup touch-up: [llength $hold_buffers] hold buffers kept as they are"
+set_dont_touch $hold_buffers
 apply_setup_floor
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal
 remove_setup_floor
+unset_dont_touch $hold_buffers
 puts [format "Last setup touch-up: worst setup slack %s ps before, %s ps after; worst hold slack %s ps before, %s ps after" \
   [sta::format_time $setup_before 1] [sta::format_time [sta::worst_slack_cmd max] 1] \
   [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
