@@ -802,7 +802,7 @@ The plan of release 1.5 (specification, section 15) was reviewed before the
 work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
 RV-11, the first CI run of the folded lane gave RV-12, trial R21 gave
 RV-13 to RV-16, release run R22 gave RV-17, release run R23 gave RV-18 and RV-19, and
-release run R25 gave RV-20 and RV-21. The runs that cover them are recorded in ``runs/``; a finding whose
+release run R25 gave RV-20 and RV-21, and release run R26 gave RV-22 and RV-23. The runs that cover them are recorded in ``runs/``; a finding whose
 covering run has not been made says so.
 
 .. list-table::
@@ -1070,5 +1070,31 @@ covering run has not been made says so.
      - Moderate
      - The bounds get a band of their own (``max_delay``, 26 ps) in
        SETUP_GUARD_BANDS, taken off each bound (de0af76).
-     - Tried to global route only (R25 record, section 8); the next
+     - R26: the requests into ``u_handshake.result_fetch_value`` extract
+       at +45.8 ps, and setup at SS is signed off at +43.8 ps (R26
+       record, section 4)
+   * - RV-22
+     - The ECO and final stages read the constraints before the SPEF.
+       The port budgets are set against the register nearest the mean
+       clock arrival, which the constraints pick when they are read, so
+       the stages picked it on wire-less timing (a polar register, 69 ps
+       later at SS than the sign-off's FIR register). R26's ECO read the
+       hold of ``scan_in[4]`` into a polar chain head at +14.5 ps, and the
+       sign-off at -8.7 ps at SS in both modes.
+     - Serious
+     - Both stages read the SPEF first (ad15c6c). The stages before the
+       route time on estimates and still pick the register ahead of any
+       parasitics.
+     - R26 record, section 4
+   * - RV-23
+     - The setup touch-ups of the global route stage swap threshold
+       voltages on every cell of a failing path, hold buffers among them.
+       In R26 the last touch-up took five hold buffers on the synchronized
+       ``clk_dsp`` reset to SLVT, and global route's worst hold fell from
+       +6.5 to -25.6 ps.
+     - Moderate
+     - The touch-ups keep the hold buffers out of the swaps (cd86f59). A
+       trial of the stage on R26's tree ended the last touch-up at setup
+       +28.1 ps and hold +6.5 ps.
+     - Tried to global route only (R26 record, section 4); the next
        release run

@@ -352,3 +352,19 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        routing and drc passed
      - 13,084 (sign-off)
      - r25_release.rst
+   * - R26
+     - b622852 to cts, 4676e2c to the route, ad15c6c from the timing ECO
+       (release run: a clean clone, continued twice in it)
+     - the lane with the crossing mend from its RTL through the timing
+       ECO, sign-off, release bars, views and integration: SIGNOFF PASS,
+       every project check passed; setup target met (+43.8 ps); hold
+       before the ECO, the hold cell count and the clock slew at TT
+       missed
+     - +43.8
+     - 0.0
+     - +7.9
+     - 0
+     - 0 router violations after the route and the ECO's route; sign-off
+       routing and drc passed
+     - 13,196 (sign-off)
+     - r26_release.rst

@@ -7,9 +7,9 @@ the phase with a one-cycle accumulator, aligns the amplitude in two 128x64 delay
 filter, and drives a 64-bit amplitude DAC bus and a 64-bit phase DAC bus. A 16-bit register ring at
 125 MHz loads it. The block is hardened once and placed eight times.
 
-![layout](runs/r17_final.png)
+![layout](runs/r26_final.png)
 
-The picture is the routed lane of run R17 on the 3:2 outline, coloured by unit: FIR blue, polar green,
+The picture is the routed lane of run R26 on the 3:2 outline, coloured by unit: FIR blue, polar green,
 unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey, buffers and other cells
 grey, the keep-out outlined at the north-east.
 
@@ -22,38 +22,43 @@ as release 1.4's patched copy had them, and `make signoff` builds and signs off 
 `rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
 `cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
 
-**Release 1.5 is not released; its release run R25 is signed off.** R25 (`runs/r25_release.rst`) was one
-`make signoff` on 8 threads from a clean clone of 3b4ab8f with `build/` empty (00:30:27 UTC), one commit
-from start to end; the same command at that commit rebuilds it. It routed the lane with no router violation, its timing ECO routed clean, and the
-sign-off gave **SIGNOFF PASS** (28 checks) and `signoff run --release` **SIGNOFF PASS** (29 checks), the
-power and area goals among them. Every project check passed: scan shift, the four-state check and the
-layout check, whose `clk_dsp` skew (60.0 ps at SS) and port register insertion (within 10 ps of release
-1.4's at SS, TT and FF) R24 had failed. The views' pins and size equal release 1.4's abstract, and the
-integration trial and the flat timing of eight copies passed on them (setup +6.0 ps and hold +8.3 ps inside every copy). `make signoff` took 4 h 4 min and ended with exit status 0. `runs/signoff.csv` holds R25's
-figures. Release 1.5 is not released because two of its targets are missed: setup at SS (+6.0 ps against
-+18.0 ps) and hold at FF before the timing ECO (-1.4 ps against +6 ps), both in `signoff/pending` with the
-hold buffer count. The flow has since been changed (408d004, de0af76, 9a445d3: a guard band for the
-crossing's bounds, the FIR band, a last setup touch-up, R25's hold margins, the hold touch-up with the
-clock cells locked). Tried to global route on R25's tree, the FIR and the crossing's requests end at
-+50.6 and +47.0 ps against their floors of +50 and +44 ps, but hold still falls in the hold touch-up
-(+8.3 to +0.1 ps, design review RV-20), so the hold figure before the ECO is not expected to be met. The
-next release run starts from the landed commit with `build/` empty. R25 against release 1.4 (R20) and release 1.5's targets:
+**Release 1.5 is not released; its release run R26 is signed off.** R26 (`runs/r26_release.rst`) laid
+out the lane again with the crossing mend of b622852: the handshake's result words and the BIST pass
+bits are loaded only on a served request and at the end of a BIST, no reset clears them, and the ring
+node shows BIST results only while its synchronized done is high (interface, sections 6.1, 7, 8 and
+9.8). It was one `make signoff` on 8 threads in a clean clone with `build/` empty, started at b622852
+(12:19:32 UTC) and continued in the same clone at 4676e2c (global route's margins file named a register
+that the mend renamed) and at ad15c6c (the timing ECO read its constraints before the SPEF and missed a
+port hold path at SS by 8.7 ps, design review RV-22). Each continuation reran only the stage whose inputs
+changed and those after it, and every stage's inputs at ad15c6c equal those it ran with. The sign-off
+gave **SIGNOFF PASS** (28 checks) and `signoff run --release` **SIGNOFF PASS** (29 checks). Every project check
+passed: the control bench with its reset race tests, scan shift, the four-state check and the layout
+check (16 items). The views' pins and size equal release 1.4's abstract, and the integration trial and the flat timing of eight copies passed on them (setup +43.8 ps and hold +8.1 ps inside every copy, ring hops +6,996.0 and +322.9 ps). `runs/signoff.csv` holds R26's figures. Setup at SS is +43.8 ps and
+meets release 1.5's +18.0 ps for the first time. Release 1.5 stays unreleased because three of its
+targets are missed and listed in `signoff/pending`: hold at FF before the timing ECO (-8.6 ps), the hold
+cell count (3,139) and the clock slew at TT (58.4 ps). Commits after ad15c6c change the global route
+stage (cd86f59: the setup touch-ups no longer swap hold buffers, RV-23, tried to global route on R26's
+tree, where hold ends at +6.5 ps instead of -25.6 ps), tests, documents and reports. R26 against release
+1.4 (R20), R25 and release 1.5's targets:
 
-| figure | release 1.4 (R20) | target | R25 |
-|---|---|---|---|
-| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.2 mW** (goal passed; the tree 6.5 mW against 14.9) |
-| cell area | 13,445 um2 | at most 13,250 um2 | **13,083.6 um2** (goal passed) |
-| hold buffers added by the flow | 3,891 (4,043 cells) | at most 2,000 | 2,339 at global route and 25 in the ECO (2,383 cells): missed, in `signoff/pending` |
-| setup at SS, functional | +18.7 ps | at least +18.0 ps | +6.0 ps on the `clk_ring` to `clk_dsp` crossing, +13.1 ps on a FIR path: missed, in `signoff/pending` |
-| hold at FF, both modes | +10.7 ps | at least +6 ps | **+8.1 ps**; -1.4 ps before the ECO (8 endpoints under +6): missed without post-route repair |
-| clock slew at TT | 43.0 ps | at most 55 ps | **45.5 ps** |
-| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | **477.5 / 364.6 / 299.5 ps** |
-| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | **464.5 / 349.5 / 285.5 ps** |
-| `clk_dsp` port skew at SS / TT / FF | 11.4 / 9.3 / 6.2 ps | within 47.05 ps | **29.0 / 33.2 / 35.0 ps** |
-| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | **60.0 ps** (50.3 ps at FF against 60) |
-| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | **1.94% VDD, 2.43% VSS** |
-| router markers | 0 | 0 | **0** after the route and after the ECO's route |
-| abstract's pins and size | release 1.4's | identical | **identical** (`make pins-match`) |
+| figure | release 1.4 (R20) | target | R25 (3b4ab8f) | R26 (ad15c6c) |
+|---|---|---|---|---|
+| power at TT over the workload | 105.9 mW | at most 102.5 mW | 97.2 mW | **97.6 mW** (goal passed) |
+| cell area (sign-off) | 13,445 um2 | at most 13,250 um2 | 13,083.6 um2 | **13,195.8 um2** (goal passed) |
+| setup at SS, functional | +18.7 ps | at least +18.0 ps | +6.0 ps | **+43.8 ps** |
+| hold at FF, both modes | +10.7 ps | at least +6 ps | +8.1 ps; -1.4 ps before the ECO | **+7.9 ps**; -8.6 ps before the ECO (34 endpoints under +6): missed without post-route repair |
+| hold cells in the final netlist | 4,043 | at most 2,000 | 2,383 | 3,139: missed, in `signoff/pending` |
+| clock slew at TT | 43.0 ps | at most 55 ps | 45.5 ps | 58.4 ps at `u_config.tap_write`: missed, in `signoff/pending` |
+| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | 477.5 / 364.6 / 299.5 ps | **477.3 / 363.1 / 297.4 ps** |
+| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | 464.5 / 349.5 / 285.5 ps | **454.1 / 344.0 / 282.4 ps** |
+| `clk_dsp` port skew (sign-off) | 11.4 ps | within 47.05 ps | 35.0 ps | **37.2 ps** |
+| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | 60.0 ps | **80.3 ps** (54.6 ps at FF against 60) |
+| static IR at 1.25 times the power | 1.96% / 2.03% (R17) | at most 3% | 1.94% / 2.43% | **1.86% VDD, 2.23% VSS** |
+| router markers | 0 | 0 | 0 | **0** after the route and after the ECO's route |
+| abstract's pins and size | release 1.4's | identical | identical | **identical** (`make pins-match`) |
+
+Release run R25 (`runs/r25_release.rst`, 3b4ab8f, one commit from start to end) was signed off with the
+RTL before the crossing mend, and missed the setup target.
 
 The tree stage (specification, section 9) gives the data path clock gate a net of its own, hangs each
 unit's clock gates (tap bank, configuration, MBIST, and the gates that clock registers directly) on one
@@ -192,7 +197,7 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: side by side, the model tests, generated cases and the four-state reset check; `signoff run --only lock,design,bench,coverage,mutants` on 6 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: side by side, the model tests, generated cases, the four-state reset check and the control strip bench (`tests/unit/control/run.sh`, its reset race tests among them); `signoff run --only lock,design,bench,coverage,mutants` on 6 jobs; and synthesis, floorplan, grid and a quick global placement with the same floorplan on 8 threads, with the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place-global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (with its extraction), `make final`, `make gds` | the flow by stage, each saved as a database in `build/dpc_lane`; a stage reruns when the content of its inputs changes |
 | `make bench-cases` | copies `tests/cases` to `build/phase_invert/src/tests/cases`, where the locked testbench reads them (design review, RV-12); `make ci` and `make signoff` run it first |
 | `python3 scripts/class_margins.py` | setup guard bands and hold margins by endpoint class, apart for data and scan-in pins, from the endpoint slacks that the global route and ECO stages write, of one run or several (pairs of `--grt` and `--extracted`, the worse run counting); `--write-register-margins` writes the registers above their class (`flow/hold_register_margins.txt`) |
@@ -200,6 +205,7 @@ Icarus Verilog, KLayout and Python 3.11 with numpy and pytest.
 | `python3 scripts/scan_shift.py`, `python3 scripts/check_layout.py` | scan chain trace and shift simulation of the final netlist; utilization, keep-out, pins and macros, SLVT share, clock insertion and skew, the mean insertion at the `frm_*` and `dac_*` port registers at SS, TT and FF against release 1.4's, and the IR map at 1.25 times the workload power on the final database |
 | `make views`, `make integration-trial` | the hand-off views from the final database (LEF, Liberty at SS and FF, netlists, SPEF, SDC, database, GDS) into `build/dpc_lane/views`, and eight lanes from those views in a generated top with pin edges, rails and ring hops checked |
 | `make integration-flat` | eight copies of the final netlist, each with the final SPEF, timed flat in sta one corner a session (SS setup, FF hold); it fails on negative slack inside a copy, on a ring hop or at a port; `FLAT_LANES=1` times one copy |
+| `make scan-en-settle` | the latest `scan_en` arrival at SS at every scan flop and clock gate SE pin of the final database (`build/dpc_lane/reports/scan_en_settle.txt`), the settle time that the integration notes give the test sequence |
 | `python3 scripts/power_map.py` | power by unit, density and switched capacitance map from the sign-off's power analysis |
 | `python3 -m pytest model/tests` | reference model tests, including the table cell sweep against the angle bound |
 | `python3 tests/unit/<unit>/run_*.py` | unit benches of the RTL against the model (fir, polar, unwrap, delay), and `tests/unit/control/run.sh` |
