@@ -51,7 +51,7 @@ empty folder, ``make signoff THREADS=8``, started 12:19:32 UTC.
   ``make signoff`` run again at 13:27:50. The stamps, which hash the
   content of each stage's inputs, reran global route and everything after
   it, and nothing before.
-- 16:12: the sign-off failed hold at SS by 8.7 ps, in both modes, on
+- In the sign-off of that start, the slack check failed hold at SS by 8.7 ps, in both modes, on
   ``scan_in[4]`` into the chain head
   ``u_polar.g_lane[6].u_lane.g_iteration[11].y_shifted[11]``. The ECO had
   read that path at +14.5 ps. The port budgets are set against the
@@ -61,7 +61,7 @@ empty folder, ``make signoff THREADS=8``, started 12:19:32 UTC.
   FIR register that the sign-off picks (a session on the final database
   read the path at +14.5 ps with the constraints first and -8.7 ps with the
   SPEF first). ad15c6c reads the SPEF first in the ECO and final stages.
-  The run was stopped in its release bars, the clone fast-forwarded, and
+  The run was stopped in its project checks, the clone fast-forwarded, and
   ``make signoff`` run again at 16:15:03, which reran the ECO and
   everything after it.
 
