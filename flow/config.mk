@@ -128,6 +128,11 @@ export CTS_SRAM_BUFFER      = BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_DUMMY_LOADS      = 0
+# A clk_dsp leaf buffer that drives registers only is moved to the centre of
+# its loads when it stands more than this (um) from it (flow/cts.tcl, leaves
+# at their loads): the free tree's leaves stood 14 to 35 um off in R26, the
+# gated trees' clustered leaves mostly within 1 um, at most 7
+export CTS_LEAF_OFFSET      = 10
 
 # Sizes that may trim the port register leaves' insertion, tried at most
 # this many times a group (each trial is a parasitic estimate of the lane)
@@ -140,7 +145,16 @@ export CTS_GATE_OFFSETS = u_tap_bank 14.5 u_config 21.4 u_mbist 3.2
 export CTS_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_TRIM_TRIALS  = 8
 
-export HOLD_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
+# Delay cells that the hold repairs may use, which the platform's list of
+# cells to keep off (*xp*) bars elsewhere. The repair takes its buffer from
+# the least leaky threshold voltage only (RVT here), so up to R26 this list
+# named LVT cells that it never chose, and every hold cell was a BUFx2:
+# with these cells free the repair chooses HB4xp67_ASAP7_75t_R.
+export HOLD_CELLS = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+# Threshold swaps and resizes after a hold repair keep every cell with a
+# pin whose hold slack lies under the repair's margin plus this (ps)
+# (flow/hold_keep.tcl)
+export HOLD_KEEP_GUARD = 10
 
 # SRAM clock pins are hung on the register tree this much (ps) ahead of the
 # registers' mean arrival, choosing among the nets measured in this many

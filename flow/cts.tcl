@@ -83,15 +83,25 @@ if {!$::env(CTS_DUMMY_LOADS)} {
 }
 clock_tree_synthesis {*}$tree_options
 
-# ---- clk_ring leaves at their loads ------------------------------------------------
+# ---- Leaves at their loads ---------------------------------------------------------
 
-# The ring's few sinks get an H-tree whose last buffers stand at the branch
-# points, not at their registers: in R23 one BUFx8 drove 16 registers from
-# 20 to 30 um away, and its far registers read 70.6 ps of clock slew at TT
-# after routing, over the sign-off's 60 ps. Each buffer of the clk_ring tree
-# that drives registers only is moved to the centre of its loads; the repair
-# below legalizes it.
-proc move_leaves_to_loads {root_net} {
+# A tree that the builder draws as an H-tree, without sink clusters, has its
+# last buffers at the branch points, not at their registers. The ring's
+# sinks get one: in R23 one BUFx8 drove 16 registers from 20 to 30 um away,
+# and its far registers read 70.6 ps of clock slew at TT after routing, over
+# the sign-off's 60 ps. So do the free clk_dsp tree's registers (the
+# builder's net clk_dsp_regs, 175 sinks with the clock gates): in R26 a
+# BUFx12 leaf drove 16 control and handshake registers whose centre lay
+# 35 um from it, the farthest 55 um, and u_config.tap_write read 58.4 ps at
+# TT after routing, over the lane's 55 ps; three more of that tree's leaves
+# stood 14 to 27 um from the centre of their loads. The clustered trees
+# behind the clock gates put their leaves within a few um of their loads'
+# centre. Each buffer that drives registers only is moved to the centre of
+# its loads where it stands more than min_offset um from it; the repair
+# below legalizes it. The hang that follows measures every port register
+# and free tree leaf, the SRAM clock buffers and the gates' unit buffers
+# where they then stand.
+proc move_leaves_to_loads {root_net {min_offset 0}} {
   set moved {}
   set queue [list $root_net]
   while {[llength $queue]} {
@@ -121,9 +131,13 @@ proc move_leaves_to_loads {root_net} {
     set driver [$net getFirstOutput]
     if {!$registers_only || ![llength $xs] || $driver eq "NULL"} continue
     set leaf [$driver getInst]
+    # A clock gate that drives its registers itself stays where it is
+    if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
     lassign [$leaf getLocation] x0 y0
     set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) <= $min_offset} continue
     $leaf setLocation $x $y
     lappend moved [format "%s %.1f um" [$leaf getName] \
       [expr {(abs($x - $x0) + abs($y - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
@@ -132,6 +146,15 @@ proc move_leaves_to_loads {root_net} {
 }
 set ring_leaves [move_leaves_to_loads [[$block findBTerm clk_ring] getNet]]
 puts "clk_ring leaves moved to the centre of their registers: [join $ring_leaves {, }]"
+# From the clk_dsp port through buffers (the free tree), and from each clock
+# gate's output (the gated trees)
+set dsp_leaves [move_leaves_to_loads [[$block findBTerm clk_dsp] getNet] $::env(CTS_LEAF_OFFSET)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend dsp_leaves {*}[move_leaves_to_loads [[$inst findITerm GCLK] getNet] $::env(CTS_LEAF_OFFSET)]
+  }
+}
+puts "clk_dsp leaves moved to the centre of their registers ([llength $dsp_leaves], more than $::env(CTS_LEAF_OFFSET) um from it): [join $dsp_leaves {, }]"
 
 # ---- SRAMs on the register tree ---------------------------------------------------
 

@@ -24,6 +24,7 @@ set block [ord::get_db_block]
 
 timing_report eco_before
 source $::env(PROJECT_ROOT)/flow/endpoint_slacks.tcl
+source $::env(PROJECT_ROOT)/flow/hold_keep.tcl
 write_endpoint_slacks $reports/eco_before.endpoints.tsv
 report_worst_slack -min > $reports/eco_before.hold.rpt
 report_checks -path_delay min -group_path_count 10 >> $reports/eco_before.hold.rpt
@@ -59,6 +60,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+set placed_before [placement_snapshot]
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
@@ -136,30 +138,41 @@ foreach name [slow_load_nets] {
 }
 
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+counted_hold_repair ECO -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 
-# New and resized cells are legalized with their neighbours free to move,
-# within a few microns, so that no new cell lands far from its net. Clock
-# cells (registers, clock gates, clock buffers and inverters) that the repair
-# left as they were stay locked: R10's ECO moved some, and their clock nets,
+# The setup repair keeps the cells on hold paths as they are (hold_keep.tcl)
+set kept [hold_kept_cells [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_KEEP_GUARD)}] 0]
+puts "ECO: [llength $kept] cells on hold paths and hold cells kept out of the setup repair"
+set_dont_touch $kept
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+unset_dont_touch $kept
+
+# New and resized cells are legalized within a few microns, so that no new
+# cell lands far from its net, with every other cell locked, so that no
+# repaired path moves (hold_keep.tcl). Where a new cell finds no room that
+# near, its neighbours are freed to move, as up to R26, except the clock
+# cells (registers, clock gates, clock buffers and inverters) that the
+# repair left as they were: R10's ECO moved some, and their clock nets,
 # routed again with the double-spacing rule, left 235 router markers against
 # the rails. (clock_cell is in common.tcl.)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-  if {[clock_cell $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {[catch {legalize_changed $placed_before "ECO" -max_displacement {10 2}} message]} {
+  puts "ECO: legalization with the unchanged cells locked failed ($message); the unchanged clock cells alone are locked"
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[clock_cell $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-puts "ECO: [llength $locked] clock cells locked for legalization"
-detailed_placement -max_displacement {10 2}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  puts "ECO: [llength $locked] clock cells locked for legalization"
+  detailed_placement -max_displacement {10 2}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 

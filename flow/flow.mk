@@ -65,7 +65,7 @@ $(STAMPS)/place.hash: $(BUILD)/4_1_place_global.odb $(STAGE_COMMON) flow/place.t
 $(STAMPS)/cts.hash: $(BUILD)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/port_registers.tcl flow/tree_report.tcl FORCE
 	$(call stamp,cts,Design|Floorplan|Placement|Clock tree,$(THREADS))
 
-$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl flow/hold_margins.tcl flow/class_margins.tcl flow/endpoint_slacks.tcl flow/hold_register_margins.txt FORCE
+$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb $(STAGE_COMMON) flow/grt.tcl flow/hold_keep.tcl flow/hold_margins.tcl flow/class_margins.tcl flow/endpoint_slacks.tcl flow/hold_register_margins.txt FORCE
 	$(call stamp,grt,Design|Floorplan|Placement|Clock tree|Routing,$(THREADS))
 
 $(STAMPS)/route.hash: $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl flow/router_markers.tcl FORCE
@@ -74,8 +74,8 @@ $(STAMPS)/route.hash: $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl flow/r
 $(STAMPS)/extract.hash: $(BUILD)/5_route.odb $(STAGE_COMMON) flow/extract.tcl FORCE
 	$(call stamp,extract,Design|Routing,$(THREADS))
 
-$(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAGE_COMMON) flow/eco.tcl flow/router_markers.tcl flow/endpoint_slacks.tcl flow/hold_margins.tcl FORCE
-	$(call stamp,eco,Design|Routing|Timing ECO,$(THREADS))
+$(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAGE_COMMON) flow/eco.tcl flow/hold_keep.tcl flow/router_markers.tcl flow/endpoint_slacks.tcl flow/hold_margins.tcl FORCE
+	$(call stamp,eco,Design|Clock tree|Routing|Timing ECO,$(THREADS))
 
 $(STAMPS)/final.hash: $(BUILD)/5_eco.odb $(STAGE_COMMON) flow/final.tcl flow/eco_result.tcl FORCE
 	$(call stamp,final,Design|Routing|Timing ECO,$(THREADS))

@@ -9,6 +9,8 @@ load_stage 5_cts.odb
 source $::env(FASTROUTE_TCL)
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/hold_keep.tcl
+set placed_at_start [placement_snapshot]
 
 # ---- Global route -----------------------------------------------------------------
 
@@ -64,16 +66,17 @@ puts [format "Power recovery: %.3f mW to %.3f mW at the %s corner (placement act
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 foreach pin_kind {data scan} {
   apply_hold_margins $pin_kind
-  repair_timing -hold -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
+  counted_hold_repair $pin_kind -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
   remove_hold_margins
 }
 restore_dont_use
 remove_setup_floor
 
-# The hold buffers are legalized and the lane is routed again in full: the
-# incremental route left detours that the detailed router followed (R21:
-# -12.4 ps of setup at global route against +20.0 ps routed afresh)
-detailed_placement
+# The hold buffers and the cells that the repairs resized or added are
+# legalized, every other cell locked, and the lane is routed again in full:
+# the incremental route left detours that the detailed router followed
+# (R21: -12.4 ps of setup at global route against +20.0 ps routed afresh)
+legalize_changed $placed_at_start "Hold repair"
 check_placement -verbose
 global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/grt.congestion_repair.rpt
 
@@ -86,14 +89,15 @@ global_route -verbose -congestion_iterations 30 -congestion_report_file $reports
 # cell moves and no net is routed again. Hold before and after is logged.
 estimate_parasitics -global_routing
 set hold_before [sta::worst_slack_cmd min]
-set hold_buffers [get_cells -quiet hold*]
-puts "Setup touch-up: [llength $hold_buffers] hold buffers kept as they are"
-set_dont_touch $hold_buffers
+set hold_floor [expr {$::env(HOLD_SIGNOFF_MARGIN) + $::env(HOLD_KEEP_GUARD)}]
+set kept [hold_kept_cells $hold_floor]
+puts "Setup touch-up: [llength $kept] cells on hold paths (under $hold_floor ps with the margins) and hold cells kept as they are"
+set_dont_touch $kept
 apply_setup_floor
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal
 remove_setup_floor
-unset_dont_touch $hold_buffers
+unset_dont_touch $kept
 puts [format "Setup touch-up: worst hold slack %s ps before, %s ps after" \
   [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
 
@@ -108,36 +112,25 @@ puts [format "Setup touch-up: worst hold slack %s ps before, %s ps after" \
 # cells that legalization moves are routed again.
 set hold_before [sta::worst_slack_cmd min]
 write_endpoint_slacks $reports/grt_before_touch.endpoints.tsv
+set placed_before_touch [placement_snapshot]
 global_route -start_incremental
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 apply_setup_floor
 foreach pin_kind {data scan} {
   apply_hold_margins $pin_kind
-  repair_timing -hold -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
+  counted_hold_repair "touch-up $pin_kind" -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
   remove_hold_margins
 }
 restore_dont_use
 remove_setup_floor
 
-# The new buffers are legalized with the clock cells locked, so that no
-# clock net is routed again and shifts the sinks on it. In R25 this step's
-# legalization and route took the worst hold slack from +6.4 to -1.3 ps and
-# the worst setup slack from the floor to -2.9 ps; in a trial on R25's tree
-# with the clock cells locked, hold still fell from +8.3 to +0.1 ps, so the
-# cause is elsewhere and not yet found. The endpoints before the touch-up
-# are written, to compare with those after it (grt_before_last).
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [clock_cell $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "Hold touch-up: [llength $locked] clock cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only the new buffers are legalized, every other cell locked, so that only
+# their nets are routed again. In R25 this step's legalization, with only
+# the clock cells locked, and its route took the worst hold slack from +6.4
+# to -1.3 ps and lowered the hold slack of 6,991 endpoints by more than 2 ps
+# (design review, RV-20). The endpoints before the touch-up are written, to
+# compare with those after it (grt_before_last).
+legalize_changed $placed_before_touch "Hold touch-up"
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $reports/grt.congestion_touch.rpt
 estimate_parasitics -global_routing
@@ -157,23 +150,21 @@ puts [format "Hold touch-up: worst hold slack %s ps before, %s ps after; worst s
 # resizes, and the worst hold slack stayed at +7.4 ps. The endpoints before
 # it are written for the record.
 #
-# The hold buffers are kept out of the swaps, as in the first touch-up. In
-# R26, before they were, the swaps took five hold buffers on the synchronized
-# clk_dsp reset to SLVT, since its paths are setup critical as well, and the
-# hold slack of 808 endpoints fell by more than 2 ps, to -25.6 ps at the
-# worst on that reset. Kept out, a trial on R26's tree ended the step with
-# setup at +28.1 ps and hold at +6.5 ps, as before it.
+# The cells on hold paths are kept out of the swaps, as in the first
+# touch-up (hold_keep.tcl): in R26 the swaps took five hold buffers on the
+# synchronized clk_dsp reset to SLVT and the worst hold slack from +6.5 to
+# -25.6 ps.
 write_endpoint_slacks $reports/grt_before_last.endpoints.tsv
 set hold_before [sta::worst_slack_cmd min]
 set setup_before [sta::worst_slack_cmd max]
-set hold_buffers [get_cells -quiet hold*]
-puts "Last setup touch-up: [llength $hold_buffers] hold buffers kept as they are"
-set_dont_touch $hold_buffers
+set kept [hold_kept_cells $hold_floor]
+puts "Last setup touch-up: [llength $kept] cells on hold paths (under $hold_floor ps with the margins) and hold cells kept as they are"
+set_dont_touch $kept
 apply_setup_floor
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal
 remove_setup_floor
-unset_dont_touch $hold_buffers
+unset_dont_touch $kept
 puts [format "Last setup touch-up: worst setup slack %s ps before, %s ps after; worst hold slack %s ps before, %s ps after" \
   [sta::format_time $setup_before 1] [sta::format_time [sta::worst_slack_cmd max] 1] \
   [sta::format_time $hold_before 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
@@ -189,6 +180,7 @@ report_checks -path_delay min -group_path_count 5 >> $reports/grt.hold.rpt
 
 set file [open $reports/grt.rpt w]
 puts $file $summary
+puts $file "hold cells [hold_cell_count]"
 puts $file [format "worst setup slack %s ps, total %s ps" \
   [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1]]
 puts $file [format "worst hold slack %s ps, total %s ps" \
