@@ -831,9 +831,16 @@ builder, the tree stage therefore:
 - hangs the SRAM clock buffers and the ``frm_*`` and ``dac_*`` port
   register leaves by measurement, as before, and settles the choices with
   every sink measured where it hangs;
-- moves each ``clk_ring`` buffer that drives registers only to the centre
-  of its registers, since the ring's H-tree leaves its last buffers at the
-  branch points (R23: 20 to 30 um from their registers).
+- moves each leaf buffer that drives registers only to the centre of its
+  registers: every ``clk_ring`` leaf, and every ``clk_dsp`` leaf that
+  stands more than 10 um from that centre. The builder draws the ring's
+  tree and the free ``clk_dsp`` tree of the control registers as H-trees,
+  whose last buffers stand at the branch points (R23: ring leaves 20 to
+  30 um from their registers; R26: a free tree leaf 35 um from the centre
+  of its 16 registers, 58.4 ps of clock slew at TT after routing). The
+  clustered trees behind the clock gates put their leaves within a few um
+  of that centre. The leaves are moved before the hang, which measures
+  them where they then stand.
 
 10 Power grid
 =============
@@ -1334,13 +1341,24 @@ taken off each bound, like the floor.
 After the hold repair the lane is routed globally again in full, and setup
 is touched up to the floor by threshold swaps; endpoints that this route
 reads under their hold margin are repaired once more, with the same
-margins and floor, with the clock cells locked in its legalization, and
-only their nets are routed again. Since that
+margins and floor, and only their nets are routed again. Since that
 legalization and route can read paths slower again, setup is touched up
 by threshold swaps once more at the end. A threshold swap keeps the cell's
 footprint and pins, so no cell moves and no net is routed again. No other
 resize follows, and the routed lane passes the timing ECO unchanged only
-with extracted hold of 6 ps or more and no slew or load miss. Where the ECO does repair, its router works without the clock tree's
+with extracted hold of 6 ps or more and no slew or load miss.
+
+No step after a hold repair undoes it. Each legalization after a hold
+repair, at global route and in the ECO, moves only the new cells and those
+that a repair resized, with every other cell locked. Each threshold swap or
+resize after one (both touch-ups, and the ECO's setup repair) leaves as it
+is every cell with a pin whose hold slack lies under the repair's margin
+plus 10 ps, read with the same hold margins as the repair, and every hold
+cell. Hold is repaired with the RVT delay cells HB1xp67 to HB4xp67, which
+are kept off elsewhere; the repair takes its buffer from the least leaky
+threshold voltage only, and with these free it takes HB4xp67. The hold
+cells are counted in the lane before and after each repair, since the
+repair's own message counts only the buffers since its last undo. Where the ECO does repair, its router works without the clock tree's
 non-default rule, which is put back on the nets afterwards: with the rule,
 the router marks the tree's vias at the cells' pins, which stand at the
 default spacing from the rails, and can't clear them (design review,

@@ -17,6 +17,15 @@ set placed_at_start [placement_snapshot]
 pin_access
 global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/grt.congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read (at_mean_arrival). Loading
+# the stage read them on the lane without wires, so they are read again on
+# the global route's parasitics, as the ECO and final stages read them after
+# the SPEF (design review, RV-22).
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
 timing_report grt_before_repair
 
 # ---- Setup repair -----------------------------------------------------------------
