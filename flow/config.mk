@@ -149,7 +149,9 @@ export CTS_TRIM_TRIALS  = 8
 # cells to keep off (*xp*) bars elsewhere. The repair takes its buffer from
 # the least leaky threshold voltage only (RVT here), so up to R26 this list
 # named LVT cells that it never chose, and every hold cell was a BUFx2:
-# with these cells free the repair chooses HB4xp67_ASAP7_75t_R.
+# with these cells free the repair chooses HB4xp67_ASAP7_75t_R. Each hold
+# repair runs with them, then again without them for what they leave
+# (flow/hold_keep.tcl).
 export HOLD_CELLS = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 # Threshold swaps and resizes after a hold repair keep every cell with a
 # pin whose hold slack lies under the repair's margin plus this (ps)

@@ -137,8 +137,7 @@ foreach name [slow_load_nets] {
   incr split
 }
 
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-counted_hold_repair ECO -hold_margin $::env(ECO_HOLD_MARGIN)
+two_step_hold_repair ECO -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The setup repair keeps the cells on hold paths as they are (hold_keep.tcl)

@@ -72,13 +72,11 @@ puts [format "Power recovery: %.3f mW to %.3f mW at the %s corner (placement act
 # resize shortens a repaired path. Each endpoint class carries the hold
 # uncertainty by which extraction can take it below the sign-off margin,
 # once for the data pins and once for the scan-in pins.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 foreach pin_kind {data scan} {
   apply_hold_margins $pin_kind
-  counted_hold_repair $pin_kind -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
+  two_step_hold_repair $pin_kind -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
   remove_hold_margins
 }
-restore_dont_use
 remove_setup_floor
 
 # The hold buffers and the cells that the repairs resized or added are
@@ -123,14 +121,12 @@ set hold_before [sta::worst_slack_cmd min]
 write_endpoint_slacks $reports/grt_before_touch.endpoints.tsv
 set placed_before_touch [placement_snapshot]
 global_route -start_incremental
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 apply_setup_floor
 foreach pin_kind {data scan} {
   apply_hold_margins $pin_kind
-  counted_hold_repair "touch-up $pin_kind" -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
+  two_step_hold_repair "touch-up $pin_kind" -hold_margin $::env(HOLD_SIGNOFF_MARGIN) -setup_margin 0 -max_buffer_percent 30
   remove_hold_margins
 }
-restore_dont_use
 remove_setup_floor
 
 # Only the new buffers are legalized, every other cell locked, so that only

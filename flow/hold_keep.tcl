@@ -30,6 +30,20 @@ proc counted_hold_repair {label args} {
   return [expr {$after - $before}]
 }
 
+# The delay cells first, then buffers. The repair takes one cell for all
+# its insertions: with the delay cells free it takes HB4xp67, whose delay
+# is too long for endpoints with little setup slack to spare, and it leaves
+# those under the margin (on R26's tree with R27's flow, data pins at -11.7
+# ps with the margins after 403 delay cells). A second repair with the
+# delay cells barred takes a BUFx2 for what the first left.
+proc two_step_hold_repair {label args} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  set added [counted_hold_repair "$label, delay cells" {*}$args]
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  incr added [counted_hold_repair "$label, buffers" {*}$args]
+  return $added
+}
+
 # ---- Keeping ----------------------------------------------------------------------
 
 # A threshold swap or resize after a hold repair speeds up the paths that
