@@ -117,6 +117,7 @@ proc apply_hold_margins {pin_kind} {
   set lines {}
   set by_cell [dict create]
   set cell_of [dict create]
+  set class_margin [dict create]
   dict for {class pins} $::hold_pins {
     set value [expr {$base + [class_value $table $class]}]
     set_clock_uncertainty -hold $value $pins
@@ -129,11 +130,16 @@ proc apply_hold_margins {pin_kind} {
       }
       dict set cell_of $register $cell
       dict set by_cell $register $pin
+      dict set class_margin $register [class_value $table $class]
     }
   }
 
-  # Registers whose own measured gap on this kind of pin exceeds their
-  # class's margin
+  # Registers whose own measured gap on this kind of pin exceeded their
+  # class's margin in the runs measured. A register can change class since
+  # (a chain head becomes a port register when the stitch changes), so its
+  # own margin only ever raises its class's: in R27 the scan_in[4] chain
+  # head u_polar.g_lane[6].u_lane.g_iteration[11].y_shifted[11] carried
+  # its own 8 ps in place of the port class's 18 ps.
   set file [open $::env(HOLD_REGISTER_MARGINS)]
   set count 0
   foreach line [split [read $file] \n] {
@@ -147,6 +153,7 @@ proc apply_hold_margins {pin_kind} {
       error "class margins: $cell of $::env(HOLD_REGISTER_MARGINS) is no clocked sink of this lane"
     }
     if {$kind ne $pin_kind} continue
+    set margin [expr {max($margin, [dict get $class_margin $cell])}]
     set_clock_uncertainty -hold [expr {$base + $margin}] [dict get $by_cell $cell]
     incr count
   }

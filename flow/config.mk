@@ -133,6 +133,10 @@ export CTS_DUMMY_LOADS      = 0
 # at their loads): the free tree's leaves stood 14 to 35 um off in R26, the
 # gated trees' clustered leaves mostly within 1 um, at most 7
 export CTS_LEAF_OFFSET      = 10
+# A leaf that drives registers only is sized up until its worst register
+# clock slew (slow corner, placement estimate) is at most this (ps)
+# (flow/cts.tcl, after the hang)
+export CTS_LEAF_SLEW        = 58
 
 # Sizes that may trim the port register leaves' insertion, tried at most
 # this many times a group (each trial is a parasitic estimate of the lane)
@@ -234,11 +238,14 @@ export SETUP_GUARD_BANDS      = default 10 gated_fir 32 max_delay 26
 # register file now holds the worst gaps of R22 to R25 (2,117 registers),
 # and each class margin is the larger of the earlier one and the runs'
 # (ungated scan-in pins 9 to 10 ps after R24; the four runs read every class
-# at or under the margins below).
+# at or under the margins below). The port class's scan-in margin is R27's
+# worst gap plus 2 ps: its one near endpoint, the scan_in[4] chain head,
+# read +26.5 ps at global route and -12.2 ps at SS extracted (R26: 57.7 ps
+# with the reference register picked before any parasitics).
 export HOLD_CLASS_MARGINS    = default 6 gated_delay 7 gated_fir 5 gated_polar 8 gated_unwrap 6 \
                               ring 9 ungated 21 port 10
 export HOLD_SCAN_MARGINS     = default 5 gated_delay 5 gated_fir 5 gated_polar 5 gated_unwrap 5 \
-                              ring 7 ungated 10 port 18
+                              ring 7 ungated 10 port 41
 export HOLD_REGISTER_MARGINS = $(PROJECT_ROOT)/flow/hold_register_margins.txt
 
 # Slew and load margin (%) of the repair after the power recovery. With the

@@ -817,6 +817,54 @@ dict for {group sinks} $port_leaves {
   }
 }
 
+# A leaf that the hang puts on a far net gets a slow input edge: in R27 the
+# frm_* data register leaf, a BUFx8 with 24 registers within 39 um, hung on
+# a path tree net whose driver stood 173 um away, read 146 ps at its input
+# and 57.8 ps at its farthest register at TT after routing, over the lane's
+# 55 ps. Every leaf buffer that drives registers only and whose worst
+# register clock slew (slow corner, placement estimate) exceeds
+# CTS_LEAF_SLEW is sized up, one tree buffer size at a time, until it meets
+# it or has the largest. That leaf read 66.6 ps at SS on the estimate and
+# 57.8 ps at TT routed, so a ceiling of 58 ps on the estimate should read
+# about 50 ps at TT routed.
+set leaf_sizes [lsort -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}}}} \
+  [lsort -unique [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]]]
+set upsized {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
+  set leaf [$driver getInst]
+  set position [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
+  if {$position < 0} continue
+  set registers_only 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
+      set registers_only 0
+      break
+    }
+    incr loads
+  }
+  if {!$registers_only || !$loads} continue
+  set before [leaf_slew $leaf]
+  set slew $before
+  while {$slew > $::env(CTS_LEAF_SLEW) && $position < [llength $leaf_sizes] - 1} {
+    incr position
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $position]]
+    estimate_parasitics -placement
+    set slew [leaf_slew $leaf]
+  }
+  if {$slew != $before} {
+    lappend upsized [format "%s to %s: %.1f ps to %.1f ps" [$leaf getName] [[$leaf getMaster] getName] $before $slew]
+  }
+}
+lappend tap_lines "leaves sized up for a register clock slew over $::env(CTS_LEAF_SLEW) ps: [llength $upsized]" \
+  {*}[lmap line $upsized {format "  %s" $line}]
+
 foreach group [dict keys $port_groups] {
   lappend tap_lines [format "%s port registers after the hang: %.1f ps, %+.1f ps from the target" $group \
     [group_arrival [dict get $port_groups $group]] \
