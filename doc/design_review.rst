@@ -802,7 +802,8 @@ The plan of release 1.5 (specification, section 15) was reviewed before the
 work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
 RV-11, the first CI run of the folded lane gave RV-12, trial R21 gave
 RV-13 to RV-16, release run R22 gave RV-17, release run R23 gave RV-18 and RV-19, and
-release run R25 gave RV-20 and RV-21, and release run R26 gave RV-22 and RV-23. The runs that cover them are recorded in ``runs/``; a finding whose
+release run R25 gave RV-20 and RV-21, release run R26 gave RV-22 and RV-23, and reading R26's
+clock slew and hold cells gave RV-24 and RV-25. The runs that cover them are recorded in ``runs/``; a finding whose
 covering run has not been made says so.
 
 .. list-table::
@@ -1055,9 +1056,12 @@ covering run has not been made says so.
        touch-up: in that trial 347 nets were routed again, yet the hold
        slack of 6,991 endpoints fell and of 5,870 rose by more than 2 ps
        in every unit, so the step changes the estimate far beyond the
-       nets it touches (R25 record, section 8).
-     - Open: the hold loss (R25 record, section 8); the setup touch-up is
-       tried to global route only
+       nets it touches (R25 record, section 8). Each legalization after a
+       hold repair now locks every cell that did not change, so only the
+       new and resized cells move (7a1ec7c).
+     - R27 record, section 4: the hold touch-up added 29 cells and took
+       global route's worst hold from +9.4 to +11.0 ps, setup staying at
+       +28.1 ps
    * - RV-21
      - The setup floor is clock uncertainty on each class's sinks, and the
        crossing's max-delay bounds, which carry none, had only the default
@@ -1082,10 +1086,13 @@ covering run has not been made says so.
        hold of ``scan_in[4]`` into a polar chain head at +14.5 ps, and the
        sign-off at -8.7 ps at SS in both modes.
      - Serious
-     - Both stages read the SPEF first (ad15c6c). The stages before the
-       route time on estimates and still pick the register ahead of any
-       parasitics.
-     - R26 record, section 4
+     - Both stages read the SPEF first (ad15c6c). Global route reads the
+       constraints again once its first route gives parasitics (470f7a6),
+       ahead of every repair of the stage. Placement and the tree stage,
+       which repair no hold, still pick the register on their estimates.
+     - R26 record, section 4; R27 record, section 4: the port class's
+       hold gap fell from 57.7 to 38.6 ps, on the same ``scan_in[4]``
+       chain head, still over its 18 ps margin
    * - RV-23
      - The setup touch-ups of the global route stage swap threshold
        voltages on every cell of a failing path, hold buffers among them.
@@ -1093,8 +1100,43 @@ covering run has not been made says so.
        ``clk_dsp`` reset to SLVT, and global route's worst hold fell from
        +6.5 to -25.6 ps.
      - Moderate
-     - The touch-ups keep the hold buffers out of the swaps (cd86f59). A
-       trial of the stage on R26's tree ended the last touch-up at setup
-       +28.1 ps and hold +6.5 ps.
-     - Tried to global route only (R26 record, section 4); the next
-       release run
+     - The touch-ups keep the hold buffers out of the swaps (cd86f59), and
+       then every cell with a pin whose hold slack, with the repair's
+       margins, lies under the margin plus 10 ps, the launching registers
+       among them; the ECO's setup repair likewise (7a1ec7c).
+     - R27 record, section 4: both touch-ups left global route's worst
+       hold as they found it (+9.4 and +11.0 ps)
+   * - RV-24
+     - The tree builder draws the free ``clk_dsp`` tree of the control
+       registers (``clk_dsp_regs``, 175 sinks with the clock gates) as an
+       H-tree, whose leaf buffers stand at the branch points, as the
+       ``clk_ring`` tree's do. In R26 a BUFx12 leaf drove 16 control and
+       handshake registers whose centre lay 35 um from it, the farthest
+       55 um, and ``u_config.tap_write`` read 58.4 ps of clock slew at TT
+       after routing, against release 1.5's 55 ps; 13 leaves of that tree
+       stood 12 to 39 um from their loads' centre. Only the ring's leaves
+       were moved to their registers.
+     - Moderate
+     - Every leaf of the free and gated ``clk_dsp`` trees that drives
+       registers only and stands more than 10 um from its loads' centre
+       is moved there before the hang (7a1ec7c): 22 leaves on R26's
+       placement. R27 then read 57.8 ps at the ``frm_*`` data register
+       leaf, which the hang puts on a net driven from 173 um away; every
+       register-only leaf is now sized up after the hang until its
+       registers read at most 58 ps at SS on the estimate (2a20521).
+     - R27 record, section 3: ``u_config.tap_write`` mended; the
+       ``frm_*`` leaf tried to the tree stage only (66.6 to 54.2 ps at SS
+       on the estimate)
+   * - RV-25
+     - The hold repairs freed the LVT delay cells HB1xp67 to HB4xp67,
+       but the repair takes its buffer from the least leaky threshold
+       voltage only, so every hold cell up to R26 was a BUFx2_R and the
+       delay cells were never used. The repair's message (RSZ-0032) counts
+       only the buffers since its last undo, so R26's messages gave 2,563
+       of the 3,102 hold cells that global route's database held.
+     - Moderate
+     - The RVT delay cells are freed, the repair then takes HB4xp67_R,
+       and a second repair with them barred takes BUFx2 where the delay
+       cell overruns a path's setup slack (7a1ec7c, 14cce66). Each repair
+       counts the lane's hold cells before and after it.
+     - R27 record, section 4

@@ -840,7 +840,12 @@ builder, the tree stage therefore:
   of its 16 registers, 58.4 ps of clock slew at TT after routing). The
   clustered trees behind the clock gates put their leaves within a few um
   of that centre. The leaves are moved before the hang, which measures
-  them where they then stand.
+  them where they then stand;
+- sizes up, after the hang, each leaf buffer that drives registers only
+  and whose worst register clock slew exceeds 58 ps at SS on the
+  placement estimate, one tree buffer size at a time: the hang may put a
+  port register leaf on a net driven from far away (R27: 173 um, 57.8 ps
+  at TT after routing at the ``frm_*`` data registers).
 
 10 Power grid
 =============
@@ -1332,8 +1337,10 @@ the amounts by which global route read hold better than extraction in its
 class, and a register's own worst amount plus 2 ps where that is larger.
 Scan-in pins and the other (data) pins are measured and repaired apart,
 since a scan-in path is the chain's short wire from the previous flop and
-its gaps are smaller. The margins come from the routed runs R22 to R25,
-the largest for each class and register, and the guard bands from
+its gaps are smaller. A register's own margin only ever raises its
+class's, since a register can change class when the stitch changes. The margins come from the routed runs R22 to R25,
+the largest for each class and register, and the port class's scan-in
+margin from R27 (41 ps), and the guard bands from
 R24 and R25 (FIR 32 ps, the crossing bounds 26 ps, 10 ps for the classes
 that read extraction better); both are listed with the settings of the
 flow. The crossing bounds carry no clock uncertainty, so their band is
@@ -1356,7 +1363,10 @@ is every cell with a pin whose hold slack lies under the repair's margin
 plus 10 ps, read with the same hold margins as the repair, and every hold
 cell. Hold is repaired with the RVT delay cells HB1xp67 to HB4xp67, which
 are kept off elsewhere; the repair takes its buffer from the least leaky
-threshold voltage only, and with these free it takes HB4xp67. The hold
+threshold voltage only, and with these free it takes HB4xp67. Its delay
+is too long where a path has little setup slack to spare, so each repair
+runs once more with the delay cells barred, and takes BUFx2 for what the
+first run left. The hold
 cells are counted in the lane before and after each repair, since the
 repair's own message counts only the buffers since its last undo. Where the ECO does repair, its router works without the clock tree's
 non-default rule, which is put back on the nets afterwards: with the rule,

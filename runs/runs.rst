@@ -368,3 +368,18 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        routing and drc passed
      - 13,196 (sign-off)
      - r26_release.rst
+   * - R27
+     - 14cce66 (release run: a clean clone, one commit from start to end)
+     - the lane with the tree leaves at their loads and the hold repairs
+       kept by the steps after them, from its RTL through the timing ECO,
+       sign-off, release bars, views and integration: SIGNOFF PASS, every
+       project check passed; setup target met (+29.9 ps), hold cells met
+       (1,814); hold before the ECO and the clock slew at TT missed
+     - +29.9
+     - 0.0
+     - +8.4
+     - 0
+     - 0 router violations after the route and the ECO's route; sign-off
+       routing and drc passed
+     - 13,151 (sign-off)
+     - r27_release.rst
