@@ -157,7 +157,8 @@ net, which was not read further. 2a20521 sizes every register-only leaf
 up after the hang until its worst register clock slew on the estimate is
 at most 58 ps at SS: on R27's placement that takes this leaf to BUFx12
 (66.6 to 54.2 ps at SS on the estimate) and the ``frm_*`` mean to +0.1 ps
-from its target, and no other leaf. It is tried to the tree stage only.
+from its target, and no other leaf. It is tried to global route only
+(section 8).
 
 The layout check reads the ``clk_dsp`` skew at 70.8 ps at SS and 53.2 ps
 at FF (R26 80.3 and 54.6 ps, budgets 90 and 60 ps), with the same 2 early
@@ -232,7 +233,7 @@ margin at global route was the register's own 8 ps from the margins file,
 which replaced the port class's 18 ps; with either, global route read it
 above its margin and added nothing. 2a20521 lets a register's own margin
 only raise its class's and sets the port class's scan-in margin to 41 ps
-(R27's gap plus 2 ps); not run.
+(R27's gap plus 2 ps); tried to global route only (section 8).
 
 The gaps by class (``scripts/class_margins.py`` on ``grt.endpoints.tsv``
 and ``eco_before.endpoints.tsv``): setup ungated 28.1 ps, gated_fir 5.7
@@ -401,11 +402,15 @@ reports of R27.
 
 - The clock slew at TT (57.8 ps) misses release 1.5's 55 ps, at a leaf
   whose slew rose 5.8 ps from R26 with the routing of its net; why its
-  net routed slower was not read. The sizing of 2a20521 is tried to the
-  tree stage only.
+  net routed slower was not read.
 - Hold before the ECO misses +6 ps at FF (+1.7 ps) and, on the ECO's own
   reading of both corners, R25's -1.4 ps (-12.2 ps, one port path at SS).
-  The margins of 2a20521 are not run.
+- 2a20521 was tried after the run, outside ``make`` on 6 threads: its
+  tree stage on R27's placement (one leaf sized up, as in section 3) and
+  its global route on that tree, which ended at setup +28.4 ps, hold
+  +11.0 ps and 1,816 hold cells, with the ``scan_in[4]`` chain head at
+  +82.5 ps (R27: +26.5 ps). Neither has been routed, extracted or signed
+  off.
 - Setup at SS fell from +43.8 to +29.9 ps, on the crossing's requests,
   which extract 16 ps worse than in R26 (+45.8 ps there); the target of
   +18 ps holds. Why was not read.
