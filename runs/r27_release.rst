@@ -69,11 +69,12 @@ starts were stopped by hand and their clone and build folder removed: at
 cells alone leaving data pins at -11.7 ps with their margins, which
 14cce66 mends. No figure of theirs is used.
 
-Trials beside the run (6 threads, outside ``make``): the tree stage of
-7a1ec7c on R26's placement, identical to the run's tree stage (same
-``cts.tree.rpt`` and ``cts.rpt``), and global route of 7a1ec7c and of
-14cce66 on that tree; the second gave the run's global route figures
-exactly (1,805 hold cells, setup +28.1 ps, hold +11.0 ps).
+Trials beside the run, outside ``make``: the tree stage of 7a1ec7c on
+R26's placement (8 threads), identical to the run's tree stage (same
+``cts.tree.rpt`` and ``cts.rpt``), and global route of 470f7a6 (6
+threads) and of 14cce66 (4 threads) on that tree; the second gave the
+run's global route figures exactly (1,805 hold cells, setup +28.1 ps, hold
++11.0 ps).
 
 .. list-table:: Stages of R27 against R26
    :header-rows: 1
@@ -152,8 +153,8 @@ brings its registers nearest their insertion target, and this one hangs on
 ``clknet_3_6_0_clk_path``, whose driver stands 173 um away: the leaf's
 input reads 146.6 ps at TT and its farthest register 57.8 ps (R26: the
 same leaf on the same net, 150.6 ps and 52.0 ps). This leaf is the second
-worst in R26 too, and its 5.8 ps rise comes with the routing of its own
-net, which was not read further. 2a20521 sizes every register-only leaf
+worst in R26 too. Its input edge is no slower than in R26, so the 5.8 ps
+rise lies on its own net, whose routing was not read further. 2a20521 sizes every register-only leaf
 up after the hang until its worst register clock slew on the estimate is
 at most 58 ps at SS: on R27's placement that takes this leaf to BUFx12
 (66.6 to 54.2 ps at SS on the estimate) and the ``frm_*`` mean to +0.1 ps
@@ -420,8 +421,8 @@ reports of R27.
 - The latest ``scan_en`` arrival rose by 118.6 ps, to 2,466.0 ps at the
   DAC phase registers, and the settle time in the integration notes from
   2.4 to 2.5 ns; why that net is slower was not read.
-- The trials beside the run ran at 6 threads against the run's 8; the run
-  is the record.
+- The trials beside the run ran at 4 to 8 threads against the run's 8;
+  the run is the record.
 
 9 Picture
 =========
