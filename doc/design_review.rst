@@ -1125,8 +1125,8 @@ covering run has not been made says so.
        register-only leaf is now sized up after the hang until its
        registers read at most 58 ps at SS on the estimate (2a20521).
      - R27 record, section 3: ``u_config.tap_write`` mended; the
-       ``frm_*`` leaf's sizing tried to global route only (66.6 to 54.2 ps
-       at SS on the estimate)
+       ``frm_*`` leaf's sizing tried outside a release run (54.2 ps at SS
+       on the estimate, 51.1 ps at TT routed and extracted, no ECO)
    * - RV-25
      - The hold repairs freed the LVT delay cells HB1xp67 to HB4xp67,
        but the repair takes its buffer from the least leaky threshold

@@ -410,8 +410,13 @@ reports of R27.
   tree stage on R27's placement (one leaf sized up, as in section 3) and
   its global route on that tree, which ended at setup +28.4 ps, hold
   +11.0 ps and 1,816 hold cells, with the ``scan_in[4]`` chain head at
-  +82.5 ps (R27: +26.5 ps). Neither has been routed, extracted or signed
-  off.
+  +82.5 ps (R27: +26.5 ps). That database was then routed (0 violations,
+  8 threads) and extracted as the flow does, and read one corner at a
+  time in a session of its own, as section 4 reads R27: hold +5.3 ps at FF
+  (1 endpoint under +6 ps, an MBIST scan-in) and +24.9 ps at SS, setup
+  +25.7 ps at SS (R27 read the same way: +29.9 ps), and a clock slew at TT
+  of 51.1 ps at ``u_input.data_reg[13]``. It has had no timing ECO and no
+  sign-off, and is not a release run.
 - Setup at SS fell from +43.8 to +29.9 ps, on the crossing's requests,
   which extract 16 ps worse than in R26 (+45.8 ps there); the target of
   +18 ps holds. Why was not read.

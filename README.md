@@ -32,8 +32,9 @@ integration trial and the flat timing of eight copies passed on them. `runs/sign
 figures. Release 1.5 stays unreleased because two of its targets are missed and listed in
 `signoff/pending`: hold before the timing ECO (+1.7 ps at FF, -12.2 ps at SS on one port path) and the
 clock slew at TT (57.8 ps). 2a20521, after the run, sizes up leaves over a clock slew ceiling after the
-tree's hang and changes two hold margins; it is tried to global route only (1,816 hold cells, setup
-+28.4 ps, hold +11.0 ps, the `scan_in[4]` chain head at +82.5 ps against R27's +26.5 ps). R27 against release 1.4
+tree's hang and changes two hold margins; a trial of it routed and extracted, with no ECO and no sign-off, reads hold before the ECO at +5.3
+ps at FF and +24.9 ps at SS, setup +25.7 ps and a clock slew at TT of 51.1 ps, with 1,816 hold cells
+(`runs/r27_release.rst`, section 8). R27 against release 1.4
 (R20), R26 and release 1.5's targets:
 
 | figure | release 1.4 (R20) | target | R26 (ad15c6c) | R27 (14cce66) |
