@@ -383,3 +383,19 @@ standard-cell area without macros or fill. Hold, overflow and DRC are not measur
        routing and drc passed
      - 13,151 (sign-off)
      - r27_release.rst
+   * - R28
+     - 3cb22ac (release run: a clean clone, one commit from start to end)
+     - the lane with the register-only tree leaves sized to a clock slew
+       ceiling and the port scan-in hold margin from R27, from its RTL
+       through the timing ECO, sign-off, release bars, views and
+       integration: SIGNOFF PASS, every project check passed; setup
+       target met (+25.7 ps), hold cells met (1,826), clock slew at TT
+       met (51.1 ps); hold before the ECO +5.3 ps, under its +6 ps target
+     - +25.7
+     - 0.0
+     - +8.0
+     - 0
+     - 0 router violations after the route and the ECO's route; sign-off
+       routing and drc passed
+     - 13,153 (sign-off)
+     - r28_release.rst
