@@ -803,8 +803,8 @@ work started (PR-1 to PR-4), reading release 1.4's record gave RV-9 to
 RV-11, the first CI run of the folded lane gave RV-12, trial R21 gave
 RV-13 to RV-16, release run R22 gave RV-17, release run R23 gave RV-18 and RV-19, and
 release run R25 gave RV-20 and RV-21, release run R26 gave RV-22 and RV-23, and reading R26's
-clock slew and hold cells gave RV-24 and RV-25. The runs that cover them are recorded in ``runs/``; a finding whose
-covering run has not been made says so.
+clock slew and hold cells gave RV-24 and RV-25. The runs that cover them are recorded in ``runs/``
+(release run R28 the last); a finding whose covering run has not been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -1061,7 +1061,8 @@ covering run has not been made says so.
        new and resized cells move (7a1ec7c).
      - R27 record, section 4: the hold touch-up added 29 cells and took
        global route's worst hold from +9.4 to +11.0 ps, setup staying at
-       +28.1 ps
+       +28.1 ps; R28 record, section 4: likewise 29 cells, +1.2 to +11.0
+       ps, setup at +28.4 ps
    * - RV-21
      - The setup floor is clock uncertainty on each class's sinks, and the
        crossing's max-delay bounds, which carry none, had only the default
@@ -1092,7 +1093,8 @@ covering run has not been made says so.
        which repair no hold, still pick the register on their estimates.
      - R26 record, section 4; R27 record, section 4: the port class's
        hold gap fell from 57.7 to 38.6 ps, on the same ``scan_in[4]``
-       chain head, still over its 18 ps margin
+       chain head, still over its 18 ps margin; R28 record, section 4:
+       with the margin at 41 ps (2a20521) that head extracts at +43.5 ps
    * - RV-23
      - The setup touch-ups of the global route stage swap threshold
        voltages on every cell of a failing path, hold buffers among them.
@@ -1105,7 +1107,8 @@ covering run has not been made says so.
        margins, lies under the margin plus 10 ps, the launching registers
        among them; the ECO's setup repair likewise (7a1ec7c).
      - R27 record, section 4: both touch-ups left global route's worst
-       hold as they found it (+9.4 and +11.0 ps)
+       hold as they found it (+9.4 and +11.0 ps); R28 record, section 4:
+       likewise (+1.2 and +11.0 ps)
    * - RV-24
      - The tree builder draws the free ``clk_dsp`` tree of the control
        registers (``clk_dsp_regs``, 175 sinks with the clock gates) as an
@@ -1124,9 +1127,9 @@ covering run has not been made says so.
        leaf, which the hang puts on a net driven from 173 um away; every
        register-only leaf is now sized up after the hang until its
        registers read at most 58 ps at SS on the estimate (2a20521).
-     - R27 record, section 3: ``u_config.tap_write`` mended; the
-       ``frm_*`` leaf's sizing tried outside a release run (54.2 ps at SS
-       on the estimate, 51.1 ps at TT routed and extracted, no ECO)
+     - R27 record, section 3: ``u_config.tap_write`` mended; R28
+       record, section 3: the ``frm_*`` leaf sized to BUFx12, and the
+       sign-off's worst clock slew at TT 51.1 ps
    * - RV-25
      - The hold repairs freed the LVT delay cells HB1xp67 to HB4xp67,
        but the repair takes its buffer from the least leaky threshold
@@ -1139,4 +1142,5 @@ covering run has not been made says so.
        and a second repair with them barred takes BUFx2 where the delay
        cell overruns a path's setup slack (7a1ec7c, 14cce66). Each repair
        counts the lane's hold cells before and after it.
-     - R27 record, section 4
+     - R27 record, section 4: 1,814 hold cells; R28 record, section 4:
+       1,826, of which 7 BUFx2

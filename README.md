@@ -7,73 +7,67 @@ the phase with a one-cycle accumulator, aligns the amplitude in two 128x64 delay
 filter, and drives a 64-bit amplitude DAC bus and a 64-bit phase DAC bus. A 16-bit register ring at
 125 MHz loads it. The block is hardened once and placed eight times.
 
-![layout](runs/r27_final.png)
+![layout](runs/r28_final.png)
 
-The picture is the routed lane of run R27 on the 3:2 outline, coloured by unit: FIR blue, polar green,
+The picture is the routed lane of run R28 on the 3:2 outline, coloured by unit: FIR blue, polar green,
 unwrap orange, delay line and Farrow magenta, control red, SRAMs dark grey, buffers and other cells
 grey, the keep-out outlined at the north-east.
 
 ## Status
 
-The tree is on its way to release 1.5 (specification, section 15), a full spin of the lane with the
-phase drive inversion in the RTL, to recover the power and area that the hold margins of releases
-1.3 and 1.4 spent. The RTL, bench, model, case generator and cases hold the OUTPUT_CONTROL register
-as release 1.4's patched copy had them, and `make signoff` builds and signs off `dpc_lane` from
-`rtl/` alone. `signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW,
-`cell_area_um2` at most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
+The tree holds release 1.5 (specification, section 15), a full spin of the lane with the phase drive
+inversion in the RTL, to recover the power and area that the hold margins of releases 1.3 and 1.4
+spent. The RTL, bench, model, case generator and cases hold the OUTPUT_CONTROL register as release
+1.4's patched copy had them, and `make signoff` builds and signs off `dpc_lane` from `rtl/` alone.
+`signoff/dpc_lane.toml` holds release 1.5's goals (`power_mw` at most 102.5 mW, `cell_area_um2` at
+most 13,250 um2), which release 1.4's 105.9 mW and 13,445 um2 do not meet.
 
-**Release 1.5 is not released; its release run R27 is signed off.** R27 (`runs/r27_release.rst`) is
-one `make signoff` on 8 threads in a clean clone of 14cce66 with `build/` empty, from start to end. It
-lays out the RTL with the crossing mend of b622852 (interface, sections 6.1, 7, 8 and 9.8). The
-sign-off gave **SIGNOFF PASS** (28 checks) and `signoff run --release` **SIGNOFF PASS** (29 checks).
-Every project check passed: the control bench with its reset race tests, scan shift, the four-state
-check and the layout check (16 items). The views' pins and size equal release 1.4's abstract, and the
-integration trial and the flat timing of eight copies passed on them. `runs/signoff.csv` holds R27's
-figures. Release 1.5 stays unreleased because two of its targets are missed and listed in
-`signoff/pending`: hold before the timing ECO (+1.7 ps at FF, -12.2 ps at SS on one port path) and the
-clock slew at TT (57.8 ps). 2a20521, after the run, sizes up leaves over a clock slew ceiling after the
-tree's hang and changes two hold margins; a trial of it routed and extracted, with no ECO and no sign-off, reads hold before the ECO at +5.3
-ps at FF and +24.9 ps at SS, setup +25.7 ps and a clock slew at TT of 51.1 ps, with 1,816 hold cells
-(`runs/r27_release.rst`, section 8). R27 against release 1.4
-(R20), R26 and release 1.5's targets:
+**Release run R28 is signed off.** R28 (`runs/r28_release.rst`) is one `make signoff` on 8 threads in
+a clean clone of 3cb22ac with `build/` empty, from start to end; the commits after it change only
+documents, `runs/` and `signoff/pending`, and put `eco/phase_invert/` back outside the build. It lays out the RTL with the
+crossing mend of b622852 (interface, sections 6.1, 7, 8 and 9.8). The sign-off gave **SIGNOFF PASS**
+(28 checks) and `signoff run --release` **SIGNOFF PASS** (29 checks). Every project check passed: the
+control bench with its reset race tests, scan shift, the four-state check and the layout check (16
+items). The views' pins and size equal release 1.4's abstract, and the integration trial and the flat
+timing of eight copies passed on them. `runs/signoff.csv` holds R28's figures. One release 1.5 target
+is missed and listed in `signoff/pending`: hold before the timing ECO is +5.3 ps at FF against +6 ps,
+on one scan-in hop into the MBIST unit. R28 against release 1.4 (R20) and release 1.5's targets:
 
-| figure | release 1.4 (R20) | target | R26 (ad15c6c) | R27 (14cce66) |
-|---|---|---|---|---|
-| power at TT over the workload | 105.9 mW | at most 102.5 mW | 97.6 mW | **97.0 mW** (goal passed) |
-| cell area (sign-off) | 13,445 um2 | at most 13,250 um2 | 13,195.8 um2 | **13,151.1 um2** (goal passed) |
-| setup at SS, functional | +18.7 ps | at least +18.0 ps | +43.8 ps | **+29.9 ps** |
-| hold at FF, both modes | +10.7 ps | at least +6 ps | +7.9 ps | **+8.4 ps** |
-| hold before the timing ECO | | at least +6 ps | -8.6 ps (34 endpoints under +6), at SS; -2.2 ps at FF alone | -12.2 ps (2 endpoints under +6), at SS on the `scan_in[4]` chain head; +1.7 ps at FF alone: missed, in `signoff/pending` |
-| hold cells in the final netlist | 4,043 | at most 2,000 | 3,139 | **1,814** (1,774 HB4xp67, 40 BUFx2) |
-| clock slew at TT | 43.0 ps | at most 55 ps | 58.4 ps at `u_config.tap_write` | 57.8 ps at `u_input.data_reg[13]`: missed, in `signoff/pending` |
-| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | 477.3 / 363.1 / 297.4 ps | **477.9 / 362.6 / 296.6 ps** |
-| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | 454.1 / 344.0 / 282.4 ps | **454.4 / 341.6 / 278.7 ps** |
-| `clk_dsp` port skew (sign-off) | 11.4 ps | within 47.05 ps | 37.2 ps | **40.7 ps** |
-| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | 80.3 ps | **70.8 ps** (53.2 ps at FF against 60) |
-| static IR at 1.25 times the power | 2.13% / 2.36% | at most 3% | 1.86% / 2.23% | **1.94% VDD, 2.21% VSS** |
-| router markers | 0 | 0 | 0 | **0** after the route and after the ECO's route |
-| abstract's pins and size | release 1.4's | identical | identical | **identical** (`make pins-match`) |
+| figure | release 1.4 (R20) | target | R28 (3cb22ac) |
+|---|---|---|---|
+| power at TT over the workload | 105.9 mW | at most 102.5 mW | **97.0 mW** (goal passed) |
+| cell area (sign-off) | 13,445 um2 | at most 13,250 um2 | **13,153.4 um2** (goal passed) |
+| setup at SS, functional | +18.7 ps | at least +18.0 ps | **+25.7 ps** |
+| hold at FF, both modes | +10.7 ps | at least +6 ps | **+8.0 ps** |
+| hold before the timing ECO | | at least +6 ps | +5.3 ps at FF (1 endpoint under +6), on the ECO's reading of both corners and at FF alone: missed, in `signoff/pending` |
+| hold cells in the final netlist | 4,043 | at most 2,000 | **1,826** (1,819 HB4xp67, 7 BUFx2) |
+| clock slew at TT | 43.0 ps | at most 55 ps | **51.1 ps** at `u_input.data_reg[13]` |
+| `frm_*` mean insertion SS / TT / FF | 471.6 / 355.7 / 289.6 ps | within 10 ps | **473.9 / 360.4 / 295.5 ps** |
+| `dac_*` mean insertion SS / TT / FF | 460.5 / 347.5 / 285.2 ps | within 10 ps | **452.6 / 339.8 / 277.0 ps** |
+| `clk_dsp` port skew (sign-off, worst corner) | 11.4 ps | within 47.05 ps | **36.2 ps** |
+| `clk_dsp` skew at SS (layout check) | 87.6 ps | at most 90 ps | **65.0 ps** (52.8 ps at FF against 60) |
+| static IR at 1.25 times the power | 2.13% / 2.36% | at most 3% | **1.94% VDD, 2.21% VSS** |
+| router markers | 0 | 0 | **0** after the route and after the ECO's route |
+| abstract's pins and size | release 1.4's | identical | **identical** (`make pins-match`) |
 
-Release run R26 (`runs/r26_release.rst`) was the first to lay out the crossing mend; R25
-(`runs/r25_release.rst`, 3b4ab8f) was signed off with the RTL before it.
+Release runs R25 (`runs/r25_release.rst`, 3b4ab8f, before the crossing mend), R26
+(`runs/r26_release.rst`) and R27 (`runs/r27_release.rst`) were signed off as well; the runs table
+(`runs/runs.rst`) gives their figures.
 
 The tree stage (specification, section 9) gives the data path clock gate a net of its own, hangs each
 unit's clock gates (tap bank, configuration, MBIST, and the gates that clock registers directly) on one
 buffer at the register mean, moves every leaf buffer that stands far from its registers to their centre,
 moves a register off a trunk net, hangs the SRAM clock buffers, the port register leaves and the
-free tree's other leaves by measurement and settles them, and, from 2a20521 on, sizes up each leaf
-whose registers' clock slew exceeds a ceiling. The global route stage repairs setup to a
-floor of +18 ps plus a guard band by class and on the crossings' bounds; repairs hold in two passes
-with margins by class and register over the routed runs R22 to R25 (a register's own margin only
-raising its class's, and the port class's scan-in margin from R27, both from 2a20521), apart for data
-and scan-in pins,
-each with the RVT delay cells and then with BUFx2 for what they leave; routes the lane again in full;
+free tree's other leaves by measurement and settles them, and sizes up each register-only leaf whose
+registers' clock slew exceeds 58 ps at SS on the estimate. The global route stage repairs setup to a
+floor of +18 ps plus a guard band by class and on the crossings' bounds; repairs hold in two passes,
+apart for data and scan-in pins, with margins by class and register over the routed runs R22 to R25
+(a register's own margin only raising its class's; the port class's scan-in margin from R27), each
+with the RVT delay cells and then with BUFx2 for what they leave; routes the lane again in full;
 touches setup up by threshold swaps; repairs hold once more where the full route reads an endpoint
 under its margin; and touches setup up once more. Each legalization after a hold repair moves only new
 and resized cells, and each threshold swap or resize after one keeps the cells on hold paths
-(specification, section 11.1). Power recovery is off. Release runs R24 (`runs/r24_release.rst`,
-550eaa0) and R23 (`runs/r23_release.rst`, 4a3a2b3) had failed the sign-off, R24 only on stale pending
-rows.
+(specification, section 11.1). Power recovery is off.
 
 Earlier releases are rebuilt from their own commits, each with one `make signoff` (8 threads) from a
 clean checkout with `build/` empty:
@@ -227,5 +221,6 @@ committed files.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's floorplan, grid, scan and placement stages |
 | `signoff/` | the lane's sign-off configuration, the specification's limits and the open items |
+| `eco/phase_invert/` | release 1.4's phase drive inversion ECO on release 1.3's final database: RTL patch, test patch (bench, model and cases) and the ECO script by step; outside the build and CI, since the lane now holds the change in its RTL, and run at 1f6e9ab, where its make targets and sign-off configuration stand |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records, the sign-off record (`signoff.csv`) and release 1.4's abstract pins (`r20_abstract_pins.txt`, written by `scripts/pins_match.py --write`) |
