@@ -1601,10 +1601,11 @@ Release 1.4 made this change as an ECO on release 1.3's final database, as
 sections 14.3 to 14.5 describe. From release 1.5 on the change is part of the
 lane: the ECO's RTL patch is applied to the RTL and its test patch to the
 bench, model, case generator and cases, and ``make signoff`` builds the lane
-from the RTL alone. The ECO's files (``eco/phase_invert``), its make targets
-and its sign-off configuration are therefore no longer in the tree; they
-stand at commit 1f6e9ab, from which release 1.4 is rebuilt (README). Section
-14.3 keeps the method, the held wires of step 5 among it, for the next ECO.
+from the RTL alone. The ECO's scripts and patches stay in the tree in
+``eco/phase_invert``, outside the build and CI: its make targets and its
+sign-off configuration stand only at commit 1f6e9ab, where the scripts run
+and from which release 1.4 is rebuilt (README). Section 14.3 keeps the
+method, the held wires of step 5 among it, for the next ECO.
 
 14.1 Function
 -------------
